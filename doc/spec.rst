@@ -1,0 +1,385 @@
+Aoede-DBE specification
+=======================
+
+Aoede-DBE is the digital back end of one 562.5 MHz sub-band of a
+dual-polarization sideband-separating receiver. It takes four 8-bit sample
+streams at 1.125 GS/s (the two mixer IF outputs of each polarization),
+channelizes each into 512 channels every 1,024 cycles, pairs the streams into
+two polarizations, separates the upper and lower sideband of each with
+per-channel complex weights, and accumulates auto and cross power for the
+host. The polyphase channelizer followed by integrated power spectra is the
+arrangement described in *Digitizing MEXART - System Overview and
+Verification*, Section "Digital backend"; per-channel complex calibration
+coefficients follow the same paper, Section "Calibration".
+
+The design is built in ASAP7 as two levels. The channelizer slice
+(``dbe_slice``) is hardened once and placed four times. The top
+(``dbe_top``) holds the slices, the crossbar, the sideband combiners, the
+accumulators, the register ring node, the control registers, the TAP and the
+memory BIST. Ports, registers and memory maps are in :doc:`interface`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks, resets and modes
+------------------------
+
+========== =========== ============================================
+Clock      Frequency   Domain
+========== =========== ============================================
+core_clk   1.125 GHz   datapath, control registers, BIST engines
+ring_clk   200 MHz     register ring node
+tck        50 MHz      TAP
+========== =========== ============================================
+
+The three clocks are mutually asynchronous. Each has an active-low reset port
+(``core_rst_n``, ``ring_rst_n``, ``trst_n``). The core and ring resets pass
+through a synchronizer at the top that asserts asynchronously into two
+flip-flops and then through two plain flip-flops, so that the reset seen by
+the domain's logic is asserted and released on a clock edge. All core and
+ring logic uses synchronous reset. The slices get the core reset as a
+registered signal (``rst_n``). The TAP resets asynchronously on ``trst_n``,
+as IEEE 1149.1 allows.
+
+In test mode (``test_mode`` = 1) each synchronizer's output is taken from its
+reset port, so scan controls every reset. The modes are:
+
+========= =========== ========= ==============================================
+Mode      test_mode   scan_en   Clocks
+========= =========== ========= ==============================================
+func      0           0         functional periods
+mbist     0           0         functional periods, BIST engines running
+shift     1           1         core_clk and ring_clk at 100 MHz in phase
+capture   1           timed     functional periods (at-speed capture)
+========= =========== ========= ==============================================
+
+``tck`` runs at 50 MHz in every mode.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the others running and correct.
+
+``core_rst_n`` alone
+  Every core register, the staging register and the slices return to their
+  reset state. The sideband outputs show ``sb_valid`` = 0 until the first
+  valid spectrum. While the core logic is in reset, the ring node answers
+  every request with status ERROR. A request whose core handshake overlaps
+  a core reset is answered ERROR. Its write may or may not have taken
+  place, because the reset can arrive after the write. Memory contents
+  survive a core reset. After the reset ends, the frame counter starts at 0
+  and the spectra that follow are invalid as described below.
+
+``ring_rst_n`` alone
+  The node drops any message it is receiving, sending or holding, and
+  after its reset ends it waits for an idle input cycle before taking a
+  message. A request already passed to the core completes there (a write
+  is performed), but no response is sent. The node takes no new request
+  to the core until the core has dropped its acknowledge of the old one.
+  Core logic is not disturbed.
+
+``trst_n`` alone
+  The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run
+  already started continues. The status seen through MBIST_STATUS is that
+  of the core engines, which a TAP reset does not clear.
+
+No port accepts a transfer while the logic behind it is in reset: the ring
+node ignores ``ring_in_valid`` while the ring domain is in reset, the TAP
+ignores ``tms`` while ``trst_n`` is low, and the core ignores samples and
+flags while it is in reset.
+
+Data flow and timing
+--------------------
+
+Samples enter at the west edge, one per ``core_clk`` cycle on each of
+``adc0_data`` to ``adc3_data``. Stream *i* feeds slice *i*. A frame is 1,024
+consecutive samples. The top's frame counter counts 0 to 1,023. The frame
+pulse ``flag_frame_in`` marks the first sample of a frame, in the same cycle
+as that sample at the ports.
+
+A pulse that arrives when the counter is not at 1,023 (so that the pulse
+disagrees with the counter's next value of 0) realigns the counter: the
+sample with the pulse becomes position 0 of a new frame and the frame in
+progress ends short. A missing pulse changes nothing; the counter runs on.
+The STATUS register counts realignments.
+
+The sample register, the coefficient register and ``samp_frame`` reach all
+four slices in the same cycle, so sample *p* of a frame always meets the
+coefficients of position *p*.
+
+Each slice emits exactly 512 channels every 1,024 cycles, one every other
+cycle, and all four slices are cycle-aligned. The crossbar, combiners and
+output registers add a fixed latency. The first channel of the spectrum of
+input frame *m* leaves on ``sb_*`` exactly ``TOP_LATENCY`` cycles after the
+first sample of frame *m* was at the ``adc`` ports (see :doc:`interface`).
+
+Polyphase filter
+----------------
+
+For input frame *m* and position *p* (0 to 1,023) the filter output is
+
+.. math::
+
+   y_m[p] = \mathrm{sat}_{16}\left(\left\lfloor
+   \frac{\sum_{t=0}^{T-1} c_t[p]\, x_{m-t}[p] + 128}{256}
+   \right\rfloor\right)
+
+where *T* is ``TAPS``, :math:`x_{m-t}[p]` is sample *p* of the frame *t*
+frames earlier (8-bit two's complement), and :math:`c_t[p]` is the 16-bit
+two's complement coefficient of tap *t* for position *p*, given on
+``win_coef[16t+15:16t]``. :math:`\mathrm{sat}_{16}` clips to -32,768 and
+32,767. Samples of frames older than those held (after a reset or a
+realignment) are whatever the delay memory holds; such spectra are invalid.
+
+The tap delay holds 8 samples a word in two ``fakeram_256x64`` macros, 512
+words, which is four frames. Sample *n* of the stream (counted from the frame
+counter's frame and position) is at word (128 *m* + *p* / 8) mod 512, byte
+*p* mod 8. With ``TAPS`` = 5 the word of frame *m* - 4 is read before the new
+word of frame *m* overwrites it.
+
+The packed FFT input is :math:`z_m[n] = y_m[2n] + j\, y_m[2n+1]`, *n* = 0 to
+511, one complex word every other cycle.
+
+FFT
+---
+
+The FFT is a 512-point radix-2\ :sup:`2` single-path delay feedback FFT,
+decimation in frequency, natural order in and bit-reversed order out, at one
+complex word every two cycles. Numerically it is defined stage by stage as
+below; the RTL and the reference model follow this definition bit for bit.
+
+Rounding is round half up: :math:`\mathrm{rnd}(v, s) = \lfloor (v +
+2^{s-1}) / 2^s \rfloor`, and :math:`\mathrm{rnd}(v, 0) = v`.
+:math:`\mathrm{sat}_w` clips to the *w*-bit two's complement range. Each
+operation is applied to the real and imaginary parts separately.
+
+The schedule ``fft_shift`` is sampled once per frame, when the frame's first
+complex word enters the FFT, and travels with the frame, so each frame is
+transformed with one schedule. Bit *s*-1 belongs to stage *s*.
+
+Stages come in pairs (1, 2), (3, 4), (5, 6), (7, 8), then stage 9 alone. For
+the pair starting at odd stage *s*, the block length is :math:`L = 2^{10-s}`
+(512, 128, 32, 8) and :math:`Q = L/4`. Within each block at base *b*, for
+*i* = 0 to *Q*-1, with :math:`x_k = x[b + i + kQ]`:
+
+Stage *s* (BF2I, span 2\ *Q*)
+  :math:`y_0 = x_0 + x_2,\ y_2 = x_0 - x_2,\ y_1 = x_1 + x_3,\ y_3 = x_1 - x_3`
+
+Stage *s* + 1 (BF2II, span *Q*)
+  :math:`y_3' = -j\,y_3` (real part :math:`\mathrm{Im}\,y_3`, imaginary part
+  :math:`\mathrm{sat}(-\mathrm{Re}\,y_3)`), then
+  :math:`z_0 = y_0 + y_1,\ z_1 = y_0 - y_1,\ z_2 = y_2 + y_3',\ z_3 = y_2 - y_3'`
+
+Twiddle after stage *s* + 1
+  :math:`z_k` is written back to position :math:`b + i + kQ` after
+  multiplication by :math:`W_L^{i\,r_k}` with :math:`r = (0, 2, 1, 3)`.
+
+Stage 9 is a radix-2 butterfly over neighbours, :math:`(x_0 + x_1, x_0 -
+x_1)`, with no twiddle.
+
+Word widths and scaling:
+
+======== ========== ==================================================
+Stage    Width      After the butterfly
+======== ========== ==================================================
+1        16 + 16    :math:`\mathrm{sat}_{16}(\mathrm{rnd}(v, 1 + \mathrm{fft\_shift}[0]))`
+2 to 9   18 + 18    :math:`\mathrm{sat}_{18}(\mathrm{rnd}(v, \mathrm{fft\_shift}[s-1]))`
+======== ========== ==================================================
+
+Stage 2 reads stage 1's 16-bit words sign-extended to 18 bits. Twiddles are
+16-bit two's complement with 14 fraction bits:
+:math:`W_{512}^e = (\lfloor 16384 \cos(2\pi e/512) + 0.5 \rfloor,
+\lfloor -16384 \sin(2\pi e/512) + 0.5 \rfloor)`, and :math:`W_L^{k} =
+W_{512}^{k \cdot 512 / L}`. A twiddle product is :math:`\mathrm{sat}_{18}(
+\mathrm{rnd}(a \cdot w, 14))` per part, where the complex product is formed
+at full precision before rounding. The FFT output is
+:math:`\mathrm{sat}_{16}(\mathrm{rnd}(v, 2))`.
+
+Output word *n* of a frame (*n* = 0 to 511) is bin :math:`k =
+\mathrm{bitrev}_9(n)`.
+
+Stage 1's delay is a ``fakeram7_256x32`` (16 + 16 bits), stage 2's a
+``fakeram7_128x64`` (18 + 18 bits in the low 36 bits). The delays of stages 3
+to 9 (127 words) are flip-flops behind a clock gate that runs at half rate.
+Each single-port memory alternates read and write cycles. Each complex
+multiplier uses two real multipliers over the two cycles of a word.
+
+Reorder
+-------
+
+The reorder writes FFT output in place into two ``fakeram7_256x32`` banks:
+bins 0 to 255 into bank 0 at address *k*, bins 256 to 511 into bank 1 at
+address *k* - 256. Bank 0 is written on FFT output cycles 0 mod 4, bank 1 on
+2 mod 4. It then reads channel pairs. Pair *j* is bins (*k*, 512 - *k*) with
+
+* *k* = 2 *j* for *j* = 0 to 127 (even pairs), and
+* *k* = 2 (*j* - 128) + 1 for *j* = 128 to 255 (odd pairs).
+
+Pair 0 is bins 0 and 256. A pair is one read from each bank: bank 0 at *k*,
+bank 1 at 256 - *k* (0 for pair 0). Even pairs are read from cycle 512 of
+the FFT output frame, odd pairs from cycle 1,024, one pair every four
+cycles. The read of pair *j* is fixed against the write of the FFT output so
+that pair 1 is read after its bins are written (2 cycles of margin) and pair
+255 before the next frame overwrites it (6 cycles of margin). The slice
+bench checks every channel of consecutive spectra, which covers both ends.
+
+Real-to-complex split
+---------------------
+
+For pair *j* with bins :math:`Z_k` and :math:`Z_m`, *m* = 512 - *k*, *k* =
+1 to 255:
+
+.. math::
+
+   A = Z_k + \overline{Z_m},\quad B = Z_k - \overline{Z_m},\quad
+   P = j\,W_{1024}^{k}\,B
+
+   X[k] = \mathrm{sat}_{16}(\mathrm{rnd}(2^{14} A - P, 15)),\quad
+   X[512-k] = \overline{\mathrm{sat}_{16}(\mathrm{rnd}(2^{14} A + P, 15))}
+
+where *P* is kept at full precision (:math:`W_{1024}^k` is 16 bits with 14
+fraction bits, rounded as the FFT's twiddles, with 1,024 in place of 512),
+and the conjugate of a saturated value negates its imaginary part with
+saturation. Pair 0 gives channel 0 as :math:`(\mathrm{sat}_{16}(\mathrm{Re}
+Z_0 + \mathrm{Im} Z_0), \mathrm{sat}_{16}(\mathrm{Re} Z_0 - \mathrm{Im}
+Z_0))`, which is DC in the real part and the Nyquist bin in the imaginary
+part, and channel 256 as :math:`\overline{Z_{256}}`.
+
+Each pair gives channel *k* and then channel 512 - *k*, one every other
+cycle, so a spectrum is 0, 256, 2, 510, 4, 508, ... 254, 258, 1, 511, 3,
+509, ... 255, 257. ``chan_first`` marks channel 0. ``chan_ovf`` is 1 with
+the last channel of a spectrum (257) when any value of that spectrum was
+saturated in the FFT's output rounding or in the split, and 0 on every other
+channel.
+
+Top datapath
+------------
+
+Crossbar
+  Four 4-to-1 selects pick the stream 1 and stream 2 of polarization A
+  (``S1a``, ``S2a``) and of B (``S1b``, ``S2b``) from any slice, as set in
+  XBAR. The hop from a slice's output register to the combiner's input
+  register is one cycle.
+
+Combiners
+  For each polarization and channel *c*,
+  :math:`U = \mathrm{sat}_{16}(S_1 + \mathrm{rnd}(W_u S_2, 14))` and
+  :math:`L = \mathrm{sat}_{16}(S_2 + \mathrm{rnd}(W_l S_1, 14))`, per part,
+  with the complex product at full precision. Weights are 16 + 16 bits with
+  14 fraction bits. Weights are read from the active bank at the pair's
+  address ahead of the data. A swap requested in BANK takes effect at the
+  next spectrum boundary at the combiners. Until then BANK shows the swap
+  as pending and standby writes are answered BUSY.
+
+Accumulators
+  One per sideband (USB and LSB). For channel *c*, with *A* and *B* the two
+  polarizations' outputs for that sideband, the products are
+  :math:`|A|^2`, :math:`|B|^2`, :math:`\mathrm{Re}(A\bar B)` and
+  :math:`\mathrm{Im}(A\bar B)`, at full precision (33 bits). Each is shifted
+  right arithmetically by ACC_SHIFT, saturated to 32 bits, and added to its
+  sum with saturation to 32 bits. The first accepted spectrum of an
+  integration writes the products instead of adding them.
+
+Noise tagging
+  A frame is *on* if ``flag_noise_in`` was 1 for every one of its samples,
+  *off* if 0 for every one, and *mixed* otherwise (a frame ended short counts
+  the samples it had). A spectrum is *on* or *off* if all ``TAPS`` frames
+  that fed it (frames *m* - ``TAPS`` + 1 to *m*) are, and *mixed* otherwise.
+  ``flag_noise_out`` gives the tag of the spectrum leaving (00 off, 01 on,
+  10 mixed) on every cycle of its 1,024.
+
+Invalid spectra
+  An invalidating event is the end of a core reset, a realignment, the end
+  of a BIST run, a write to FFT_SHIFT or a committed write to a window
+  memory. At such an event, every spectrum that has not yet begun to leave
+  on ``sb_*`` becomes invalid, and so does the spectrum of each of the next
+  ``TAPS`` + 1 input frames after the frame in progress. Since a frame's
+  spectrum begins to leave ``TOP_LATENCY`` cycles after the frame begins,
+  an event invalidates at least ``TAPS`` + 2 spectra. An invalid spectrum is
+  never accumulated, and ``sb_valid`` stays 0 for every one of its channels.
+  ``flag_frame_out`` and ``flag_noise_out`` still mark it.
+
+Integration
+  Writing ACC_CTRL with START = 1 starts an integration at the next
+  spectrum boundary at the accumulators, with the ACC_COUNT, ACC_SHIFT and
+  noise selection that ACC_CTRL and the registers hold at that moment. A
+  spectrum is *accepted* when it is valid, not mixed, matches the noise
+  selection (either state, on only, off only), and the integration is
+  running. The first accepted spectrum writes, the others add. When the
+  number accepted reaches ACC_COUNT, the integration stops and its sums are
+  held until the next start. ACC_STATUS gives running, done and the number
+  accepted. A start while an integration runs restarts it.
+
+Register ring node
+------------------
+
+The node sits on a byte-wide ring in the ``ring_clk`` domain. A message is
+exactly eight consecutive bytes with ``ring_in_valid`` = 1, and messages are
+separated by at least one idle cycle. The bytes are command, hop count,
+address high, address low, then data bits 31:24, 23:16, 15:8 and 7:0. The
+node drops a message of any other length. After its reset ends it waits for
+an idle cycle before it takes a message, so framing recovers from a reset or
+a cut message.
+
+A request (command bit 7 = 0) whose hop count is zero is taken, executed and
+replaced by its response. Other requests are forwarded with the hop count
+decremented, and responses (bit 7 = 1) are forwarded unchanged. The node
+forwards a message only after it has seen its idle cycle, so a message
+leaves at least nine cycles after its first byte arrived.
+
+The node runs one request at a time. A request that arrives while one is in
+progress is answered BUSY at once. A response needs an output slot of nine
+cycles. Since a taken request leaves its own slot free but its response is
+ready only later, the node holds up to two messages waiting to leave (one
+forwarded message and one response, or two forwarded messages). The
+response is sent in the first free slot, and forwarded traffic waits one
+slot behind it. The next request taken by this node frees that slot again.
+With messages arriving back to back, no message is lost.
+
+The node reaches the control registers and memories through a request and
+acknowledge handshake with two-stage synchronizers in each direction. The
+address, command and data are held stable while the request is high, and
+the read data and status while the acknowledge is high. A synchronized copy
+of the core reset port tells the node when the core is in reset.
+
+TAP and memory BIST
+-------------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register:
+
+=========== ====== =========== ================================================
+Instruction Code   Register    Function
+=========== ====== =========== ================================================
+IDCODE      0001   32 bits     identification, 0x1AED0001
+MBIST_RUN   0010   1 bit       Update-IR starts every BIST engine
+MBIST_STATUS 0011  41 bits     done and fail bits (see :doc:`interface`)
+BYPASS      1111   1 bit       bypass; every other code also selects it
+=========== ====== =========== ================================================
+
+The instruction register captures 0101. ``tdo`` and ``tdo_en`` change on the
+falling edge of ``tck``. ``tdo_en`` is 1 in Shift-IR and Shift-DR.
+
+There is one march C- engine in each slice (six macros, one after another)
+and one at the top (8 + ``TAPS`` macros, one after another). All run on
+``core_clk`` at speed through the multiplexer in front of each macro. The
+march is up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0),
+with all-zero and all-one words. A macro's fail bit is set when any read
+differs from the expected word. Start and status cross between ``tck`` and
+``core_clk`` through synchronizers: the start is a toggle, the done bits are
+synchronized, and the fail bits are read only once the done bits are set.
+While BIST runs the host's memory accesses are answered BUSY. After a run
+the memories hold test data: the host reloads the window memories and both
+weight banks and resets the core before streaming.
+
+Scan
+----
+
+Every flip-flop of the ``core_clk`` and ``ring_clk`` domains is a scan
+flip-flop, except the reset synchronizers. The TAP is left out, because it
+must keep working while scan is loaded. Each slice has 12 chains, stitched
+by placement and identical in all four copies. Each of the 48 top chains is
+one slice chain followed by a top segment of about a 48th of the top's
+flip-flops. A negative-level lockup latch sits wherever a chain passes from
+one clock tree to another. Clock gates take their test enable from
+``scan_en``.
