@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below gives the failing case, its severity, the fix (or why there is
+none) and the test or run that covers it. The status column says whether
+that test or run exists and passes today; see the README for the commit.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lockup latch on ``core_clk`` feeds a ``ring_clk`` scan flip-flop's
+       scan input. Its setup check does not depend on ``scan_en``, so in
+       ``func`` it is timed between unrelated clocks and fails. In ``shift``
+       and ``capture`` the reset bypass feeds the raw reset port to the logic.
+     - serious
+     - Every path between the asynchronous clocks, scan paths through lockup
+       latches included, is bounded by ``set_max_delay
+       -ignore_clock_latency`` of one destination period with
+       ``set_false_path -hold`` in ``func``, ``mbist`` and ``capture``. In
+       ``shift`` both scanned clocks are one tester clock and are timed
+       together. Reset ports are bounded in every mode, and the test modes
+       get crossing entries of their own.
+     - signoff ``constrained`` and ``crossings`` in all four modes
+   * - R2
+     - A core reset released in step with the frame counter restarts the
+       delay-line pointer over old words, so the first spectra are garbage
+       but tagged clean, and an integration started at once takes them.
+     - serious
+     - The end of a core reset, a realignment and the end of a BIST run are
+       invalidating events: every spectrum that has not begun to leave and
+       the next ``TAPS`` + 1 frames' spectra are invalid and never
+       accumulated. After BIST the host reloads the window and weights.
+     - top bench, core reset run (integration started right after reset)
+   * - R3
+     - A ring reset during byte 2 of back-to-back messages shifts every later
+       message, and a misread hop count of zero executes a random command.
+     - serious
+     - A message is exactly eight consecutive valid bytes with an idle cycle
+       after it. Any other length is dropped, and after its reset the node
+       waits for an idle cycle.
+     - top bench, ring reset run (mid-message reset, short message, good
+       request)
+   * - R4
+     - A standby weight write between a swap request and the spectrum
+       boundary lands in the bank about to go active and is answered OK.
+     - serious
+     - A swap-pending status bit, and standby writes answered BUSY while it
+       is set.
+     - top bench, swap run
+   * - R5
+     - TDO changes on the falling edge, so a budget counted to the next
+       rising edge leaves nothing outside.
+     - serious
+     - ``tdo`` and ``tdo_en`` are timed from the falling edge with half a
+       period outside (``set_output_delay -clock_fall``).
+     - signoff ``slack`` on the TAP outputs in every mode, and the TAP
+       bench checks that TDO changes only after falling edges
+   * - R6
+     - An on-only integration counted in elapsed spectra adds its first
+       spectrum to old sums and sums a number of spectra that depends on
+       the start phase.
+     - serious
+     - The first accepted spectrum writes, the count is of accepted spectra,
+       and a read-only counter gives the number accepted.
+     - top bench, noise run (on-only and off-only at several phases)
+   * - R7
+     - Products formed inside one polarization's combiner cannot give
+       A times B conjugate.
+     - serious
+     - Accumulators per sideband take both polarizations: power of A, power
+       of B, and A times B conjugate. IF cross power for calibration is
+       reached through the crossbar with zero weights.
+     - top bench, workload run (calibration and science integrations
+       against the model)
+   * - R8
+     - On a 50 um checkerboard each rail's bumps are 71 um apart, and the
+       top's drop was estimated at 2.5 to 3.2% against a 1.8% share.
+     - serious
+     - Shares of 0.3% (slice) and 2.1% (top); bumps are feed points under
+       each pad; straps sized from an IR run at the first top floorplan.
+     - signoff ``ir`` at both levels, and the early top IR run in runs/
+   * - R9
+     - Memories with every pin on one side edge cannot face the logic from
+       the south edge without a turn that the placer does not offer.
+     - serious
+     - Memories stand upright (R0 or MY) with the pin edge facing the logic
+       across about 10 um.
+     - floorplan check in CI, clean global route
+   * - R10
+     - A 110 um slice would run at 55 to 61% utilization.
+     - serious
+     - s = sqrt(area / 0.54) from the scan-inserted netlist, H = 2 s + 37
+       um, W = 1.4 H, fixed once ``TAPS`` is set.
+     - utilization figure of the floorplan check at global placement
+   * - R11
+     - A per-channel overflow bit cannot pass the reorder, whose word is
+       full.
+     - minor
+     - ``chan_ovf`` is per spectrum, with its last channel.
+     - slice bench, full-scale run; top bench, full-scale run
+   * - R12
+     - The reorder's read phase has margins of 2 and 6 cycles at pairs 1
+       and 255.
+     - minor
+     - The specification fixes the read phase.
+     - slice bench, every channel of consecutive spectra against the model
+   * - R13
+     - ``TAPS`` is used at both levels.
+     - minor
+     - One package for both; the window memory count, ``win_coef`` width,
+       noise-tag span, BIST width and invalid count follow it.
+     - signoff ``design`` at both levels after any change of ``TAPS``
+   * - R14
+     - Choosing ``TAPS`` by cell count looks like logic added to reach a
+       size.
+     - none
+     - No change: 3 to 5 taps are allowed after trial synthesis, and a tap
+       changes the filter's channel isolation, so it serves the function.
+     - none needed
+   * - R15
+     - A core reset between the words of a staging write commits zeros.
+     - minor
+     - The commit is refused unless every other word was written since the
+       last commit, and a reset clears the flags.
+     - top bench, core reset run (reset between staging writes)
+   * - R16
+     - Full-scale cross products overflow a signed 32-bit word at shift 0.
+     - minor
+     - Every product and sum saturates.
+     - top bench, full-scale run at shift 0
+   * - R17
+     - The top's estimate of 16,000 cells is likely low.
+     - minor
+     - No change until the first synthesis counts it; the ceiling in the
+       limits is twice the estimate.
+     - cell count of the first top synthesis in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Messages may come every nine ring cycles with no back-pressure. A
+       node that takes a request has its response ready only after the core
+       handshake, when the next forwarded message is due, so one of them is
+       lost or both merge into a wrong length.
+     - serious
+     - The node holds up to two messages waiting to leave. The response
+       goes into the first free slot and forwarded traffic waits one slot
+       behind it; the next request taken frees the slot.
+     - top bench, ring traffic run (back-to-back traffic for other nodes
+       with a request for this node among it)
+   * - S2
+     - A write to FFT_SHIFT shortly before a spectrum boundary, followed by
+       an integration start, accepts a spectrum whose bins were computed
+       partly with the old schedule; a window write leaves a frame filtered
+       with mixed coefficients.
+     - serious
+     - The FFT samples its schedule once per frame and carries it with the
+       frame. A write to FFT_SHIFT and a committed window write are
+       invalidating events.
+     - top bench, configuration run (writes while streaming, then an
+       integration)
+   * - S3
+     - A reset synchronizer's output falls asynchronously into flip-flops
+       with synchronous reset. A ring reset just before the edge that raises
+       a write request can clear the address registers but not the request,
+       and the core then writes a wrong word.
+     - serious
+     - Each synchronizer is followed by two plain flip-flops, so the reset
+       seen by the domain is asserted and released on a clock edge. The
+       core samples address and data only once the synchronized request is
+       seen, a whole ring cycle after they were set.
+     - design (``dbe_reset_sync``); top bench, ring reset run
+   * - S4
+     - Invalid spectra still pass to the sideband outputs with nothing to
+       mark them, so a receiver takes them as clean.
+     - serious
+     - ``sb_valid`` stays 0 for every channel of an invalid spectrum,
+       including one cut short by a realignment.
+     - top bench, resync and reset runs (``sb_valid`` checked on every
+       channel)
