@@ -53,8 +53,8 @@ Latency
 =============== ======= ==========================================================
 Constant        Cycles  From, to
 =============== ======= ==========================================================
-SLICE_LATENCY   1600    ``samp_frame`` at a slice input to its ``chan_first``
-TOP_LATENCY     1608    first sample of a frame at ``adc*_data`` to channel 0 of its spectrum on ``sb_*``
+SLICE_LATENCY   1586    ``samp_frame`` at a slice input to its ``chan_first``
+TOP_LATENCY     1595    first sample of a frame at ``adc*_data`` to channel 0 of its spectrum on ``sb_*``
 =============== ======= ==========================================================
 
 Slice ports

@@ -219,9 +219,10 @@ address *k* - 256. Bank 0 is written on FFT output cycles 0 mod 4, bank 1 on
 Pair 0 is bins 0 and 256. A pair is one read from each bank: bank 0 at *k*,
 bank 1 at 256 - *k* (0 for pair 0). Even pairs are read from cycle 512 of
 the FFT output frame, odd pairs from cycle 1,024, one pair every four
-cycles. The read of pair *j* is fixed against the write of the FFT output so
-that pair 1 is read after its bins are written (2 cycles of margin) and pair
-255 before the next frame overwrites it (6 cycles of margin). The slice
+cycles. The read phase is fixed against the write of the FFT output. The tightest
+cases are the first odd pair (bins 1 and 511, pair 128), read a few cycles
+after bin 511 is written, and the last pair (bins 255 and 257, pair 255),
+read a few cycles before the next frame overwrites bin 257. The slice
 bench checks every channel of consecutive spectra, which covers both ends.
 
 Real-to-complex split
@@ -299,6 +300,15 @@ Invalid spectra
   an event invalidates at least ``TAPS`` + 2 spectra. An invalid spectrum is
   never accumulated, and ``sb_valid`` stays 0 for every one of its channels.
   ``flag_frame_out`` and ``flag_noise_out`` still mark it.
+
+Cut spectra
+  A realignment, and every cycle of a BIST run, also cut the spectrum that
+  is leaving at that moment: the slices drop the frame in their FFT, so the
+  spectrum's later channels are stale. Its channels from the event on leave
+  with ``sb_valid`` = 0 and are not accumulated. If that spectrum was being
+  accumulated, the integration restarts: the accepted count returns to 0
+  and the next accepted spectrum writes every sum. While BIST runs, no
+  channel leaves with ``sb_valid`` = 1.
 
 Integration
   Writing ACC_CTRL with START = 1 starts an integration at the next

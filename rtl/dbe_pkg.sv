@@ -22,10 +22,10 @@ package dbe_pkg;
   localparam int ALL_MACROS = 4 * SLICE_MACROS + TOP_MACROS;
 
   // Cycles from samp_frame at a slice input to chan_first of that frame's spectrum at its output
-  localparam int SLICE_LATENCY = 1600;
+  localparam int SLICE_LATENCY = 1586;
 
   // Cycles from the first sample of a frame at the adc ports to channel 0 of its spectrum on sb_*
-  localparam int TOP_LATENCY = 1608;
+  localparam int TOP_LATENCY = SLICE_LATENCY + 9;
 
   // Host memory classes on the datapath's access port
   localparam logic [1:0] MEM_WINDOW = 2'd0;
