@@ -2,7 +2,7 @@
 package dbe_pkg;
 
   // Filter taps: planned 4, 3 to 5 allowed
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // Frame and spectrum
   localparam int FRAME_LEN = 1024;

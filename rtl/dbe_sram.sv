@@ -49,8 +49,10 @@ module dbe_sram #(
         .rd_out (rdata)
       );
     end else if (DEPTH == 128 && WIDTH == 36) begin : g_128x64
-      // The kit's only 128-word memory is 64 bits wide
+      // The kit's only 128-word memory is 64 bits wide; bits 63:36 are never written
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [63:0] macro_rdata;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       fakeram7_128x64 u_macro (
         .clk    (clk),
