@@ -3,7 +3,7 @@ Aoede-DBE interface
 
 This page gives what is seen at the ports and through the register ring,
 enough to verify the design from. The behaviour behind it is in
-:doc:`spec`. Complex words put the real part in bits 31:16 and the imaginary
+the specification (*Aoede-DBE specification*). Complex words put the real part in bits 31:16 and the imaginary
 part in bits 15:0, both two's complement.
 
 Top ports
@@ -174,7 +174,7 @@ Control and status registers
 ======= ========== ==== ======== ============================================
 Address Name       R/W  Reset    Fields
 ======= ========== ==== ======== ============================================
-0x0000  VERSION    R    0xAED001 + TAPS in bits 7:0 (0xAED00104)
+0x0000  VERSION    R    fixed    31:8 0xAED001, 7:0 TAPS (0xAED00103 with three taps)
 0x0001  XBAR       RW   0xE4     1:0 S1a, 3:2 S2a, 5:4 S1b, 7:6 S2b: slice numbers
 0x0002  FFT_SHIFT  RW   0x1FF    8:0 schedule; a write is an invalidating event
 0x0003  ACC_SHIFT  RW   0        4:0 right shift of products
@@ -214,18 +214,18 @@ TAP registers
 IDCODE is 0x1AED0001 (version 1, part 0xAED0, manufacturer field 0). The
 manufacturer field is left 0 for the chip's integrator to set.
 
-MBIST_STATUS is shifted out least significant bit first. With ``TAPS`` = 4
-it is 41 bits:
+MBIST_STATUS is shifted out least significant bit first. With ``TAPS`` = 3
+it is 40 bits:
 
 ========= ======================================================
 Bits      Content
 ========= ======================================================
 4:0       done bits: top engine, then slices 0 to 3
-16:5      top fail bits, one per macro (8 + TAPS)
-22:17     slice 0 fail bits
-28:23     slice 1 fail bits
-34:29     slice 2 fail bits
-40:35     slice 3 fail bits
+15:5      top fail bits, one per macro (8 + TAPS)
+21:16     slice 0 fail bits
+27:22     slice 1 fail bits
+33:28     slice 2 fail bits
+39:34     slice 3 fail bits
 ========= ======================================================
 
 Top macro order: window taps 0 to ``TAPS``-1, weights A bank 0, A bank

@@ -16,7 +16,7 @@ The design is built in ASAP7 as two levels. The channelizer slice
 (``dbe_slice``) is hardened once and placed four times. The top
 (``dbe_top``) holds the slices, the crossbar, the sideband combiners, the
 accumulators, the register ring node, the control registers, the TAP and the
-memory BIST. Ports, registers and memory maps are in :doc:`interface`.
+memory BIST. Ports, registers and memory maps are in the interface document (*Aoede-DBE interface*).
 
 .. contents::
    :local:
@@ -112,7 +112,7 @@ Each slice emits exactly 512 channels every 1,024 cycles, one every other
 cycle, and all four slices are cycle-aligned. The crossbar, combiners and
 output registers add a fixed latency. The first channel of the spectrum of
 input frame *m* leaves on ``sb_*`` exactly ``TOP_LATENCY`` cycles after the
-first sample of frame *m* was at the ``adc`` ports (see :doc:`interface`).
+first sample of frame *m* was at the ``adc`` ports (see the interface document (*Aoede-DBE interface*)).
 
 Polyphase filter
 ----------------
@@ -358,14 +358,15 @@ TAP and memory BIST
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register:
 
-=========== ====== =========== ================================================
-Instruction Code   Register    Function
-=========== ====== =========== ================================================
-IDCODE      0001   32 bits     identification, 0x1AED0001
-MBIST_RUN   0010   1 bit       Update-IR starts every BIST engine
-MBIST_STATUS 0011  41 bits     done and fail bits (see :doc:`interface`)
-BYPASS      1111   1 bit       bypass; every other code also selects it
-=========== ====== =========== ================================================
+============ ====== =========== ================================================
+Instruction  Code   Register    Function
+============ ====== =========== ================================================
+IDCODE       0001   32 bits     identification, 0x1AED0001
+MBIST_RUN    0010   1 bit       Update-IR starts every BIST engine
+MBIST_STATUS 0011   5 + 32 +    done and fail bits (see the interface document)
+                    TAPS bits
+BYPASS       1111   1 bit       bypass; every other code also selects it
+============ ====== =========== ================================================
 
 The instruction register captures 0101. ``tdo`` and ``tdo_en`` change on the
 falling edge of ``tck``. ``tdo_en`` is 1 in Shift-IR and Shift-DR.
