@@ -75,6 +75,7 @@ module dbe_datapath
 );
 
   logic                    invalidate;
+  logic                    cut;
   logic [9:0]              position;
   logic                    frame_ended;
   logic                    ended_invalid;
@@ -141,6 +142,7 @@ module dbe_datapath
     .window_commit    (window_issue && host_we),
     .bist_active      (bist_active),
     .invalidate       (invalidate),
+    .cut              (cut),
     .position         (position),
     .frame_ended      (frame_ended),
     .ended_invalid    (ended_invalid),
@@ -180,6 +182,7 @@ module dbe_datapath
     .ended_invalid (ended_invalid),
     .ended_tag     (ended_tag),
     .invalidate    (invalidate),
+    .cut           (cut),
     .invalid_ahead (invalid_ahead),
     .invalid_left  (invalid_left),
     .chan_valid    (chan_valid),
@@ -283,6 +286,7 @@ module dbe_datapath
     .boundary_valid(boundary_valid),
     .boundary_tag  (boundary_tag),
     .sb_valid      (sb_valid),
+    .cut           (cut),
     .out_pair      (out_pair),
     .out_second    (out_second),
     .out_last      (out_last),

@@ -23,6 +23,7 @@ module dbe_frame_ctrl
   input  logic              window_commit,
   input  logic              bist_active,
   output logic              invalidate,
+  output logic              cut,
 
   // Position of the sample in the input register
   output logic [9:0]        position,
@@ -104,16 +105,20 @@ module dbe_frame_ctrl
     end
   end
 
-  // Invalidating events
+  // Invalidating events and cuts
   // Every cycle of a BIST run counts as an event, not only its end, because
-  // the window and weight macros answer the engine while it runs.
+  // the window and weight macros answer the engine while it runs. A
+  // realignment or a BIST cycle also cuts the spectrum that is leaving, since
+  // the slices drop the frame in their FFT.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bist_q     <= 1'b0;
       invalidate <= 1'b0;
+      cut        <= 1'b0;
     end else begin
       bist_q     <= bist_active;
       invalidate <= realign || fft_shift_written || window_commit || bist_active || bist_q;
+      cut        <= realign || bist_active;
     end
   end
 

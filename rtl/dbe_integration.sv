@@ -14,6 +14,7 @@ module dbe_integration
   input  logic                 boundary_valid,
   input  logic [1:0]           boundary_tag,
   input  logic                 sb_valid,
+  input  logic                 cut,
   input  logic [7:0]           out_pair,
   input  logic                 out_second,
   input  logic                 out_last,
@@ -62,6 +63,7 @@ module dbe_integration
   logic                   accept_current;
   logic                   first_current;
   logic                   finish_current;
+  logic                   restart;
   logic [SHIFT_STAGE-1:0] begin_delay;
 
   logic [WRITE_STAGE:1]   go;
@@ -89,6 +91,13 @@ module dbe_integration
   assign accept  = boundary && enabled_now && boundary_valid && match;
   assign reached = (accepted_now + 16'd1 >= target_now);
 
+  // Restart after a cut
+  // A cut restarts the integration only while channels of the accepted
+  // spectrum are still to leave. In a boundary cycle the channels to come
+  // belong to the next spectrum, and while out_last is 1 the last channel has
+  // already left.
+  assign restart = cut && accept_current && !boundary && !out_last;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       start_pending  <= 1'b0;
@@ -108,8 +117,15 @@ module dbe_integration
         first_current  <= (accepted_now == 16'd0);
         finish_current <= accept && reached;
         enabled        <= enabled_now && !(accept && reached);
-      end else if (acc_start) begin
-        finish_current <= 1'b0;
+      end else begin
+        if (acc_start) begin
+          finish_current <= 1'b0;
+        end
+        // The rest of a cut spectrum leaves invalid, so its accept and finish
+        // flags can stay as they are.
+        if (restart) begin
+          enabled <= 1'b1;
+        end
       end
 
       if (begin_now) begin
@@ -130,6 +146,8 @@ module dbe_integration
       end else begin
         if (accept) begin
           acc_accepted <= accepted_now + 16'd1;
+        end else if (restart) begin
+          acc_accepted <= 16'd0;
         end
         if (go[WRITE_STAGE] && finish[WRITE_STAGE]) begin
           acc_running <= 1'b0;

@@ -16,6 +16,7 @@ module dbe_spectrum_ctrl
   input  logic                 ended_invalid,
   input  logic [1:0]           ended_tag,
   input  logic                 invalidate,
+  input  logic                 cut,
   input  logic [3:0]           invalid_ahead,
   output logic [3:0]           invalid_left,
 
@@ -221,6 +222,9 @@ module dbe_spectrum_ctrl
   assign boundary_tag   = next_present ? next_tag : TAG_MIXED;
 
   // Output flags
+  // A cut drops the rest of the spectrum at the output registers. At a boundary
+  // the new spectrum is already invalid, because every cut is also an
+  // invalidating event.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_invalid    <= 1'b1;
@@ -236,8 +240,10 @@ module dbe_spectrum_ctrl
       if (boundary) begin
         out_invalid    <= !boundary_valid;
         flag_noise_out <= boundary_tag;
+      end else if (cut) begin
+        out_invalid    <= 1'b1;
       end
-      sb_valid       <= !out_position[0] && (boundary ? boundary_valid : !out_invalid);
+      sb_valid       <= !out_position[0] && (boundary ? boundary_valid : !out_invalid && !cut);
       flag_frame_out <= boundary;
       if (!out_position[0]) begin
         sb_chan <= channel(out_position[9:1]);

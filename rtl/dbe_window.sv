@@ -31,6 +31,8 @@ module dbe_window
   output logic [TAPS-1:0][63:0]     bist_rdata
 );
 
+  localparam int TAP_SLOTS = 2 ** $clog2(TAPS);
+
   logic                   read_now;
   logic                   word_load;
   logic [TAPS-1:0]        ce_q;
@@ -41,6 +43,7 @@ module dbe_window
   logic [TAPS-1:0][63:0]  word_q;
   logic                   host_read_1;
   logic                   host_read_2;
+  logic [TAP_SLOTS-1:0][63:0] host_words;
 
   // Read slot
   // Position 4w + 1 reads word w + 1, which reaches the word register as the
@@ -116,9 +119,16 @@ module dbe_window
     end
   end
 
+  // The decoder never sends a tap number past TAPS, but the read must still be
+  // defined for one, so those slots read zero.
+  always_comb begin
+    host_words           = '0;
+    host_words[TAPS-1:0] = rdata;
+  end
+
   always_ff @(posedge core_clk) begin
     if (host_read_2) begin
-      host_rdata <= rdata[host_tap[$clog2(TAPS)-1:0]][32*host_half +: 32];
+      host_rdata <= host_words[host_tap[$clog2(TAPS)-1:0]][32*host_half +: 32];
     end
   end
 
