@@ -44,7 +44,10 @@ scan_out           out 48    shift     scan chain outputs
 
 The sideband outputs carry one channel every other cycle. ``sb_chan``,
 ``flag_frame_out`` and ``flag_noise_out`` are driven for every channel of
-every spectrum; ``sb_valid`` is 1 only on channel cycles of valid spectra.
+every spectrum; ``sb_valid`` is 1 only on channel cycles of valid spectra, and not on
+the channels of a spectrum after it was cut (see the specification). The
+real and imaginary halves of a ``sb_*`` word are both settled only in the
+cycle that carries the channel.
 ``flag_frame_out`` is 1 on the cycle that carries channel 0.
 
 Latency
@@ -136,7 +139,8 @@ Range           Content                              Access
 0x4000..0x4FFF  accumulations                        read only
 =============== ==================================== ==========================
 
-Other addresses answer ERROR.
+Other addresses answer ERROR, and so do window addresses of taps at or
+above ``TAPS``.
 
 Window memory address: 0x1000 + 512 *t* + 2 *w* + *h* for tap *t* (0 to
 ``TAPS``-1), word *w* (0 to 255) and half *h*. Word *w* holds the

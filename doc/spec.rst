@@ -174,6 +174,7 @@ Stage *s* + 1 (BF2II, span *Q*)
 Twiddle after stage *s* + 1
   :math:`z_k` is written back to position :math:`b + i + kQ` after
   multiplication by :math:`W_L^{i\,r_k}` with :math:`r = (0, 2, 1, 3)`.
+  The product takes stage *s* + 1's words after that stage's rounding.
 
 Stage 9 is a radix-2 butterfly over neighbours, :math:`(x_0 + x_1, x_0 -
 x_1)`, with no twiddle.
@@ -288,7 +289,9 @@ Noise tagging
   the samples it had). A spectrum is *on* or *off* if all ``TAPS`` frames
   that fed it (frames *m* - ``TAPS`` + 1 to *m*) are, and *mixed* otherwise.
   ``flag_noise_out`` gives the tag of the spectrum leaving (00 off, 01 on,
-  10 mixed) on every cycle of its 1,024.
+  10 mixed) on every cycle of its 1,024. After a core reset the first
+  sample at the ports is position 0 of frame 0, and frames from before the
+  reset count as mixed.
 
 Invalid spectra
   An invalidating event is the end of a core reset, a realignment, the end
@@ -300,6 +303,11 @@ Invalid spectra
   an event invalidates at least ``TAPS`` + 2 spectra. An invalid spectrum is
   never accumulated, and ``sb_valid`` stays 0 for every one of its channels.
   ``flag_frame_out`` and ``flag_noise_out`` still mark it.
+
+  A frame pulse at the ports in cycle *p* that realigns the counter acts as
+  an event in cycle *p* + 1 at the datapath: channels reaching ``sb_*`` from
+  cycle *p* + 3 on belong to the new rule. Register and memory writes act
+  within a few cycles of their commit in the core.
 
 Cut spectra
   A realignment, and every cycle of a BIST run, also cut the spectrum that
@@ -351,7 +359,11 @@ The node reaches the control registers and memories through a request and
 acknowledge handshake with two-stage synchronizers in each direction. The
 address, command and data are held stable while the request is high, and
 the read data and status while the acknowledge is high. A synchronized copy
-of the core reset port tells the node when the core is in reset.
+of the core domain's own reset tells the node when the core is in reset. A
+core reset of at least two ``ring_clk`` periods is always seen: a request
+whose handshake it overlaps is answered ERROR, or OK with the data read
+before the reset. A request answered BUSY, ERROR or REFUSED changes
+nothing, the staging register included, so the host can simply repeat it.
 
 TAP and memory BIST
 -------------------
@@ -368,7 +380,10 @@ MBIST_STATUS 0011   5 + 32 +    done and fail bits (see the interface document)
 BYPASS       1111   1 bit       bypass; every other code also selects it
 ============ ====== =========== ================================================
 
-The instruction register captures 0101. ``tdo`` and ``tdo_en`` change on the
+The instruction register captures 0101. Every Update-IR that loads
+MBIST_RUN starts a run, so loading it again restarts the engines; its data
+register captures 0. A TAP reset never starts a run, and a start while the
+core is in reset is dropped. ``tdo`` and ``tdo_en`` change on the
 falling edge of ``tck``. ``tdo_en`` is 1 in Shift-IR and Shift-DR.
 
 There is one march C- engine in each slice (six macros, one after another)
