@@ -23,6 +23,22 @@ sdc = ["constraints/dbe_slice.sdc"]
 name = "capture"
 sdc = ["constraints/dbe_slice.sdc"]
 
+# Port budgets of the slice's share of each one-cycle hop at the top; the
+# specification gives the slice none, so they follow its constraints.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/dbe_mem_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
