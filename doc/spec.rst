@@ -248,6 +248,11 @@ Z_0 + \mathrm{Im} Z_0), \mathrm{sat}_{16}(\mathrm{Re} Z_0 - \mathrm{Im}
 Z_0))`, which is DC in the real part and the Nyquist bin in the imaginary
 part, and channel 256 as :math:`\overline{Z_{256}}`.
 
+A frame ended short by a realignment gives no spectrum: the slice emits no
+``chan_first`` for it and ``chan_valid`` stays 0 where its channels would
+have been. A slice counts its own frames from the first cycle after its
+reset and runs on without ``samp_frame``, as the top's counter does.
+
 Each pair gives channel *k* and then channel 512 - *k*, one every other
 cycle, so a spectrum is 0, 256, 2, 510, 4, 508, ... 254, 258, 1, 511, 3,
 509, ... 255, 257. ``chan_first`` marks channel 0. ``chan_ovf`` is 1 with
