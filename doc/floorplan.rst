@@ -7,9 +7,10 @@ corners meet in the middle. The top is a 1.4:1 rectangle with the window
 memories in a west column, the weight and accumulation memories in an east
 region under the PLL keep-out, and the ring, TAP and scan ports in a south
 strip. This page derives the sizes and margins from the netlists, so that a
-new netlist can be laid out by the same rules. The scripts that apply them
-are in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level
-to them.
+new netlist is laid out by the same rules. The scripts that apply them are
+in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level to
+them. The figures come from runs ``slice-route-1`` and ``top-place-3`` (see
+``runs/``), on the RTL of commit ``a7fd30a`` with ``TAPS`` = 3.
 
 Slice
 -----
@@ -18,8 +19,8 @@ Outline
 ~~~~~~~
 
 The slice is square, sized so that cells, taps and macros fill 54% of the
-core at global placement. We size it from the scan-inserted netlist, since
-the swap to SDFH adds about a quarter to every flip-flop:
+core. We size it from the scan-inserted netlist, since the swap to SDFH adds
+about a quarter to every flip-flop:
 
 .. math::
 
@@ -28,56 +29,58 @@ the swap to SDFH adds about a quarter to every flip-flop:
 The tap area is counted as one tap cell every 25 um of each row plus the two
 end caps, which two passes of the formula settle. The core side is then
 rounded to a whole pair of rows (0.54 um), so that both core edges end on a
-ground rail, and the die adds a margin of 2.16 um on each side for the pins.
-The rounding moves the utilization by at most half a point.
-
-With the netlist of run ``slice-place-1`` (see ``runs/``):
+ground rail, and the die adds 2.16 um on each side for the pins. The
+rounding moves the utilization by at most half a point, and placement adds
+its repair buffers on top.
 
 =========================== ==============
 Item                        Value
 =========================== ==============
-Cells after the scan swap   5,103.0 um2
+Cells after the scan swap   4,939.2 um2
 Macros (six)                2,819.0 um2
 Taps and end caps           74.2 um2
-Core side                   122.04 um
-Die side                    126.36 um
-Utilization at floorplan    53.69%
+Core side                   120.42 um
+Die side                    124.74 um
+Utilization at floorplan    54.01%
 Utilization after placement 54.74%
 =========================== ==============
-
-The plan expected 111 to 117 um for about 24,000 cells. This netlist has
-29,242 cells, so the slice and with it the top outline are larger until
-``TAPS`` is settled.
 
 Macros
 ~~~~~~
 
 Every memory has all its signal pins on its west edge in M4, so it must
 stand upright, R0 or MY, and we turn it so that the pin edge faces the
-logic. Each pin edge has a channel of 10 um in front of it that no other
-macro enters, and rows stop 2 um from every macro.
+logic. Each pin edge has a channel of at least 10 um in front of it that no
+other macro enters, and rows stop 2 um from every macro.
 
 ========================= ============== ============= =====================
 Macro                     Place          Orientation   Pin edge faces
 ========================= ============== ============= =====================
 Tap delay 0 and 1         west, top      MY            east, into the core
 FFT stage 2 (128x64)      west, bottom   MY            east, into the core
-FFT stage 1 (256x32)      south, first   MY            east, 10 um channel
-Reorder banks 0 and 1     south          MY            east, 10 um channels
+FFT stage 1 (256x32)      south, first   MY            east, 13 um channel
+Reorder banks 0 and 1     south          MY            east, 13 um channels
 ========================= ============== ============= =====================
 
-The west column holds 2 x 42 + 21.6 = 105.6 um of memories, which fits a
-core of 105.6 um or more. On a smaller core the FFT stage 2 memory leaves the
-column and joins the south row after stage 1, and the row then spans 98.5 um
-plus its last channel. The scripts find each memory by
-its master and its instance path (``u_pfb.*``, ``u_fft.u_stage1.*``,
-``u_fft.u_stage2.*``, ``u_reorder.*``), so the order follows the data:
-filter at the north-west, FFT at the south-west, reorder along the south and
-the output logic towards the north-east corner.
+The west column holds 2 x 42 + 21.6 um of memories and two gaps of 0.96 um,
+107.5 um in all, which fits a core of that height or more. The gaps are
+there because the router could not reach the top pin of a memory where two
+abut (two M4 spacing faults in the first routed slice). On a smaller core
+the FFT stage 2 memory leaves the column and joins the south row after stage
+1. The scripts find each memory by its master and its instance path
+(``u_pfb.*``, ``u_fft.u_stage1.*``, ``u_fft.u_stage2.*``, ``u_reorder.*``),
+so the order follows the data: filter at the north-west, FFT at the
+south-west, reorder along the south and the output logic towards the
+north-east corner.
 
-Macro origins lie on the M4 track pitch (0.048 um) in y, so that every pin
-meets a track, and on 0.432 um in x, which is a multiple of both the site
-and the M5 pitch.
+The M5 power straps come in pairs every 5.4 um. A strap pair over a pin edge
+takes the vias that the pins need, so we set the straps' offset to put the
+column's pin edge midway between two pairs, move the first macro of the
+south row east until its pin edge is at least 1 um clear of them, and step
+the row by whole strap pitches (21.6 um), which keeps every pin edge in the
+same place between pairs. That is why the south channels are 13 um. Macro
+origins lie on the M4 track pitch (0.048 um) in y, so every pin meets a
+track, and on 0.432 um in x, a multiple of both the site and the M5 pitch.
 
 Pins
 ~~~~
@@ -88,25 +91,25 @@ the four copies meet at the top:
 ========= ====== ======= ===================================================
 Edge      Layer  Pins    Ports
 ========= ====== ======= ===================================================
-North     M5     118     ``samp_*``, ``win_coef``, ``chan_*``, ``core_clk``
+North     M5     102     ``samp_*``, ``win_coef``, ``chan_*``, ``core_clk``
 East      M4     44      ``rst_n``, ``fft_shift``, ``bist_*``, ``scan_*``, ``test_mode``
 ========= ====== ======= ===================================================
 
 Samples, coefficients and channels face the top's horizontal channel, and
 control, BIST and scan face its vertical channel. ``core_clk`` is fixed on
 the north edge 2.16 um from the corner, so the top's clock tree reaches the
-four copies at one point. A 40 um edge holds 833 M5 tracks, so 118 pins use
-about one track in seven.
+four copies at one point. A 40 um edge holds 833 M5 tracks, so the north
+pins use about one track in eight.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M6. The power grid has M1 and M2 rails on every row
-boundary, M5 straps of 0.12 um and M6 straps of 0.288 um, both every 5.4 um.
-The M6 straps are the block's supply pins, which the top's M7 straps cross.
-The memories' M4 supply stripes join the M5 straps that cross them. The
-slice's share of the IR budget is 0.3%, and the grid is sized for it at
-the first IR run of the slice.
+boundary, M5 straps of 0.12 um and M6 straps of 0.288 um, both in pairs
+every 5.4 um. The M6 straps are the block's supply pins, which the top's M7
+straps cross. The memories' M4 supply stripes join the M5 straps that cross
+them. The slice's share of the IR budget is 0.3%; the grid has not been
+through an IR run yet.
 
 Taps
 ~~~~
@@ -120,16 +123,17 @@ Scan
 The slice has 12 chains, identical in all four copies, since the block is
 hardened once. After a first global placement the scan flip-flops are
 ordered along a serpentine of horizontal bands and cut into 12 runs of
-equal length (641 or 642 flops in run ``slice-place-1``). The band height
-that gives the least chain wire is
+equal length (630 or 631 flops). The band height that gives the least chain
+wire is
 
 .. math::
 
    h = \sqrt{\frac{3 (A_\mathrm{core} + W^2)}{n}}
 
-for *n* flops over a core of width *W*, about 3.2 um here. The slice has one
+for *n* flops over a core of width *W*, about 3.4 um here. The slice has one
 clock tree, so its chains need no lockup latch. Chains invert at every flop,
-since SDFH has only a QN output.
+since SDFH has only a QN output, and each scan output is driven by a buffer
+of its own.
 
 Top
 ---
@@ -137,57 +141,84 @@ Top
 Outline
 ~~~~~~~
 
-The top is two slices high, with an 8 um channel between them, the 24 um
-south strip and a 5 um margin, and 1.4 times as wide:
+The top is two slices high, with a channel between them, the 24 um south
+strip and a 5 um margin, and 1.4 times as wide. With channels of *c* um:
 
 .. math::
 
-   H = 2 s + 37\ \mathrm{um}, \qquad W = 1.4\, H
+   H = 2 s + c + 29\ \mathrm{um}, \qquad W = 1.4\, H
 
-With the die side of run ``slice-place-1`` (126.36 um) that gives H =
-289.72 um and W = 405.61 um.
+The plan's channel was 8 um (H = 2 s + 37 um). At 8 um the first global
+route of the top overflowed on 11,857 gcell edges, up to 170% of capacity at
+the crossing of the channels, where all four pin corners open. We widened
+the channels to 10 um, the most that the targets allow, and keep global
+placement out of them with soft blockages; the overflow then fell to none
+(run ``top-place-3``). With s = 124.74 um that gives H = 288.90 um and W =
+404.46 um.
 
 ============================ ============================================
 Region                       Extent
 ============================ ============================================
 South strip                  y 0 to 24 um: ring node, registers, TAP,
                              BIST status, reset synchronizers, scan ports
-West column                  x 0 to 32 um: window memories (4 x 42 um
+West column                  x 0 to 32 um: window memories (3 x 42 um
                              stacked, MY), input and coefficient registers
-Slices                       from x 32, y 24: 2 x 2, 8 um channels,
+Slices                       from x 32, y 24: 2 x 2, 10 um channels,
                              R0 south-west, MX north-west, MY south-east,
                              R180 north-east
-East region                  from x 2 s + 40 um to W: 112.9 um wide
+East region                  from x 2 s + 42 um to W: 113.0 um wide
 PLL keep-out                 40 x 40 um at the north-east corner
 ============================ ============================================
+
+A mirrored slice moves by up to one track so that its pins stay on the
+top's M4 and M5 tracks. The window column is centred on the horizontal
+channel, which carries the coefficients to all four slices.
 
 The east region holds two rows of four 256x128 memories (16.72 x 84 um)
 under the keep-out: polarization A's weights and the upper sideband's
 accumulators in the upper row, B's weights and the lower sideband's in the
-lower row. A row with a 10 um channel at each pin edge needs 4 x 26.72 =
-106.9 um of the 112.9 um, and the two rows need 2 x 84 = 168 um of height
-below the keep-out, which leaves 57 um above the south strip for the output
-registers.
+lower row. Their pins face east, each with a channel, and the row steps by
+27.0 um, five strap pitches, so a row needs 3 x 27.0 + 16.72 + 10 = 107.7 um
+of the 113.0 um. The region is so narrow that the top's M5 straps are set by
+these rows rather than by the window column, which moves east off the core
+edge instead when it must. The two rows need 2 x 84 um of height below the
+keep-out, which leaves 53 um above the south strip for the output logic.
 
-The slice channels carry all traffic between the slices, since the top has
-only M7 over a slice. The horizontal channel carries samples and
-coefficients east to the center and channels out to the east region, and
-the vertical channel carries registers, BIST and scan up from the south
-strip.
+The keep-out is kept by three means: no row reaches into it (rows stop on a
+pair of rows and a site below and west of it, 0.5 um short of its edges),
+every routing layer has an obstruction over it, and no bump lies over it.
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The top grid uses M7, M8 and M9 and joins the slices' M6 pins. Bumps sit on
-M9 on a 50 um grid, VDD and VSS alternating as on a checkerboard, so each
-rail's nearest bumps are 71 um apart. No bump lies over the keep-out. On a
-405.6 x 289.7 um die that is 8 x 5 sites, less the one under the keep-out.
-The straps are sized from an IR run at the first top floorplan.
+The top's own cells have the slice's rails and M5 and M6 straps. Over the
+whole die run M7 straps of 0.544 um in pairs every 10.8 um, which cross the
+slices' M6 pins, and M8 and M9 straps of 1.6 um in pairs every 25 um. Bumps
+sit on a 50 um grid centred on the die, VDD and VSS alternating like a
+checkerboard, so each rail's nearest bumps are 71 um apart. An M8 and an M9
+pair is centred on every bump row and column. The die holds 8 x 5 sites, of
+which the one next to the keep-out is left out: 20 VDD and 19 VSS bumps. A
+bump feeds the M9 strap of its own net under its 16 um pad, and that piece
+of strap is the top's supply pin there. The strap sizes are a first choice;
+they have not been through an IR run yet.
+
+Scan
+~~~~
+
+Each of the 48 top chains is one slice chain followed by a run of the top's
+scan flops: chain *k* continues chain *k* mod 12 of slice *k* / 12. The
+top's runs are cut so that every chain, slice part included, is as long as
+the others to one flop (734 or 735). A lockup latch starts every run, where
+the chain leaves the slice's clock tree, and another sits where a run passes
+from ``core_clk`` to ``ring_clk`` flops (49 in all). The TAP's flops, which
+``tck`` clocks, and the reset synchronizers stay plain (14 flops), and no
+run ends on a synchronizer's first stage.
 
 What was run
 ------------
 
-The slice has been taken through synthesis, floorplan, power grid, scan
-swap, global placement, chain stitching and timing-driven repair (run
-``slice-place-1``). The top figures above are derived from the slice's size
-and have not been laid out yet.
+Both levels have been through floorplan, power grid, scan, placement, clock
+tree and routing, and the slice also through its hand-off views (runs
+``slice-route-2`` and ``top-route-2``). Whether the top's port registers sit
+close enough to the mean clock arrival has not been shown, and neither level
+has been through an IR run.

@@ -1,0 +1,43 @@
+# ASAP7 views: technology, standard cells of each threshold flavour, SRAM
+# macros, and the views of hardened blocks
+
+proc read_physical_views {} {
+    set lef_dir $::env(PLATFORM_DIR)/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $::env(LAYOUT_VT) {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $::env(MACROS) {
+        read_lef $lef_dir/$macro.lef
+    }
+    foreach block $::env(BLOCK_LEFS) {
+        read_lef $block
+    }
+}
+
+# Slow corner for setup, fast corner for hold. The SRAMs have one typical
+# view, which serves both corners under the constraints' wider derate.
+proc read_timing_views {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# The layout is built in the constraints' own flow mode: functional clock,
+# scan enable timed, so that shift paths get hold repair too. Once the tree
+# is built the port budgets count from its mean arrival, so the constraints
+# are read again then.
+proc read_constraints {} {
+    set ::SIGNOFF_MODE flow
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Steps that the layout tool does in its own words
+source $::env(LAYOUT_HOOKS)

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+slice-place-1,dbe_slice,global placement,35.34,0.00,-9.23,0,,8126,slice-place-1.rst
+slice-route-1,dbe_slice,detailed route,17.32,0.00,4.53,0,0,8117,slice-route-1.rst
+top-place-1,dbe_top,global placement,0.00,0.00,3.36,11857,,80566,top-place-channels.rst
+top-place-2,dbe_top,global placement,0.00,0.00,,1876,,,top-place-channels.rst
+top-place-3,dbe_top,global placement,-13.87,-13.87,-2.52,0,,80593,top-place-channels.rst
+top-route-1,dbe_top,detailed route,-27.30,-516.26,9.36,0,0,80938,top-route-1.rst
+slice-route-2,dbe_slice,detailed route,13.03,0.00,5.03,0,0,8124,slice-route-1.rst
+top-route-2,dbe_top,detailed route,0.00,0.00,-4.38,0,0,80944,top-route-2.rst
