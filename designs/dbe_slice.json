@@ -58,7 +58,7 @@
       "+test=realign_early",
       "+test=realign_late",
       "+test=reset",
-      "+test=bist +fault_path=dut.u_fft.u_stage2 +fault_macro=3"
+      "+test=bist +fault_path=u_fft.u_stage2 +fault_macro=3"
     ]
   },
   "spec": "doc/spec.rst",
@@ -70,8 +70,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dbe_slice.sdc"
+    ]
   },
   "goal": {
     "figure": "cycles_per_spectrum",
