@@ -66,8 +66,9 @@ A reset of one domain leaves the others running and correct.
   reset state. The sideband outputs show ``sb_valid`` = 0 until the first
   valid spectrum. While the core logic is in reset, the ring node answers
   every request with status ERROR. A request whose core handshake overlaps
-  a core reset is answered ERROR. Its write may or may not have taken
-  place, because the reset can arrive after the write. Memory contents
+  a core reset is answered ERROR, or OK with data read before the reset
+  (see "Register ring node"). A write answered ERROR may or may not have
+  taken place, because the reset can arrive after the write. Memory contents
   survive a core reset. After the reset ends, the frame counter starts at 0
   and the spectra that follow are invalid as described below.
 
@@ -267,7 +268,8 @@ Crossbar
   Four 4-to-1 selects pick the stream 1 and stream 2 of polarization A
   (``S1a``, ``S2a``) and of B (``S1b``, ``S2b``) from any slice, as set in
   XBAR. The hop from a slice's output register to the combiner's input
-  register is one cycle.
+  register is one cycle. A write to XBAR takes effect a few cycles after
+  its commit, so the spectrum leaving then changes streams at one channel.
 
 Combiners
   For each polarization and channel *c*,
@@ -351,8 +353,9 @@ decremented, and responses (bit 7 = 1) are forwarded unchanged. The node
 forwards a message only after it has seen its idle cycle, so a message
 leaves at least nine cycles after its first byte arrived.
 
-The node runs one request at a time. A request that arrives while one is in
-progress is answered BUSY at once. A response needs an output slot of nine
+The node runs one request at a time. A request is in progress from its
+last byte until its response has left the node, and a request that
+arrives meanwhile is answered BUSY at once. A response needs an output slot of nine
 cycles. Since a taken request leaves its own slot free but its response is
 ready only later, the node holds up to two messages waiting to leave (one
 forwarded message and one response, or two forwarded messages). The
@@ -367,8 +370,9 @@ the read data and status while the acknowledge is high. A synchronized copy
 of the core domain's own reset tells the node when the core is in reset. A
 core reset of at least two ``ring_clk`` periods is always seen: a request
 whose handshake it overlaps is answered ERROR, or OK with the data read
-before the reset. A request answered BUSY, ERROR or REFUSED changes
+before the reset. A request answered BUSY or ERROR changes
 nothing, the staging register included, so the host can simply repeat it.
+A REFUSED commit clears the staging flags, as every commit attempt does.
 
 TAP and memory BIST
 -------------------
