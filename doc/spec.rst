@@ -316,6 +316,13 @@ Invalid spectra
   cycle *p* + 3 on belong to the new rule. Register and memory writes act
   within a few cycles of their commit in the core.
 
+Dropped frames
+  A frame ended short by a realignment gives no spectrum at the top either:
+  no ``flag_frame_out`` and no channel with ``sb_valid`` = 1 where it would
+  have left. It still counts as one of the ``TAPS`` frames that feed the
+  later spectra, with the noise state of the samples it had, and it is not
+  counted among the invalid spectra that STATUS shows.
+
 Cut spectra
   A realignment, and every cycle of a BIST run, also cut the spectrum that
   is leaving at that moment: the slices drop the frame in their FFT, so the
