@@ -26,6 +26,8 @@ module dbe_top_tb_tap
     tdi = 0;
     repeat (2) @(negedge tck);
     trst_n = 1;
+    // Leave Test-Logic-Reset, since every shift starts in Run-Test/Idle
+    tms = 0;
   end
 
   function automatic state_t next_state(state_t now, logic select);
@@ -95,6 +97,10 @@ module dbe_top_tb_tap
   task automatic shift(input logic is_ir, input int length, input logic [63:0] data_in,
                        output logic [63:0] data_out);
     logic sampled;
+    // Let the state follower take the last rising edge first
+    #1;
+    if (state != IDLE)
+      fail($sformatf("TAP shift started in state %s, not Run-Test/Idle", state.name()));
     go(1'b1);
     if (is_ir)
       go(1'b1);
