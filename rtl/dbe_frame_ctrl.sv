@@ -1,8 +1,9 @@
 // Input side of the datapath: port registers, frame counter and per-frame tags.
 // Every sample gets a position from the 1,024-cycle counter, which a frame pulse
-// that disagrees with it realigns. Each frame is tagged at its end with its noise
-// state over the last TAPS frames and with whether an invalidating event hit it,
-// and the record goes to the spectrum control in step with samp_frame.
+// that disagrees with it realigns. Each frame of full length is tagged at its end
+// with its noise state over the last TAPS frames and with whether an
+// invalidating event hit it, and the record goes to the spectrum control in step
+// with samp_frame.
 module dbe_frame_ctrl
   import dbe_pkg::*;
 (
@@ -176,6 +177,8 @@ module dbe_frame_ctrl
   assign invalid_ahead = pending + {3'd0, live && current_invalid};
 
   // Record of the frame that ended
+  // A frame that a realignment ended short leaves no record, because the
+  // slices send no spectrum for it. It still enters the noise history above.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       live          <= 1'b0;
@@ -184,7 +187,7 @@ module dbe_frame_ctrl
       ended_tag     <= TAG_MIXED;
     end else begin
       live        <= live || frame_start;
-      frame_ended <= frame_start && live;
+      frame_ended <= frame_start && live && !realign;
       if (frame_start) begin
         ended_invalid <= current_invalid || invalidate;
         if (spectrum_on) begin

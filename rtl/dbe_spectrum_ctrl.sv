@@ -1,9 +1,10 @@
 // Output-side spectrum timing, tags and bank swap.
 // Each samp_frame is stamped with the cycle, SLICE_LATENCY later, at which its
-// spectrum will leave the slices, and its record waits in a short queue. When
-// the stamp comes up the channel counter restarts, so the weight reads lead the
-// data by a fixed two cycles and the counter follows every realignment. The
-// record then tags the spectrum at the output registers.
+// spectrum will leave the slices. Only a frame of full length leaves a record,
+// because the slices drop the spectrum of a frame that a realignment ended
+// short. The channel counter restarts when a stamp comes up and otherwise runs
+// on, so the weight reads lead the data by a fixed two cycles, and a count with
+// no record behind it stays empty up to the output flags.
 module dbe_spectrum_ctrl
   import dbe_pkg::*;
 (
@@ -60,21 +61,19 @@ module dbe_spectrum_ctrl
   localparam int LEAD = 2;
   localparam int OUT_START = LEAD + 6;
   localparam int STAMP_BITS = $clog2(SLICE_LATENCY + 1);
-  localparam int DEPTH = 4;
   localparam logic [STAMP_BITS-1:0] STAMP_DELAY = STAMP_BITS'(SLICE_LATENCY - LEAD - 1);
   localparam logic [1:0] TAG_MIXED = 2'b10;
 
   logic [STAMP_BITS-1:0]  now;
   logic [STAMP_BITS-1:0]  current_stamp;
-  logic [STAMP_BITS-1:0]  stamp [DEPTH];
-  logic [DEPTH-1:0]       entry_invalid;
-  logic [1:0]             entry_tag [DEPTH];
-  logic [2:0]             count;
+  logic                   record_present;
+  logic [STAMP_BITS-1:0]  record_stamp;
+  logic                   record_invalid;
+  logic [1:0]             record_tag;
   logic                   pop;
-  logic                   full;
-  logic [2:0]             place;
 
   logic                   live;
+  logic                   present;
   logic [9:0]             position;
   logic                   next_present;
   logic                   next_invalid;
@@ -83,7 +82,6 @@ module dbe_spectrum_ctrl
   logic [9:0]             out_position;
   logic                   out_invalid;
   logic                   swap_now;
-  logic [2:0]             queued_invalid;
   logic [4:0]             left_sum;
 
   // Stamps
@@ -99,65 +97,49 @@ module dbe_spectrum_ctrl
     end
   end
 
-  // Record queue
-  // A record enters when its frame ends and leaves when its stamp comes up.
-  // Should more frames start within SLICE_LATENCY than the queue holds, which
-  // only repeated realignments can cause, the newest record is overwritten and
-  // the counter resynchronizes on the records that remain.
-  assign pop  = (count != 3'd0) && (stamp[0] == now);
-  assign full = (count == 3'(DEPTH));
-
-  always_comb begin
-    if (pop) begin
-      place = count - 3'd1;
-    end else if (full) begin
-      place = 3'(DEPTH - 1);
-    end else begin
-      place = count;
-    end
-  end
+  // Frame record
+  // A record is written 1,024 cycles after its frame began and taken
+  // SLICE_LATENCY - LEAD - 1 cycles after that start, so it always leaves
+  // before the next frame of full length can end and one register holds it.
+  assign pop = record_present && (record_stamp == now);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      count         <= '0;
-      entry_invalid <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        stamp[entry]     <= '0;
-        entry_tag[entry] <= TAG_MIXED;
-      end
+      record_present <= 1'b0;
+      record_stamp   <= '0;
+      record_invalid <= 1'b0;
+      record_tag     <= TAG_MIXED;
+    end else if (frame_ended) begin
+      record_present <= 1'b1;
+      record_stamp   <= current_stamp;
+      record_invalid <= ended_invalid || invalidate;
+      record_tag     <= ended_tag;
     end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (frame_ended && (place == 3'(entry))) begin
-          stamp[entry]         <= current_stamp;
-          entry_invalid[entry] <= ended_invalid || invalidate;
-          entry_tag[entry]     <= ended_tag;
-        end else if (pop && (entry < DEPTH - 1)) begin
-          stamp[entry]         <= stamp[entry+1];
-          entry_invalid[entry] <= entry_invalid[entry+1] || invalidate;
-          entry_tag[entry]     <= entry_tag[entry+1];
-        end else begin
-          entry_invalid[entry] <= entry_invalid[entry] || invalidate;
-        end
+      if (pop) begin
+        record_present <= 1'b0;
       end
-
-      if (frame_ended && !pop && !full) begin
-        count <= count + 3'd1;
-      end else if (pop && !frame_ended) begin
-        count <= count - 3'd1;
-      end
+      record_invalid <= record_invalid || invalidate;
     end
   end
 
   // Channel counter
+  // After a dropped frame the counter runs through an empty count until the
+  // next record comes up, so the last channel before the gap still gets its
+  // operand load at position 1.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       live     <= 1'b0;
+      present  <= 1'b0;
       position <= '0;
     end else if (pop) begin
       live     <= 1'b1;
+      present  <= 1'b1;
       position <= '0;
     end else if (live) begin
       position <= position + 10'd1;
+      if (position == 10'(FRAME_LEN - 1)) begin
+        present <= 1'b0;
+      end
     end
   end
 
@@ -169,8 +151,8 @@ module dbe_spectrum_ctrl
       next_tag     <= TAG_MIXED;
     end else if (pop) begin
       next_present <= 1'b1;
-      next_invalid <= entry_invalid[0] || invalidate;
-      next_tag     <= entry_tag[0];
+      next_invalid <= record_invalid || invalidate;
+      next_tag     <= record_tag;
     end else begin
       if (boundary) begin
         next_present <= 1'b0;
@@ -182,14 +164,14 @@ module dbe_spectrum_ctrl
   // Combiner timing
   // The weights of a channel are read one cycle before it leaves the slices and
   // reach the operand registers with it a cycle after that.
-  assign weight_read    = live && position[0];
+  assign weight_read    = present && position[0];
   assign weight_pair    = position[9:2];
   assign operand_load   = position[0];
   assign operand_second = !position[1];
 
   // Bank swap
   // The read for channel 0 is the boundary at the combiners, and it already uses the new bank.
-  assign swap_now  = live && (position == 10'd1) && swap_pending;
+  assign swap_now  = present && (position == 10'd1) && swap_pending;
   assign read_bank = active_bank ^ swap_now;
 
   always_ff @(posedge core_clk) begin
@@ -205,26 +187,33 @@ module dbe_spectrum_ctrl
   end
 
   // Output position
+  // The boundary is taken from the channel counter, not from out_position
+  // passing zero, because a record that comes up early in an empty count
+  // restarts the counter before the output position has left that count.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_live     <= 1'b0;
       out_position <= '0;
-    end else if (live && (position == 10'(OUT_START - 1))) begin
-      out_live     <= 1'b1;
-      out_position <= '0;
-    end else if (out_live) begin
-      out_position <= out_position + 10'd1;
+      boundary     <= 1'b0;
+    end else begin
+      boundary <= present && (position == 10'(OUT_START - 1));
+      if (live && (position == 10'(OUT_START - 1))) begin
+        out_live     <= 1'b1;
+        out_position <= '0;
+      end else if (out_live) begin
+        out_position <= out_position + 10'd1;
+      end
     end
   end
 
-  assign boundary       = out_live && (out_position == 10'd0);
-  assign boundary_valid = next_present && !next_invalid && !invalidate;
-  assign boundary_tag   = next_present ? next_tag : TAG_MIXED;
+  assign boundary_valid = !next_invalid && !invalidate;
+  assign boundary_tag   = next_tag;
 
   // Output flags
   // A cut drops the rest of the spectrum at the output registers. At a boundary
   // the new spectrum is already invalid, because every cut is also an
-  // invalidating event.
+  // invalidating event. The last cycle of a count closes it, so an empty count
+  // after it leaves nothing valid.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_invalid    <= 1'b1;
@@ -240,7 +229,7 @@ module dbe_spectrum_ctrl
       if (boundary) begin
         out_invalid    <= !boundary_valid;
         flag_noise_out <= boundary_tag;
-      end else if (cut) begin
+      end else if (cut || (out_position == 10'(FRAME_LEN - 1))) begin
         out_invalid    <= 1'b1;
       end
       sb_valid       <= !out_position[0] && (boundary ? boundary_valid : !out_invalid && !cut);
@@ -256,16 +245,7 @@ module dbe_spectrum_ctrl
   end
 
   // Invalid spectra still to come
-  always_comb begin
-    queued_invalid = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (3'(entry) < count) begin
-        queued_invalid = queued_invalid + {2'd0, entry_invalid[entry]};
-      end
-    end
-  end
-
-  assign left_sum = {1'b0, invalid_ahead} + {2'd0, queued_invalid} + {4'd0, next_present && next_invalid};
+  assign left_sum = {1'b0, invalid_ahead} + {4'd0, record_present && record_invalid} + {4'd0, next_present && next_invalid};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -292,41 +272,61 @@ module dbe_spectrum_ctrl
   endfunction
 
   // Prediction against the slices
-  // Checking starts with the first predicted spectrum and pauses after a queue
-  // overflow until the queue has drained, and after BIST until the next reset.
-  // In the LEAD cycles after a realignment the slices still send the cut
-  // spectrum at its old phase, so only chan_first is checked there.
+  // Checking starts with the first predicted spectrum and stops after BIST
+  // until the next reset. The slices send nothing in an empty count, and the
+  // slots at positions 0 and 1 still belong to the count before. In the LEAD
+  // cycles after a restart out of step, the slices still send the old count at
+  // its own phase, so only chan_first is checked there.
+  //
+  // The slices also send nothing for a frame whose first FFT output word has
+  // not left when a realignment reaches their FFT, FFT_LATENCY cycles after
+  // that frame began. Here that is a record still waiting at the samp_frame of
+  // a realignment with more than SILENT_MARGIN cycles to go. Its spectrum is
+  // invalid, and the output flags still mark it.
+  localparam int FFT_LATENCY = 1058;
+  localparam logic [STAMP_BITS-1:0] SILENT_MARGIN = STAMP_BITS'(SLICE_LATENCY - LEAD - 1 - FFT_LATENCY);
+
   logic       check_live;
-  logic       lost;
   logic       bist_seen;
   logic       jumped;
+  logic       record_silent;
+  logic       count_silent;
+  logic       slice_present;
   logic       checking;
   logic       checking_stream;
   logic [8:0] expected_index;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      check_live <= 1'b0;
-      lost       <= 1'b0;
-      bist_seen  <= 1'b0;
-      jumped     <= 1'b0;
+      check_live    <= 1'b0;
+      bist_seen     <= 1'b0;
+      jumped        <= 1'b0;
+      record_silent <= 1'b0;
+      count_silent  <= 1'b0;
+      slice_present <= 1'b0;
     end else begin
       check_live <= check_live || (live && (position == 10'(LEAD - 1)));
-      if (frame_ended && full && !pop) begin
-        lost <= 1'b1;
-      end else if (count == 3'd0) begin
-        lost <= 1'b0;
-      end
-      bist_seen <= bist_seen || bist_active;
+      bist_seen  <= bist_seen || bist_active;
       if (pop) begin
         jumped <= (position != 10'(FRAME_LEN - 1));
       end else if (position == 10'(LEAD - 1)) begin
         jumped <= 1'b0;
       end
+      if (frame_ended) begin
+        record_silent <= 1'b0;
+      end else if (samp_frame && record_present && ((record_stamp - now) > SILENT_MARGIN)) begin
+        record_silent <= 1'b1;
+      end
+      if (pop) begin
+        count_silent <= record_silent;
+      end
+      if (live && (position == 10'(LEAD - 1))) begin
+        slice_present <= present && !count_silent;
+      end
     end
   end
 
-  assign checking        = check_live && !lost && !bist_seen && !bist_active;
+  assign checking        = check_live && !bist_seen && !bist_active;
   assign checking_stream = checking && !jumped;
   assign expected_index  = channel(9'((position - 10'(LEAD)) >> 1));
 
@@ -334,13 +334,20 @@ module dbe_spectrum_ctrl
   // values, since a disable condition is not.
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
     assert property (@(posedge core_clk) disable iff (!rst_n)
-      checking |-> (chan_first[slice] == (position == 10'(LEAD))));
+      checking |-> (chan_first[slice] == (present && !count_silent && (position == 10'(LEAD)))));
     assert property (@(posedge core_clk) disable iff (!rst_n)
-      checking_stream |-> (chan_valid[slice] == !position[0]));
+      checking_stream |-> (chan_valid[slice] == (slice_present && !position[0])));
     assert property (@(posedge core_clk) disable iff (!rst_n)
       (checking_stream && chan_valid[slice]) |-> (chan_index[slice] == expected_index));
     assert property (@(posedge core_clk) disable iff (!rst_n)
       (checking_stream && chan_ovf[slice]) |-> (chan_valid[slice] && (expected_index == 9'd257)));
   end
+
+  // Records come at least a frame apart, so none is overwritten and every
+  // boundary has its record.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    frame_ended |-> !record_present);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    boundary |-> next_present);
 
 endmodule
