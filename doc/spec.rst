@@ -251,7 +251,11 @@ part, and channel 256 as :math:`\overline{Z_{256}}`.
 
 A frame ended short by a realignment gives no spectrum: the slice emits no
 ``chan_first`` for it and ``chan_valid`` stays 0 where its channels would
-have been. A slice counts its own frames from the first cycle after its
+have been. If it lasted 33 samples or fewer, the frame before it is lost as
+well, because that frame's first FFT output word had not yet left when the
+realignment came (the FFT's latency is 1,058 cycles, 34 more than a frame).
+The spectrum of that earlier frame is invalid in any case; the top still
+marks it with ``flag_frame_out`` and ``sb_valid`` = 0. A slice counts its own frames from the first cycle after its
 reset and runs on without ``samp_frame``, as the top's counter does.
 
 Each pair gives channel *k* and then channel 512 - *k*, one every other
