@@ -1,0 +1,274 @@
+Test
+====
+
+Aoede-DBE is tested through two structures. Full scan covers every flip-flop
+of the ``core_clk`` and ``ring_clk`` domains in 48 chains at the top, and an
+IEEE 1149.1 TAP starts a march C- test of all 35 memories at core speed and
+reads back one pass or fail bit per memory. This page gives the test
+engineer what the tester needs (chains, ports, modes, TAP instructions and
+the BIST procedure) and what the netlist simulations of both have shown.
+
+Scan chains
+-----------
+
+The slice is hardened once and placed four times, so its 12 chains are the
+same in every copy. Each of the 48 top chains starts inside a slice and ends
+in the top's own logic. Top chain *k* enters on ``scan_in[k]``, runs through
+chain *k* mod 12 of slice ``u_slice``\ *k*/12 (integer division), passes a
+lockup latch and continues through a run of about 104 of the top's own scan
+flip-flops to ``scan_out[k]``. For example, top chain 29 is chain 5 of
+``u_slice2`` followed by the top's run of chain 29.
+
+========== ======== ======================= ==============================
+Level      Chains   Flops a chain           Flops in all
+========== ======== ======================= ==============================
+dbe_slice  12       630 (chains 10, 11) or  7,570
+                    631 (chains 0 to 9)
+dbe_top    48       734 (chains 20 to 47)   35,252 (4 x 7,570 in the
+                    or 735 (chains 0 to 19) slices, 4,972 of the top)
+========== ======== ======================= ==============================
+
+The longest and shortest top chains differ by one flop, which is 0.14% of
+the longest. Chains are ordered by placement, so a chain wanders through
+whatever logic lies along its band of the die and the order has no
+functional meaning.
+
+The full order is in ``doc/scan_chains.csv``, which
+``scripts/scan_chain_table.py`` writes from the stitching records and the
+netlists (``make scan-chains``). It has one row for each flop, with its
+level, chain, position counted from the chain's scan input, instance name,
+clock, and the lockup latch in front of it, if any. Slice rows are numbered within
+the slice chain. Top rows are numbered within the whole top chain, so the
+first top row of a chain follows the last row of its slice chain.
+
+Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
+input but has only an inverted output, so every flop inverts the chain. A
+chain of odd length therefore returns the complement of what went in, and
+the chains of 631 and 735 flops invert while those of 630 and 734 do not.
+Synthesis keeps every register's polarity, so the stored bit is the
+register's value. To load the value *v* into the flop at position *i*, the
+bit that enters the chain *i* + 1 shift cycles before the end must be *v*
+for even *i* and the complement of *v* for odd *i*. For example, the last
+bit shifted in lands unchanged in the flop at position 0.
+
+Flops outside the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seventy-five flip-flops of the top are not scanned. The TAP and the BIST
+start and status logic on ``tck`` (67 flops) must keep working while the
+chains are loaded, and the two reset synchronizers (8 flops) reset
+asynchronously. The slice has no flop outside its chains.
+
+Lockup latches
+--------------
+
+A negative-level latch (``DLLx1`` or a larger drive chosen by the layout)
+sits wherever a chain passes from one clock tree to another. It is
+transparent while its clock is low and adds no shift cycle and no inversion.
+The slice has one clock tree and no latch. The top has 49:
+
+===================== ============ =================================================
+Where                 Latches      Clock of the latch
+===================== ============ =================================================
+Slice to top          48           ``core_clk`` at the slice's clock pin, in front of
+                                   the first flop of every top run (``scan_lockup_K_0``)
+Core to ring          1            ``core_clk``, in chain 44 between positions 723 and
+                                   724 (``scan_lockup_44_93``)
+===================== ============ =================================================
+
+Chain 44 is the only chain that holds ``ring_clk`` flops. Its last ten flops
+(positions 724 to 733) are clocked by ``ring_clk``, so in ``shift`` both
+scanned clocks must come from one tester clock in phase.
+
+Scan ports and modes
+--------------------
+
+================ === ====== =====================================================
+Port             Dir Width  Use
+================ === ====== =====================================================
+``test_mode``    in  1      1 in ``shift`` and ``capture``. Each reset
+                            synchronizer's output is then taken from its port,
+                            so ``core_rst_n`` and ``ring_rst_n`` act as
+                            synchronous resets of their logic.
+``scan_en``      in  1      1 to shift. It also opens every clock gate.
+``scan_in``      in  48     chain inputs, sampled on the rising edge
+``scan_out``     out 48     chain outputs, each behind a buffer of its own
+================ === ====== =====================================================
+
+============ ============ ========= ======================================================
+Mode         test_mode    scan_en   Clocks
+============ ============ ========= ======================================================
+shift        1            1         ``core_clk`` and ``ring_clk`` at 100 MHz from one
+                                    tester clock, in phase
+capture      1            timed     functional periods, at speed, from the chip's clock
+                                    controller
+============ ============ ========= ======================================================
+
+In ``shift`` the scan ports are timed to half the shift period. ``scan_in``
+must not change before a rising edge and must be settled 5 ns after it,
+and ``scan_out`` is valid from 5 ns after the rising edge that shifted it
+until the next rising edge. The tester therefore drives in the
+first half of the period and strobes in the second. ``tck`` keeps its 50 MHz
+in every mode, and the TAP, which is outside the chains, keeps working while
+they are loaded.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register, captures 0101 in Capture-IR, and
+selects IDCODE in Test-Logic-Reset (after ``trst_n`` or five ``tms`` ones).
+Data registers are shifted least significant bit first. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is 1 only
+in Shift-IR and Shift-DR.
+
+============== ====== ================ ===================================================
+Instruction    Code   Data register    Capture-DR and Update
+============== ====== ================ ===================================================
+IDCODE         0001   32 bits          captures 0x1AED0001
+MBIST_RUN      0010   1 bit            Update-IR starts every BIST engine; captures 0
+MBIST_STATUS   0011   40 bits          captures the done and fail bits
+BYPASS         1111   1 bit            captures 0; every code not listed selects it too
+============== ====== ================ ===================================================
+
+The layout of MBIST_STATUS (done bits 4:0 for the top engine and slices 0 to
+3, then one fail bit per memory) and the memory order are in the interface
+document (*Aoede-DBE interface*, section "TAP registers"). The register is 40
+bits long with ``TAPS`` = 3.
+
+Memory BIST
+-----------
+
+Each slice has a march C- engine for its six memories and the top has one
+for its eleven. All engines start together and test their memories one
+after another at core speed, with all-zero and all-one words. A memory of
+*N* words takes 10 *N* cycles, so a slice needs 14,080 core cycles (12.5 us
+at 1.125 GHz) and the top's engine, which decides the run, 28,160 (25.0 us).
+
+To run it:
+
+1. Run ``core_clk`` at speed with ``test_mode`` and ``scan_en`` at 0, and
+   release ``core_rst_n`` and ``trst_n``. A start given while the core is
+   in reset is dropped.
+2. Shift 0010 (MBIST_RUN) into the instruction register. The run starts at
+   Update-IR.
+3. Load MBIST_STATUS and read it until the five done bits are set, or wait
+   at least 25 us and read it once.
+4. Expect every fail bit to be 0. A fail bit is read only once its engine's
+   done bit is set, so a memory that has not been tested never reads as
+   failed.
+5. Reload the window memories and both weight banks over the register ring
+   and reset the core before streaming, because the memories now hold test
+   data.
+
+The specification (*Aoede-DBE specification*, section "TAP and memory
+BIST") gives what a second start or a reset does during a run.
+
+============================== ========================= =================
+Case                           MBIST_STATUS (40 bits)    Set bits
+============================== ========================= =================
+After reset, before any run    0x0000000000              none
+Run passed                     0x000000001F              4:0
+Slice 2 FFT stage 2 failing    0x008000001F              4:0 and 31
+Weights B bank 1 failing       0x000000081F              4:0 and 11
+============================== ========================= =================
+
+Simulations
+-----------
+
+Three simulations are run on the layout netlists, with the kit's cell
+models (without their timing), the project's memory models, and every
+register and memory starting unknown. The kit has models of its RVT cells
+only, so the LVT and SLVT cells, which have the same function, are
+simulated on them. They cover what sign-off does not: the chains are traced
+by shifting, the BIST is run through the TAP, and the control outputs are
+checked for unknowns after reset. Each reports the
+netlist it read, with its checksum and the commit whose sources built it.
+
+================================ ===============================================================
+Command                          What it does
+================================ ===============================================================
+``make scan-sim LEVEL=L``        Shifts a random preamble of each chain's own, 0011 repeated,
+                                 its complement and a random load through every chain at
+                                 10 ns with ``test_mode`` = ``scan_en`` = 1. Each chain must
+                                 return its own input after exactly its recorded length with
+                                 the polarity of its flop count, and every flop must then hold
+                                 the bit that the recorded order puts there.
+``make mbist-sim``               Runs the procedure above on the top at 888.9 ps and 50 MHz
+                                 ``tck``: once without a fault, once with a stuck bit in
+                                 slice 2's FFT stage 2 and once in weights B bank 1, the faults
+                                 set through the memory models' fault package.
+``make four-state LEVEL=L``      Holds every reset for 100 ns, then streams known samples for
+                                 one spectrum more than reach the output, and checks that no
+                                 control output is unknown after the reset (``sb_valid``,
+                                 ``flag_frame_out``, ``flag_noise_out``, ``ring_out_valid``,
+                                 ``tdo_en`` at the top; ``chan_valid``, ``chan_first``,
+                                 ``bist_done`` at the slice).
+``make dft-self-test``           Runs each check on a bad input that it must fail: a slice
+                                 netlist copy with one chain broken, two flops of another
+                                 swapped and an inverter added to a third; a BIST run with a
+                                 fault judged as fault-free; and a slice run with its reset
+                                 never asserted.
+================================ ===============================================================
+
+Each level's newest netlist is taken, its ``final.v`` when the flow has
+written one, else ``eco.v`` or ``route.v``. The top always runs with the
+slice's ``final.v``. The scripts stop when the top was laid out against
+other slice views than those written with that netlist, and when a netlist
+is older than its build stamps, which happens while a stage is being
+rebuilt. ``BUILD=DIR`` points them at another build folder.
+
+Results
+~~~~~~~
+
+All runs below read the final netlists of both levels, which the flow
+built from commit 33d78a2 in a build folder of its own: the slice's
+``final.v`` (sha256 884221aeb95f801a) and the top's ``final.v`` (sha256
+3262e2f130480cb7). Commit 82b08d5 changed only the testbench, so the
+scripts report these netlists as built from its sources, and
+``doc/scan_chains.csv`` was written from the same pair. Commit 5d932e0
+changed the datapath, so the netlists of later commits have not been run
+yet.
+
+=============================== ========================================================
+Run                             Result
+=============================== ========================================================
+scan-sim, slice                 pass: 12 chains, lengths 630 and 631 as recorded, no
+                                flop out of order, 2,039 shift cycles
+scan-sim, top                   pass: 48 chains, lengths 734 and 735 as recorded, no
+                                flop out of order, 2,351 shift cycles, and 49 lockup
+                                latches found by name in the netlist where the records
+                                need them
+mbist-sim, no fault             pass: IDCODE 0x1AED0001 after reset and after loading it,
+                                IR capture 0101, status 0x0000000000 before the run and
+                                0x000000001F after, done bits all set when read 26.3 us
+                                after the start (reads about every 3 us)
+mbist-sim, slice fault          pass: status 0x008000001F, slice 2 FFT stage 2 alone
+                                failing (address 77, bit 5 stuck at 1)
+mbist-sim, top fault            pass: status 0x000000081F, weights B bank 1 alone failing
+                                (address 200, bit 100 stuck at 0)
+four-state, slice               pass: 3,022 cycles, all three outputs known after the
+                                second rising edge in reset, ``chan_first`` seen
+four-state, top                 pass: 8,151 cycles, the core outputs known after the
+                                third rising edge in reset, ``ring_out_valid`` after the
+                                third ``ring_clk`` edge and ``tdo_en`` at once,
+                                ``sb_valid`` first set 6.9 us into the run, one ring
+                                response of 8 bytes
+dft-self-test                   pass: the three faulty chains failed and no other, the
+                                faulty BIST run failed, and without a reset the slice's
+                                outputs stayed unknown for 1.4 us (``bist_done``
+                                throughout)
+=============================== ========================================================
+
+Each run took under a minute. The reports are in ``dft/`` under the build
+folder.
+
+What these runs do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulations have no delays, so they show the chains' connection, order
+and polarity but not shift timing. Hold through the lockup latches and
+across the slice boundary is left to sign-off's ``shift`` mode, and so is
+the speed of the BIST paths in ``mbist``. No capture cycle was simulated and
+no ATPG pattern was generated or run, so stuck-at coverage is unknown. The
+BIST runs inject one stuck bit in one memory at a time, in two of the 35
+memories, and no coupling or address fault.
