@@ -21,3 +21,11 @@ proc extract_for_timing {} {
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     extract_parasitics -for_timing
 }
+
+# Setup, hold and limits repaired on the extracted routed design; the nets
+# that a round changes are routed again within the level's layers
+proc repair_routed_design {hold_margin bottom_layer top_layer} {
+    repair_routed_timing -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}

@@ -70,3 +70,9 @@ layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -exit -no_init -no_splash -t
 # nothing, and ODB-0370 a flop that the clock tree builder cannot touch.
 LAYOUT_FATAL := STA-036[0-9]|STA-0471|ODB-0370
 layout_check = ! grep -E '$(LAYOUT_FATAL)' $(1)
+
+# Netlist simulation, four-state from unknown, with the cells' specify
+# blocks off. The scripts fill in {files} (a list of sources), {top} and
+# {seed}, and add their own plusargs.
+SIM_THREADS ?= 3
+SIM_NETLIST = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --seed {seed} --top {top} -f {files}
