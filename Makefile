@@ -12,10 +12,10 @@ include tools/tools.mk
 
 LEVELS := dbe_slice dbe_top
 
-.PHONY: FORCE help ci-flow test signoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route finish picture checks equiv))
+.PHONY: FORCE help ci-flow test signoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
 
 help:
-	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
+	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-eco LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
 	@echo "levels:  $(LEVELS)"
 
 # Kit
@@ -40,10 +40,12 @@ MACROS_dbe_top := fakeram_256x64 fakeram_256x128
 BLACKBOXES_dbe_top := dbe_slice
 
 # Hardened blocks that a level places, with the views that their own flow
-# hands over
+# hands over. A level above waits on the content stamp of a block's
+# hand-off, so that a block rebuilt to the same layout starts nothing anew.
 BLOCKS_dbe_top := dbe_slice
 VIEW_CORNERS := slow typical fast
 block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+block_handoff = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/handoff.stamp)
 
 # Sources and constraints
 RTL_FILES := rtl/dbe_pkg.sv $(filter-out rtl/dbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -103,26 +105,27 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,$(BUILD)/$(level)/synth.v $(foreach block,$(BLOCKS_$(level)),$(BUILD)/$(block)/final.gds))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,$(BUILD)/$(level)/synth.v $(call block_handoff,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan,$(BUILD)/$(level)/floorplan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn,$(BUILD)/$(level)/pdn.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),clock,place,$(BUILD)/$(level)/place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,clock,$(BUILD)/$(level)/clock.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,route,$(BUILD)/$(level)/route.odb)))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: $(level)-clock))
 
-# Hand-off views of a routed level: DEF, netlist and GDS, and for the
-# slice the abstract LEF and a timing view of each corner for the top, in
-# views/. The abstract LEF comes from OpenROAD, since the layout tool does
-# not write one.
+# Hand-off views of a routed level after its last repairs: DEF, netlist and
+# GDS, and for the slice the abstract LEF and a timing view of each corner
+# for the top, in views/. The abstract LEF comes from OpenROAD, since the
+# layout tool does not write one.
 # $(1) level
 define finish_rules
-$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.inputs FORCE
-	$$(call stamp,scripts/merge_gds.py flow/common/abstract_lef.tcl $$(wildcard flow/$(1)/abstract.tcl) $$(LAYOUT_HOOKS) $(BUILD)/$(1)/route.inputs,$$(shell klayout -v) $$(shell openroad -version) $$(VIEW_CORNERS))
+$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/eco.inputs $$(call block_handoff,$(1)) FORCE
+	$$(call stamp,scripts/merge_gds.py flow/common/abstract_lef.tcl $$(wildcard flow/$(1)/abstract.tcl) $$(LAYOUT_HOOKS) $(BUILD)/$(1)/eco.inputs $$(call block_handoff,$(1)),$$(shell klayout -v) $$(shell openroad -version) $$(VIEW_CORNERS))
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/eco.odb
 	@echo "$(1): finish"
-	@cp $(BUILD)/$(1)/route.def $(BUILD)/$(1)/final.def
-	@cp $(BUILD)/$(1)/route.v $(BUILD)/$(1)/final.v
+	@cp $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/final.def
+	@cp $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/final.v
 	@klayout -zz -r scripts/merge_gds.py -rd design=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.tmp.gds \
 		-rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$$(LEF_DIR)/asap7_tech_1x_201209.lef $$(foreach vt,$$(LAYOUT_VT),$$(LEF_DIR)/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(foreach macro,$$(MACROS_$(1)),$$(LEF_DIR)/$$(macro).lef) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/views/$$(block).lef)" \
@@ -132,6 +135,9 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/route.odb
 	@mv -f $(BUILD)/$(1)/final.tmp.gds $$@
 
 $(1)-finish: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/handoff.stamp: $(BUILD)/$(1)/final.gds
+	$$(call stamp,$(BUILD)/$(1)/final.gds $$(sort $$(wildcard $(BUILD)/$(1)/views/*)),)
 endef
 
 # $(1) level
@@ -207,3 +213,158 @@ test: ci-flow dbe_top-synth
 # Environment of a layout stage, for a session by hand: eval $(make -s env-LEVEL)
 env-%:
 	@echo "export $(call layout_env,$*) LAYOUT_HOOKS=$(LAYOUT_HOOKS)"
+
+# Test simulations on a level's newest netlist (final.v, eco.v or route.v), with
+# the slice's final netlist inside the top: a scan shift through every chain,
+# memory BIST through the TAP, and a four-state run from reset. They read
+# what the flow left in build/ and build nothing themselves.
+# make scan-sim LEVEL=dbe_slice, make mbist-sim, make four-state LEVEL=dbe_top
+.PHONY: scan-sim mbist-sim four-state dft-self-test scan-chains
+
+test_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/eco.v) $(BUILD)/$(1)/route.v)
+test_env = FLOW_HOME=$(FLOW_HOME) SIM_NETLIST='$(SIM_NETLIST)'
+test_level = $(if $(filter $(LEVEL),$(LEVELS)),$(LEVEL),$(error LEVEL must be one of $(LEVELS)))
+slice_inside = --slice-netlist $(BUILD)/dbe_slice/final.v
+
+scan_sim_args = --level $(1) --netlist $(call test_netlist,$(1)) --record $(BUILD)/$(1)/reports/scan_chains.tsv \
+	$(if $(filter dbe_top,$(1)),$(slice_inside) --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv)
+
+scan-sim:
+	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,$(test_level)) --work $(BUILD)/dft/scan-$(LEVEL)
+
+mbist-sim:
+	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/mbist
+
+four-state:
+	$(test_env) $(PYTHON) scripts/four_state_sim.py --level $(test_level) --netlist $(call test_netlist,$(LEVEL)) \
+		$(if $(filter dbe_top,$(LEVEL)),$(slice_inside)) --work $(BUILD)/dft/four-state-$(LEVEL)
+
+# Each check on a bad input of its own making, which it must fail
+dft-self-test:
+	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,dbe_slice) --work $(BUILD)/dft/self-test/scan --self-test
+	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/self-test/mbist --self-test
+	$(test_env) $(PYTHON) scripts/four_state_sim.py --level dbe_slice --netlist $(call test_netlist,dbe_slice) --work $(BUILD)/dft/self-test/four-state --self-test
+
+# Chain order for test, from the stitching records of both levels
+scan-chains:
+	$(PYTHON) scripts/scan_chain_table.py --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv --slice-netlist $(call test_netlist,dbe_slice) \
+		--top-record $(BUILD)/dbe_top/reports/scan_chains.tsv --top-netlist $(call test_netlist,dbe_top) --out doc/scan_chains.csv
+
+# Flat timing, clock trees and scan shift power across the hierarchy. Each
+# level's newest layout (final, else route) is copied and extracted here, so
+# that a rebuild during a run cannot mix two layouts and no sign-off run is
+# needed. FLAT_DEF_LEVEL, FLAT_NETLIST_LEVEL and FLAT_LEF_BLOCK name another
+# layout, such as the one that a sign-off run exported, so that the top is
+# read with the slice that it was placed against. Sessions run one at a time
+# unless make is given -j, in which case set FLAT_THREADS=1 to stay within
+# the machine's share.
+.PHONY: flat-timing flat-clocks scan-power flat-self-test
+
+STA ?= sta
+OPENROAD ?= openroad
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_THREADS ?= 3
+FLAT_MODES := func mbist shift capture
+FLAT_CORNERS := slow fast
+FLAT_LIB_slow := SS
+FLAT_LIB_fast := FF
+FLAT_LIB_typical := TT
+FLAT_PHYSICAL := TAPCELL_* FILLER* DECAP*
+FLAT_MEMORIES := fakeram*
+FLAT_SCAN_CELLS := SDF* DLL*
+STREAMING_REPORT_dbe_slice ?= $(BUILD)/signoff/dbe_slice/report.json
+STREAMING_REPORT_dbe_top ?= $(BUILD)/signoff/dbe_top/report.json
+
+flat_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,route)
+$(foreach level,$(LEVELS),$(eval FLAT_DEF_$(level) ?= $(BUILD)/$(level)/$(call flat_stage,$(level)).def))
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/$(call flat_stage,$(level)).v))
+$(foreach level,$(LEVELS),$(eval FLAT_LEF_$(level) ?= $(BUILD)/$(level)/views/$(level).lef))
+flat_lefs = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef) $(foreach block,$(BLOCKS_$(1)),$(FLAT_LEF_$(block)))
+flat_inputs = $(foreach block,$(BLOCKS_$(1)),$(FLAT_DIR)/$(block)/netlist.v $(FLAT_DIR)/$(block)/layout.spef) \
+	$(FLAT_DIR)/$(1)/netlist.v $(FLAT_DIR)/$(1)/layout.spef $(SDC_$(1)) scripts/flat_design.tcl
+
+# $(1) level, $(2) corner, $(3) mode
+flat_env = LIBERTY='$(call cell_libs,$(FLAT_LIB_$(2)),$(LAYOUT_VT)) $(foreach macro,$(sort $(MACROS_dbe_slice) $(MACROS_dbe_top)),$(LIB_DIR)/$(macro).lib)' \
+	NETLISTS='$(foreach block,$(BLOCKS_$(1)),$(FLAT_DIR)/$(block)/netlist.v) $(FLAT_DIR)/$(1)/netlist.v' TOP=$(1) \
+	SPEF=$(FLAT_DIR)/$(1)/layout.spef BLOCK_SPEFS='$(foreach block,$(BLOCKS_$(1)),$(block) $(FLAT_DIR)/$(block)/layout.spef)' \
+	PHYSICAL_CELLS='$(FLAT_PHYSICAL)' MEMORY_CELLS='$(FLAT_MEMORIES)' SDC=$(SDC_$(1)) MODE=$(3) CORNER=$(2)
+flat_sta = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
+
+# $(1) level
+define flat_layout_rules
+$(FLAT_DIR)/$(1)/layout.def: $(FLAT_DEF_$(1)) $(FLAT_NETLIST_$(1))
+	@mkdir -p $$(@D)
+	cp $(FLAT_NETLIST_$(1)) $(FLAT_DIR)/$(1)/netlist.v
+	cp $(FLAT_DEF_$(1)) $$@
+
+$(FLAT_DIR)/$(1)/netlist.v: $(FLAT_DIR)/$(1)/layout.def
+
+$(FLAT_DIR)/$(1)/layout.spef: $(FLAT_DIR)/$(1)/layout.def scripts/extract_spef.tcl
+	LEF_FILES='$(call flat_lefs,$(1))' DEF_FILE=$$< SPEF_FILE=$$@ RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLAT_THREADS) -log $(FLAT_DIR)/$(1)/extract.log scripts/extract_spef.tcl > /dev/null
+
+$(FLAT_DIR)/power/$(1)/summary.txt: $(call flat_inputs,$(1)) scripts/scan_power.tcl FORCE
+	@mkdir -p $$(@D)
+	$(call flat_env,$(1),typical,shift) OUT_DIR=$$(@D) LAYOUT_DEF=$(FLAT_DIR)/$(1)/layout.def \
+		SCAN_CELLS='$(FLAT_SCAN_CELLS)' SCAN_INPUTS='scan_in*' STREAMING_REPORT=$(STREAMING_REPORT_$(1)) \
+		LIMITS='$(foreach level,$(BLOCKS_$(1)) $(1),signoff/$(level).limits.toml)' \
+		$(flat_sta) scripts/scan_power.tcl > $$(@D)/power.log 2>&1 || { rm -f $$@; tail -3 $$(@D)/power.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call flat_layout_rules,$(level))))
+
+# $(1) mode, $(2) corner
+define flat_timing_rules
+$(FLAT_DIR)/timing/$(1)/$(2)/summary.txt: $(call flat_inputs,dbe_top) scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	$(call flat_env,dbe_top,$(2),$(1)) OUT_DIR=$$(@D) $(flat_sta) scripts/flat_timing.tcl > $$(@D)/timing.log 2>&1 \
+		|| { rm -f $$@; tail -3 $$(@D)/timing.log; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))
+
+# $(1) corner
+define flat_clock_rules
+$(FLAT_DIR)/clocks/$(1)/summary.txt: $(call flat_inputs,dbe_top) scripts/clock_report.tcl
+	@mkdir -p $$(@D)
+	$(call flat_env,dbe_top,$(1),func) OUT_DIR=$$(@D) $(flat_sta) scripts/clock_report.tcl > $$(@D)/clocks.log 2>&1 \
+		|| { rm -f $$@; tail -3 $$(@D)/clocks.log; exit 1; }
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_clock_rules,$(corner))))
+
+# Summary tables: the header of the first run, then one row a run
+flat_table = first=1; for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; \
+	if [ $$first = 1 ]; then head -1 $$file; first=0; fi; tail -1 $$file; done | column -t | tee $(2)
+
+FLAT_TIMING_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing/$(mode)/$(corner)/summary.txt))
+flat-timing: $(FLAT_TIMING_SUMMARIES)
+	@$(call flat_table,$^,$(FLAT_DIR)/timing/summary.txt)
+
+flat-clocks: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/summary.txt)
+	@$(call flat_table,$^,$(FLAT_DIR)/clocks/summary.txt)
+
+# Every level runs, and the target fails if any level failed. The layouts
+# are copied and extracted first, so that the levels' runs share them.
+scan-power: $(foreach level,$(LEVELS),$(call flat_inputs,$(level)))
+	@status=0; summaries=; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory $(FLAT_DIR)/power/$$level/summary.txt && summaries="$$summaries $(FLAT_DIR)/power/$$level/summary.txt" || status=1; \
+	done; \
+	if [ -n "$$summaries" ]; then $(call flat_table,$$summaries,$(FLAT_DIR)/power/summary.txt); fi; exit $$status
+
+# Each script on a bad input of its own making, which it must fail: the
+# slice's parasitics given as the top's, a missing netlist, and a sign-off
+# report without the streaming power
+FLAT_SELF_TEST := $(FLAT_DIR)/self-test
+flat_must_fail = if $(1) > $(2) 2>&1; then echo "$(3): passed a bad input"; exit 1; fi; \
+	grep -q '$(4)' $(2) || { echo "$(3): failed for another reason"; tail -3 $(2); exit 1; }; echo "$(3): failed as it must"
+
+flat-self-test: $(call flat_inputs,dbe_top)
+	@mkdir -p $(FLAT_SELF_TEST)
+	@echo '{"figures": {}}' > $(FLAT_SELF_TEST)/report.json
+	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) SPEF=$(FLAT_DIR)/dbe_slice/layout.spef OUT_DIR=$(FLAT_SELF_TEST)/timing \
+		$(flat_sta) scripts/flat_timing.tcl,$(FLAT_SELF_TEST)/timing.log,flat_timing,parasitics)
+	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) NETLISTS=$(FLAT_SELF_TEST)/missing.v OUT_DIR=$(FLAT_SELF_TEST)/clocks \
+		$(flat_sta) scripts/clock_report.tcl,$(FLAT_SELF_TEST)/clocks.log,clock_report,missing or empty)
+	@$(call flat_must_fail,$(call flat_env,dbe_slice,typical,shift) OUT_DIR=$(FLAT_SELF_TEST)/power LAYOUT_DEF=$(FLAT_DIR)/dbe_slice/layout.def \
+		SCAN_CELLS='$(FLAT_SCAN_CELLS)' SCAN_INPUTS='scan_in*' STREAMING_REPORT=$(FLAT_SELF_TEST)/report.json LIMITS=signoff/dbe_slice.limits.toml \
+		$(flat_sta) scripts/scan_power.tcl,$(FLAT_SELF_TEST)/power.log,scan_power,has no power_mw)

@@ -9,8 +9,9 @@ region under the PLL keep-out, and the ring, TAP and scan ports in a south
 strip. This page derives the sizes and margins from the netlists, so that a
 new netlist is laid out by the same rules. The scripts that apply them are
 in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level to
-them. The figures come from runs ``slice-route-1`` and ``top-place-3`` (see
-``runs/``), on the RTL of commit ``a7fd30a`` with ``TAPS`` = 3.
+them. The figures come from runs ``slice-ir-1`` and ``top-route-5`` (see
+``runs/``), on the RTL of commit ``33d78a2`` with ``TAPS`` = 3, unless a
+section names another run.
 
 Slice
 -----
@@ -42,7 +43,7 @@ Taps and end caps           74.2 um2
 Core side                   120.42 um
 Die side                    124.74 um
 Utilization at floorplan    54.01%
-Utilization after placement 54.74%
+Utilization after placement 54.68%
 =========================== ==============
 
 Macros
@@ -105,11 +106,20 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M6. The power grid has M1 and M2 rails on every row
-boundary, M5 straps of 0.12 um and M6 straps of 0.288 um, both in pairs
+boundary, M5 straps of 0.216 um and M6 straps of 0.288 um, both in pairs
 every 5.4 um. The M6 straps are the block's supply pins, which the top's M7
 straps cross. The memories' M4 supply stripes join the M5 straps that cross
-them. The slice's share of the IR budget is 0.3%; the grid has not been
-through an IR run yet.
+them.
+
+The slice's share of the IR budget is 0.3%, and it is fed over its M6
+straps, so all of its drop lies below M6. Each memory draws about 4.7 mW in
+the workload, which reaches it through the V5 cuts of the M5 straps over
+it, along those straps and through the V4 cuts onto its own stripes. With
+the kit's 0.12 um straps the 128x64 memory dropped 2.73 mV (0.39%); at
+0.216 um every crossing takes four cuts instead of two and the strap's
+resistance halves. The worst drop is now 0.263% on VDD and 0.230% on VSS,
+at the root clock buffer in the north-east corner of the core, which only
+the rails reach from the last M5 strap (run ``slice-ir-1``).
 
 Taps
 ~~~~

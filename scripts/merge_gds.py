@@ -8,6 +8,7 @@ A macro without a layout (the SRAM abstracts) stays an empty cell of its
 name, which the layout checks treat as a black box.
 """
 
+import os
 import sys
 
 import pya
@@ -20,13 +21,22 @@ def main():
         print(f"merge_gds.py: missing -rd {', '.join(missing)}", file=sys.stderr)
         return 2
 
+    # The reader takes relative paths from the DEF's folder, so every file is
+    # named by its full path, and one that is missing stops the merge
+    lef_files = [os.path.abspath(path) for path in lefs.split()]
+    gds_files = [os.path.abspath(path) for path in gds.split()]
+    absent = [path for path in lef_files + gds_files if not os.path.isfile(path)]
+    if absent:
+        print(f"merge_gds.py: no such file: {', '.join(absent)}", file=sys.stderr)
+        return 1
+
     technology = pya.Technology()
     technology.load(tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = lefs.split()
+    config.lef_files = lef_files
     config.read_lef_with_def = False
-    config.macro_layout_files = gds.split()
+    config.macro_layout_files = gds_files
 
     layout = pya.Layout()
     layout.read(design, options)
@@ -38,7 +48,22 @@ def main():
     empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                     if layout.cell(index).is_empty()})
     print(f"merge_gds.py: {top.name}, {layout.cells()} cells, empty: {', '.join(empty) or 'none'}")
-    layout.write(out)
+
+    # A cell that one of the given layouts holds must not stay empty
+    drawn = set()
+    for path in gds_files:
+        source = pya.Layout()
+        source.read(path)
+        drawn.update(cell.name for cell in source.top_cells())
+    lost = sorted(drawn.intersection(empty))
+    if lost:
+        print(f"merge_gds.py: no layout taken for {', '.join(lost)}", file=sys.stderr)
+        return 1
+
+    # No time stamps, so that the same layout gives the same file
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out, save)
     return 0
 
 

@@ -32,11 +32,43 @@ proc read_timing_views {{corners {slow fast}}} {
 # are read again then.
 proc read_constraints {} {
     set ::SIGNOFF_MODE flow
+    set_mode flow
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Modes beside the flow's own whose hold the repairs must meet too, each at
+# both corners. Behind the tree only, since their port budgets follow it.
+proc read_hold_modes {modes} {
+    foreach mode $modes {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)]
+        }
+    }
+    set ::SIGNOFF_MODE flow
+    set_mode flow
+}
+
+# Mean clock arrival at the registers of one clock, slow corner, late edge,
+# leaving out the cells whose masters match the patterns
+proc mean_register_arrival {clock exclude} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[matches_any [get_property [get_cells -of_objects $pin] ref_name] $exclude]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
 }
 
 # Steps that the layout tool does in its own words

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(CORNER)
 set ::clock_tree_built 1
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 read_timing_views $corner
 
 # The model must not count the constraints' driving cell into its arcs, so

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage clock
+read_hold_modes $hold_modes
 set_dont_use [concat $dont_use $repair_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

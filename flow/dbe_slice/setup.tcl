@@ -46,9 +46,11 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # Power grid: M1 and M2 rails, M5 and M6 straps, the M6 straps being the
-# block's supply pins
+# block's supply pins. The M5 straps are 0.216 um, not the kit's 0.12, since
+# the memories' current crosses M5 and its V4 and V5 cuts before it reaches
+# the pins, and the narrow straps left the slice over its share of the drop.
 set strap_pitch 5.4
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
@@ -59,6 +61,7 @@ set pin_strap_clearance 1.0
 # repaired with the margin that flat timing at the top takes from a block
 set clock_max_skew 30
 set hold_margin 6
+set hold_modes {}
 
 # Filler and decap cells of every flavour, whose implants must match their neighbours
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -43,8 +43,8 @@ for {set column 0} {$column < $columns} {incr column} {
 set first_memory [lindex [find_macros fakeram_256x128 $weight_a_macros] 0]
 set m5_offset [strap_offset_for_edge [expr {[um [[$first_memory getBBox] xMax]] - $core_west}] $strap_pitch $m5_pair]
 set upper_pitch [expr {$bump_pitch / 2.0}]
-set m8_offset [expr {fmod($first_y - $core_south - $upper_strap_width - $upper_strap_spacing / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
-set m9_offset [expr {fmod($first_x - $core_west - $upper_strap_width - $upper_strap_spacing / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
+set m8_offset [expr {fmod($first_y - $core_south - ($upper_strap_width + $upper_strap_spacing) / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
+set m9_offset [expr {fmod($first_x - $core_west - ($upper_strap_width + $upper_strap_spacing) / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -76,6 +76,8 @@ pdngen
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set report [open [report_file bumps.tsv] w]
 puts $report "net\tx\ty\tfeeds"
+set feed_report [open [report_file bump_feeds.tsv] w]
+puts $feed_report "net\tlayer\tx_min\ty_min\tx_max\ty_max"
 foreach bump $bumps {
     lassign $bump net_name x y
     set net [$block findNet $net_name]
@@ -101,6 +103,7 @@ foreach bump $bumps {
             odb::dbBox_create $pin $m9 [ord::microns_to_dbu $west] [ord::microns_to_dbu [lindex $pad 1]] \
                 [ord::microns_to_dbu $east] [ord::microns_to_dbu [lindex $pad 3]]
             $pin setPlacementStatus FIRM
+            puts $feed_report [join [list $net_name M9 [format %.3f $west] [format %.3f [lindex $pad 1]] [format %.3f $east] [format %.3f [lindex $pad 3]]] \t]
             incr feeds
         }
     }
@@ -110,6 +113,7 @@ foreach bump $bumps {
     puts $report "$net_name\t[format %.3f $x]\t[format %.3f $y]\t$feeds"
 }
 close $report
+close $feed_report
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file [report_file grid_$net.txt]

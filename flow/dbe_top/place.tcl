@@ -35,6 +35,14 @@ stitch_scan_chains $scan_chains scan_in scan_out $lockup_master $scan_port_buffe
 
 # Timing-driven placement from there, then repair
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# The reset ports meet their synchronizers and the test bypass with no cell
+# between, so each gets a buffer of its own, which repair must keep
+foreach port $buffered_inputs {
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

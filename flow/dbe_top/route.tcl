@@ -6,9 +6,40 @@ load_stage clock
 set_dont_use [concat $dont_use $repair_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route and repair on its wires
+# Global route
 global_route -congestion_report_file [report_file route_congestion.rpt]
 estimate_parasitics -global_routing
+
+# In shift both scanned clocks come from one tester clock, in phase, so the
+# ring_clk registers must be clocked with the core_clk registers, or the
+# paths between the ring node and the core fail hold there. The ring_clk
+# tree serves a small area and comes out about 200 ps shorter, so buffers go
+# in at its root, one at a time, until the two mean arrivals meet. This is
+# done on global routes, once the trees are final: on the placement's
+# estimate the long core_clk tree came out 40 to 60 ps later than routed.
+lassign $shift_clocks leading delayed
+set root [get_nets -of_objects [get_ports $delayed]]
+set lag [expr {[mean_register_arrival $leading $clock_blocks] - [mean_register_arrival $delayed $clock_blocks]}]
+set step $lag
+set delays {}
+while {$lag > $step / 2.0 && [llength $delays] < $clock_delay_limit} {
+    global_route -start_incremental
+    lappend delays [insert_buffer -net $root -buffer_cell $clock_delay_cell \
+        -buffer_name ${delayed}_delay -net_name ${delayed}_delay]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set before $lag
+    set lag [expr {[mean_register_arrival $leading $clock_blocks] - [mean_register_arrival $delayed $clock_blocks]}]
+    set step [expr {$before - $lag}]
+}
+if {[llength $delays]} {
+    set_dont_touch $delays
+}
+puts "route: $delayed delayed by [llength $delays] buffers, [format %.1f $lag] ps behind $leading"
+
+# Repair on the global routes, hold in shift too
+read_hold_modes $hold_modes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -64,6 +64,10 @@ set sync_first_stages {*.stage1*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 
+# Inputs that feed logic straight from the port
+set buffered_inputs {core_rst_n ring_rst_n}
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Power grid: rails and M5 and M6 straps for the top's own cells, M7, M8 and
 # M9 over the whole die, bumps on M9
 set strap_pitch 5.4
@@ -86,9 +90,18 @@ set bump_pad 16.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
-# Clock tree and hold
+# Clock tree and hold. The second of the shift clocks is delayed at its
+# root to the first one's mean register arrival; blocks and memories are
+# left out of that mean. In shift the two are one tester clock, so from the
+# route stage on hold is repaired in that mode too, where the flow's own
+# mode takes the paths between them as crossings.
 set clock_max_skew 30
 set hold_margin 6
+set hold_modes {shift}
+set shift_clocks {core_clk ring_clk}
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_delay_limit 16
+set clock_blocks {dbe_slice fakeram*}
 
 # Placement and repair. SLVT cells are kept for timing repair; the smallest
 # drives are left out as in the kit's own flow.
