@@ -107,13 +107,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Scan enable and test mode where they are not held: the tester sets them a whole core period ahead of the capture edge
+# Scan enable and test mode where they are not held: the tester sets them
+# early, so their trees to every scan flop get most of the core period
 if {$mode in {capture flow}} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 0 [get_ports test_mode]
+  set_input_delay {*}$core_outside -max 100 [get_ports test_mode]
   set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 }
 

@@ -27,7 +27,7 @@ sdc = ["constraints/dbe_top.sdc"]
 # Budgets that the specification leaves to the implementation: scan ports
 # outside shift (half the core period), sample, flag and sideband ports in
 # shift (half the shift period), and scan_en in capture, which the tester
-# sets a whole core period ahead of the capture edge.
+# sets early so that its tree to every scan flop gets most of the period.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist", "capture"]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.4444]
 [[timing.port]]
 name = "scan_en"
 modes = ["capture"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "adc*"
