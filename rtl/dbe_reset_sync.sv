@@ -32,6 +32,23 @@ module dbe_reset_sync (
     hold2_n <= hold1_n;
   end
 
-  assign rst_n = test_mode ? rst_port_n : hold2_n;
+  // Test-mode bypass. The multiplexer is built from kit cells so that
+  // synthesis cannot fold it into a form where the port still reaches the
+  // output in functional mode (a redundant consensus term), which would make
+  // the raw reset an unsynchronized input of the whole domain.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_port_n),
+    .B1(functional),
+    .B2(hold2_n),
+    .Y (rst_n)
+  );
 
 endmodule

@@ -412,3 +412,72 @@ sources.VSS = [
     ["M9", 378.83, 151.45],
 ]
 # End of bump feed points
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain passes from one clock tree to another"
+
+# Crossings between the asynchronous clocks
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.host_req", "u_host_bridge.host_ack", "u_mbist_ctrl.start_toggle", "u_mbist.done", "u_slice*.bist_done"]
+reason = "request and acknowledge levels of the ring-to-core handshake, the BIST start toggle from the TAP, and the BIST done bits into the TAP, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.host_command", "u_ring_node.host_addr", "u_ring_node.host_wdata"]
+to = ["u_host_bridge.access_command", "u_host_bridge.access_addr", "u_host_bridge.access_wdata"]
+reason = "held stable while the request is high; the core takes them only once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.host_status", "u_host_bridge.host_rdata"]
+to = ["u_ring_node.response_status", "u_ring_node.response_rdata"]
+reason = "held stable while the acknowledge is high; the node takes them only once its synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_slice*.bist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "fail bits are stable once an engine is done, and the TAP captures each engine's bits only when its synchronized done bit is set"
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta_n", "u_core_reset.sync_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous core reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta_n", "u_ring_reset.sync_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous ring reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.hold2_n", "u_mbist_ctrl.tap_ready"]
+reason = "the core domain's synchronized reset into the ring node's synchronizer, and the TAP's ready level, which falls with trst_n, into the core's start synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode each reset is taken from its port: the tester drives it as data, held during shift and bounded by one period of its clock in capture"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously on TRST; it is released with TMS high, so the TAP leaves Test-Logic-Reset only under TMS control"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func", "mbist", "capture"]
+reason = "chains 44 to 47 end in ring-domain flip-flops whose scan outputs are timed against core_clk; they are observed only in shift, where both scanned clocks are one tester clock"
