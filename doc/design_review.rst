@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix (or why there is
-none) and the test or run that covers it. The status column says whether
-that test or run exists and passes today; see the README for the commit.
+none) and the test or run that covers it. The README says which of those
+tests and runs pass at its commit.
 
 First review
 ------------
