@@ -199,16 +199,29 @@ signoff: dbe_slice-finish dbe_top-finish
 # its placed netlist equals the RTL
 ci-flow: dbe_slice-place dbe_slice-checks dbe_slice-equiv
 
-# Every landing: the RTL checks and bench of each level, the flow above, and
-# each level's constraints and taps held to their limits early, the slice on
-# its placement and the top on its netlist. Every step runs; the target
-# fails if any of them failed.
-test: ci-flow dbe_top-synth
-	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || status=1; done; \
-	signoff run signoff/dbe_slice.toml --early $(BUILD)/dbe_slice/place.def || status=1; \
-	signoff run signoff/dbe_top.toml --early $(BUILD)/dbe_top/synth.v || status=1; \
-	exit $$status
+# Every landing: the model's tests, the RTL checks, bench and mutants of each
+# level (coverage too, since the RTL is frozen), the slice through global
+# placement with its checks and equivalence proof, and each level's
+# constraints and taps held to their limits early, the slice on its placement
+# and the top on its netlist. Every step runs; the target fails if any failed,
+# and its last line counts them.
+CI_STEPS = \
+	"$(PYTHON) -m pytest -q model" \
+	"$(MAKE) --no-print-directory ci-flow" \
+	"$(MAKE) --no-print-directory dbe_top-synth" \
+	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \
+	"signoff run signoff/dbe_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top" \
+	"signoff run signoff/dbe_slice.toml --early $(BUILD)/dbe_slice/place.def -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice.early" \
+	"signoff run signoff/dbe_top.toml --early $(BUILD)/dbe_top/synth.v -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top.early"
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Environment of a layout stage, for a session by hand: eval $(make -s env-LEVEL)
 env-%:
@@ -252,12 +265,11 @@ scan-chains:
 
 # Flat timing, clock trees and scan shift power across the hierarchy. Each
 # level's newest layout (final, else route) is copied and extracted here, so
-# that a rebuild during a run cannot mix two layouts and no sign-off run is
-# needed. FLAT_DEF_LEVEL, FLAT_NETLIST_LEVEL and FLAT_LEF_BLOCK name another
-# layout, such as the one that a sign-off run exported, so that the top is
-# read with the slice that it was placed against. Sessions run one at a time
-# unless make is given -j, in which case set FLAT_THREADS=1 to stay within
-# the machine's share.
+# that a rebuild during a run cannot mix two layouts. FLAT_DEF_LEVEL,
+# FLAT_NETLIST_LEVEL and FLAT_LEF_BLOCK name another layout, such as a copy
+# kept aside, so that the top is read with the slice that it was placed
+# against. Sessions run one at a time unless make is given -j, in which case
+# set FLAT_THREADS=1 to stay within the machine's share.
 .PHONY: flat-timing flat-clocks scan-power flat-self-test
 
 STA ?= sta
@@ -302,6 +314,7 @@ $(FLAT_DIR)/$(1)/netlist.v: $(FLAT_DIR)/$(1)/layout.def
 
 $(FLAT_DIR)/$(1)/layout.spef: $(FLAT_DIR)/$(1)/layout.def scripts/extract_spef.tcl
 	LEF_FILES='$(call flat_lefs,$(1))' DEF_FILE=$$< SPEF_FILE=$$@ RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		LIBERTY_FILE=$(firstword $(call cell_libs,TT,$(LAYOUT_VT))) RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(FLAT_THREADS) -log $(FLAT_DIR)/$(1)/extract.log scripts/extract_spef.tcl > /dev/null
 
 $(FLAT_DIR)/power/$(1)/summary.txt: $(call flat_inputs,$(1)) scripts/scan_power.tcl FORCE
@@ -332,12 +345,15 @@ endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_clock_rules,$(corner))))
 
 # Summary tables: the header of the first run, then one row a run
-flat_table = first=1; for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; \
-	if [ $$first = 1 ]; then head -1 $$file; first=0; fi; tail -1 $$file; done | column -t | tee $(2)
+flat_table = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done; \
+	first=1; for file in $(1); do if [ $$first = 1 ]; then head -1 $$file; first=0; fi; tail -1 $$file; done | column -t | tee $(2)
 
 FLAT_TIMING_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing/$(mode)/$(corner)/summary.txt))
 flat-timing: $(FLAT_TIMING_SUMMARIES)
 	@$(call flat_table,$^,$(FLAT_DIR)/timing/summary.txt)
+	@awk 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i ~ /_wns$$/) column[i] = $$i; next } \
+		{ for (i in column) if ($$i < 0) { print "flat-timing: " $$1 " " $$2 " " column[i] " " $$i " ps"; failed = 1 } } \
+		END { exit failed }' $(FLAT_DIR)/timing/summary.txt
 
 flat-clocks: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/summary.txt)
 	@$(call flat_table,$^,$(FLAT_DIR)/clocks/summary.txt)
@@ -352,8 +368,8 @@ scan-power: $(foreach level,$(LEVELS),$(call flat_inputs,$(level)))
 	if [ -n "$$summaries" ]; then $(call flat_table,$$summaries,$(FLAT_DIR)/power/summary.txt); fi; exit $$status
 
 # Each script on a bad input of its own making, which it must fail: the
-# slice's parasitics given as the top's, a missing netlist, and a sign-off
-# report without the streaming power
+# slice's parasitics given as the top's, Liberty without the sequential
+# cells, and a sign-off report without the streaming power
 FLAT_SELF_TEST := $(FLAT_DIR)/self-test
 flat_must_fail = if $(1) > $(2) 2>&1; then echo "$(3): passed a bad input"; exit 1; fi; \
 	grep -q '$(4)' $(2) || { echo "$(3): failed for another reason"; tail -3 $(2); exit 1; }; echo "$(3): failed as it must"
@@ -363,8 +379,9 @@ flat-self-test: $(call flat_inputs,dbe_top)
 	@echo '{"figures": {}}' > $(FLAT_SELF_TEST)/report.json
 	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) SPEF=$(FLAT_DIR)/dbe_slice/layout.spef OUT_DIR=$(FLAT_SELF_TEST)/timing \
 		$(flat_sta) scripts/flat_timing.tcl,$(FLAT_SELF_TEST)/timing.log,flat_timing,parasitics)
-	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) NETLISTS=$(FLAT_SELF_TEST)/missing.v OUT_DIR=$(FLAT_SELF_TEST)/clocks \
-		$(flat_sta) scripts/clock_report.tcl,$(FLAT_SELF_TEST)/clocks.log,clock_report,missing or empty)
+	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) OUT_DIR=$(FLAT_SELF_TEST)/clocks \
+		LIBERTY='$(foreach lib,$(call cell_libs,$(FLAT_LIB_slow),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),,$(lib))) $(foreach macro,$(sort $(MACROS_dbe_slice) $(MACROS_dbe_top)),$(LIB_DIR)/$(macro).lib)' \
+		$(flat_sta) scripts/clock_report.tcl,$(FLAT_SELF_TEST)/clocks.log,clock_report,has no Liberty view)
 	@$(call flat_must_fail,$(call flat_env,dbe_slice,typical,shift) OUT_DIR=$(FLAT_SELF_TEST)/power LAYOUT_DEF=$(FLAT_DIR)/dbe_slice/layout.def \
 		SCAN_CELLS='$(FLAT_SCAN_CELLS)' SCAN_INPUTS='scan_in*' STREAMING_REPORT=$(FLAT_SELF_TEST)/report.json LIMITS=signoff/dbe_slice.limits.toml \
 		$(flat_sta) scripts/scan_power.tcl,$(FLAT_SELF_TEST)/power.log,scan_power,has no power_mw)

@@ -7,3 +7,12 @@ top-place-3,dbe_top,global placement,-13.87,-13.87,-2.52,0,,80593,top-place-chan
 top-route-1,dbe_top,detailed route,-27.30,-516.26,9.36,0,0,80938,top-route-1.rst
 slice-route-2,dbe_slice,detailed route,13.03,0.00,5.03,0,0,8124,slice-route-1.rst
 top-route-2,dbe_top,detailed route,0.00,0.00,-4.38,0,0,80944,top-route-2.rst
+slice-ir-1,dbe_slice,route and eco,19.18,0.00,6.19,0,0,8085,slice-ir-1.rst
+top-route-3,dbe_top,route and eco,0.00,0.00,11.22,0,0,80983,top-route-3.rst
+top-route-4,dbe_top,route and eco,-2.09,-2.09,9.97,0,0,,top-route-7.rst
+top-route-5,dbe_top,route and eco,2.00,0.00,9.74,0,0,,top-route-7.rst
+top-route-6,dbe_top,route and eco,24.46,0.00,11.21,0,0,,top-route-7.rst
+top-route-7,dbe_top,route and eco,0.00,0.00,6.64,0,0,80859,top-route-7.rst
+flat-timing-1,dbe_top,flat timing,0.00,0.00,2.28,,,,flat-timing-1.rst
+clock-report-1,dbe_top,flat clock report,,,,,,,clock-report-1.rst
+scan-power-1,dbe_top,scan shift power,,,,,,,scan-power-1.rst
