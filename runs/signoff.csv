@@ -12,3 +12,17 @@ dbe_slice,setup_slack_ns,0.023814
 dbe_slice,synth_cells,27942
 dbe_slice,timed_endpoints,69603
 dbe_slice,wire_length_um,138996
+dbe_top,bench_cycles_per_spectrum,1024
+dbe_top,cell_area_um2,4989.64
+dbe_top,core_area_um2,113872
+dbe_top,die_area_um2,116848
+dbe_top,excepted_endpoints,3864
+dbe_top,exceptions,19
+dbe_top,hold_slack_ns,0.002278
+dbe_top,max_delays_ns,35.8888
+dbe_top,period_ns,0.8888
+dbe_top,power_mw,267.896
+dbe_top,setup_slack_ns,0
+dbe_top,synth_cells,27226
+dbe_top,timed_endpoints,52458
+dbe_top,wire_length_um,527838
