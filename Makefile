@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS := dbe_slice dbe_top
 
-.PHONY: FORCE help ci-flow test signoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
+.PHONY: FORCE help ci-flow test signoff readme-picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-eco LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
@@ -171,6 +171,13 @@ $(1)-checks: $(BUILD)/$(1)/place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# The README's picture: the finished top, small; it draws what the build holds
+readme-picture:
+	@test -f $(BUILD)/dbe_top/final.def || { echo "readme-picture: no finished top in $(BUILD)"; exit 1; }
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(call layout_env,dbe_top) DEF_FILE=$(BUILD)/dbe_top/final.def IMAGE=doc/images/dbe_top.png IMAGE_RESOLUTION=0.5 \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/dbe_top/readme_picture.log flow/common/picture.tcl > /dev/null
 
 # Equivalence of the placed netlist with the RTL
 CLOCKS_dbe_slice := core_clk

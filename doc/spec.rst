@@ -429,3 +429,45 @@ one slice chain followed by a top segment of about a 48th of the top's
 flip-flops. A negative-level lockup latch sits wherever a chain passes from
 one clock tree to another. Clock gates take their test enable from
 ``scan_en``.
+
+Budgets
+-------
+
+Timing
+  ``core_clk`` has 888.8 ps at the slow corner (SS, 0.63 V, 100 C). Less the
+  27 ps setup uncertainty, and with 5% on-chip variation on cells and wires
+  (10% on the memories, whose views are typical only), a register-to-register
+  stage has about 600 ps of logic once the flip-flop and the wires are paid.
+  A memory's read data comes 218 ps after the clock, 240 ps with its
+  derate, so it is registered before any arithmetic, and no memory read
+  feeds arithmetic and a memory write in the same cycle. Every multiplier
+  has its operands and its product registered and is split over two stages.
+
+Ports
+  Port budgets count from the mean clock arrival at the port registers:
+  samples 400 ps, sideband outputs 355 ps, noise and frame flags 445 ps,
+  ring ports half the ``ring_clk`` period, TAP ports half the ``tck`` period
+  (``tdo`` from the falling edge), and scan ports half the shift period. The
+  slice's own ports, which face the top across a channel, have 600 ps
+  outside for inputs and 500 ps for outputs, so that the top's one-cycle
+  hops into and out of a slice close.
+
+IR drop
+  The limit is 3% per rail at 1.25 times the heavier of the streaming and
+  the scan shift load, which is 2.4% at the load itself. It is shared as
+  0.3% in the slice, which is fed on its M6 straps, and 2.1% at the top,
+  fed from bumps on a 50 um checkerboard. Streaming is the heavier load at
+  both levels (top 268 mW against 102 mW in shift, run ``scan-power-1``).
+  The memories count 1.5 mW each (2.5 mW for a 256x128) on top of their
+  views.
+
+Sizes
+  The sizes of the slice and the top follow from the netlists and are
+  derived in *Floorplan*.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 41584d7, after the first full pass of both
+levels through sign-off. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is recorded with it.

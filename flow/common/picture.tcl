@@ -13,6 +13,9 @@ foreach block $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
+# Microns per pixel
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+
 # Cells, macros, pins and the upper straps; no signal wires
 set drawing {
     gui::fit
@@ -25,6 +28,6 @@ set drawing {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.1 $::env(IMAGE)
+    save_image -resolution $::resolution $::env(IMAGE)
 }
 gui::show $drawing false
