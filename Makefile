@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS := dbe_slice dbe_top
 
-.PHONY: FORCE help ci-flow test signoff readme-picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
+.PHONY: FORCE help ci-flow test signoff readme-picture handoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-eco LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
@@ -171,6 +171,22 @@ $(1)-checks: $(BUILD)/$(1)/place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner,
+# netlist, extracted SPEF and the constraints
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+handoff: dbe_slice-finish dbe_top-finish $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds && \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v && \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF_DIR)/$$level.lef && \
+	  for corner in $(VIEW_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF_DIR)/ || exit 1; done && \
+	  cp $(FLAT_DIR)/$$level/layout.spef $(HANDOFF_DIR)/$$level.spef && \
+	  cp constraints/$$level.sdc $(HANDOFF_DIR)/ || exit 1; \
+	done
+	@ls $(HANDOFF_DIR)
 
 # The README's picture: the finished top, small; it draws what the build holds
 readme-picture:
