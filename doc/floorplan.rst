@@ -9,9 +9,8 @@ region under the PLL keep-out, and the ring, TAP and scan ports in a south
 strip. This page derives the sizes and margins from the netlists, so that a
 new netlist is laid out by the same rules. The scripts that apply them are
 in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level to
-them. The figures come from runs ``slice-ir-1`` and ``top-route-5`` (see
-``runs/``), on the RTL of commit ``33d78a2`` with ``TAPS`` = 3, unless a
-section names another run.
+them. The figures come from runs ``slice-ir-1`` and ``top-route-9`` (see
+``runs/``), with ``TAPS`` = 3, unless a section names another run.
 
 Slice
 -----
@@ -106,7 +105,7 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M6. The power grid has M1 and M2 rails on every row
-boundary, M5 straps of 0.216 um and M6 straps of 0.288 um, both in pairs
+boundary, M5 straps of 0.312 um and M6 straps of 0.288 um, both in pairs
 every 5.4 um. The M6 straps are the block's supply pins, which the top's M7
 straps cross. The memories' M4 supply stripes join the M5 straps that cross
 them.
@@ -116,10 +115,13 @@ straps, so all of its drop lies below M6. Each memory draws about 4.7 mW in
 the workload, which reaches it through the V5 cuts of the M5 straps over
 it, along those straps and through the V4 cuts onto its own stripes. With
 the kit's 0.12 um straps the 128x64 memory dropped 2.73 mV (0.39%); at
-0.216 um every crossing takes four cuts instead of two and the strap's
-resistance halves. The worst drop is now 0.263% on VDD and 0.230% on VSS,
-at the root clock buffer in the north-east corner of the core, which only
-the rails reach from the last M5 strap (run ``slice-ir-1``).
+0.312 um every crossing takes five cuts instead of two and the strap's
+resistance falls to less than half. The width 0.216 um served as well, but
+the kit's via rule for that width draws an M4 pad as high as a memory's
+supply stripe (0.096 um), which the deck forbids. The worst drop is now
+0.263% on VDD and 0.217% on VSS, at the root clock buffer in the
+north-east corner of the core, which only the rails reach from the last M5
+strap (run ``slice-ir-1``).
 
 Taps
 ~~~~
@@ -201,16 +203,70 @@ every routing layer has an obstruction over it, and no bump lies over it.
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The top's own cells have the slice's rails and M5 and M6 straps. Over the
-whole die run M7 straps of 0.544 um in pairs every 10.8 um, which cross the
-slices' M6 pins, and M8 and M9 straps of 1.6 um in pairs every 25 um. Bumps
-sit on a 50 um grid centred on the die, VDD and VSS alternating like a
-checkerboard, so each rail's nearest bumps are 71 um apart. An M8 and an M9
-pair is centred on every bump row and column. The die holds 8 x 5 sites, of
-which the one next to the keep-out is left out: 20 VDD and 19 VSS bumps. A
-bump feeds the M9 strap of its own net under its 16 um pad, and that piece
-of strap is the top's supply pin there. The strap sizes are a first choice;
-they have not been through an IR run yet.
+Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating like
+a checkerboard, so each rail's nearest bumps are 71 um apart. The die holds
+8 x 5 sites, of which the one next to the keep-out is left out: 20 VDD and
+19 VSS bumps. A bump feeds the M9 strap of its own net under its 16 um pad,
+and that piece of strap is the top's supply pin there.
+
+The top draws about 270 mW in the workload, 2.3 W/mm2, of which the four
+slices take 189 mW, so each bump carries about 19 mA. The grid is sized
+for that from the top down:
+
+===== ====================================== =================================
+Layer Straps                                 Use
+===== ====================================== =================================
+M9    10 um, a VDD and a VSS strap every     bumps; a pair centred on every
+      25 um                                  bump column
+M8    2 um (the layer's widest), a pair      a pair centred on every bump row
+      every 6.25 um
+M7    0.544 um, a pair every 10.8 um, and    crosses the slices' M6 pins;
+      every 2.7 um over the slices           signals use M7 between slices
+M6    0.288 um, a pair every 5.4 um          the top's own cells
+M5    0.12 um, a pair every 5.4 um           the top's own cells and memories
+===== ====================================== =================================
+
+M8 and M9 carry no signal, so they are nearly solid. The dense M7 over the
+slices is there because sign-off feeds each slice's current in at the middle
+of its M6 pins, from where it must reach M7 within a few microns; the top's
+signals use M7 over a slice hardly at all (0.1% of its tracks in
+``top-route-7``).
+
+Sign-off takes the bumps as feed points. The power grid stage writes the
+strap pieces under every pad to ``reports/bump_feeds.tsv``, and
+``scripts/bump_sources.py`` turns them into the ``[power]`` sources of the
+top's sign-off configuration. Sign-off widens each point to a square of the
+strap's width, so the points keep 5 um in from the pad's edges: four along
+each piece, 2 um apart, 156 in all. The script's ``--check`` fails when the
+configuration no longer holds the bumps of the last grid.
+
+Clock trees
+~~~~~~~~~~~
+
+The core_clk tree reaches the four slices' clock pins at the crossing of the
+channels, and every register and memory of the top. A slice counts with the
+latency inside it, which its timing views give (260 to 290 ps at the slow
+corner), so the tree balances the top's registers against the slices' own.
+In scan capture ``scan_en`` is timed, which makes every core_clk register of
+the top a port register, so the whole tree must stay within 5% of the period
+(44 ps) of its mean arrival. In run ``top-route-9`` the top's registers lay
+within 14 ps of their mean of 488 ps at the slow corner. The slices' pins
+were reached at 253 ps, and a slice's own sign-off puts its registers 248 ps
+behind its pin, so they are clocked about 13 ps after the top's (12 ps at
+the typical corner, 13 ps at the fast one).
+
+In shift ``core_clk`` and ``ring_clk`` come from one tester clock, in phase,
+so the ring node must be clocked with the core. Its own tree reaches a small
+area and comes out about 200 ps shorter. The route stage puts BUFx4 buffers
+at the root of ring_clk, one at a time on global routes, until the mean
+arrivals of the two clocks' registers meet. Global routes put the long
+core_clk tree some 65 ps later than extraction does, so the eco stage takes
+buffers out again, or adds some, on extracted wires. In ``top-route-9`` the
+route stage set nine buffers and the eco stage took two out, which left
+both clocks at 488 ps by sign-off's reckoning. The last repairs then mend hold in ``shift`` as well
+as in the flow's own mode, since the flow's mode takes the paths between the
+two clocks as crossings. ``tck`` keeps a tree of its own, since it is
+asynchronous in every mode.
 
 Scan
 ~~~~
@@ -227,8 +283,11 @@ run ends on a synchronizer's first stage.
 What was run
 ------------
 
-Both levels have been through floorplan, power grid, scan, placement, clock
-tree and routing, and the slice also through its hand-off views (runs
-``slice-route-2`` and ``top-route-2``). Whether the top's port registers sit
-close enough to the mean clock arrival has not been shown, and neither level
-has been through an IR run.
+Both levels have been through every stage to GDS, the slice also through
+its hand-off views. The slice passed a whole sign-off run after
+``slice-ir-1``. The top of ``top-route-9`` passed sign-off's slack,
+electrical and clock checks in all four modes and at every corner, and its
+IR check at 1.43% on VDD and 1.33% on VSS (run ``top-ir-1``). The top has not been through a whole sign-off
+run, so its DRC, LVS, routing and grid checks have not run on the present
+grid. The drop in scan shift has not been computed, since shift is the
+lighter load (run ``scan-power-1``).

@@ -16,3 +16,7 @@ top-route-7,dbe_top,route and eco,0.00,0.00,6.64,0,0,80859,top-route-7.rst
 flat-timing-1,dbe_top,flat timing,0.00,0.00,2.28,,,,flat-timing-1.rst
 clock-report-1,dbe_top,flat clock report,,,,,,,clock-report-1.rst
 scan-power-1,dbe_top,scan shift power,,,,,,,scan-power-1.rst
+top-route-8,dbe_top,route and eco,0.00,0.00,7.50,0,0,,top-route-7.rst
+top-route-9,dbe_top,route and eco,1.83,0.00,11.56,0,0,80911,top-ir-1.rst
+top-ir-1,dbe_top,IR drop,,,,,,,top-ir-1.rst
+slice-ir-2,dbe_slice,route and eco,11.97,0.00,6.46,0,0,8081,slice-ir-1.rst

@@ -80,3 +80,40 @@ What was not run
 No whole sign-off run of the rebuilt slice, so DRC and LVS have not seen
 the wider straps. The drop is an estimate, since the memories' power is
 only what their views and the specification state.
+
+Follow-up, slice-ir-2: 0.312 um straps
+--------------------------------------
+
+The top's whole sign-off run then failed DRC rule M4.W.3 (an M4 shape may
+not be an even multiple of the minimum width high) at 1,085 markers, all
+inside the slices at their memories. Each sat on an M4 pad of the via cell
+``via4_5_216_96_2_1_250_58``, 0.216 by 0.096 um: for a 0.216 um M5 strap
+the kit has a via rule of its own, and pdngen draws its M4 pad over the
+whole crossing with a memory's 0.096 um supply stripe. The slice's own
+sign-off run had passed DRC, since none of its 36 sampled windows held a
+memory crossing. Limiting the via to one row of cuts, keeping M4 at the
+minimum width, barring that via rule or fixing the kit's VIA45 all still
+drew a 0.096 um pad. At 0.312 um, the next width the grid allows, pdngen
+builds the via from VIA45 cuts with a 0.024 um pad, as it did at 0.12 um,
+and the trial grid of this run had already given less drop there (1.67 mV
+at the worst memory, 1.65 mV at the worst cell).
+
+============================ ================== ==================
+Figure                       0.216 um straps    0.312 um straps
+============================ ================== ==================
+VDD drop                     0.263% (1.84 mV)   0.263% (1.84 mV)
+VSS drop                     0.230% (1.61 mV)   0.217% (1.52 mV)
+Worst memory, VDD            1.44 mV            1.52 mV
+Setup WNS (layout tool)      +19.2 ps           +12.0 ps
+Hold WNS (layout tool)       +6.2 ps            +6.5 ps
+Router violations            0                  0
+Global route at placement    100% at the west   106% at the west
+                             column, 0% over    column, 0.1% of the
+                                                die over
+============================ ================== ==================
+
+Sign-off's slack and electrical checks passed again on the rebuilt slice
+(72 and 25 items). The M5 pair now takes 0.696 um of every 5.4 um, 13% of
+M5. No via cell of the new GDS has an M4 shape an even multiple of 24 nm
+high; that was read from the GDS, and the deck itself has not run on it.
+

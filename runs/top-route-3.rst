@@ -1,5 +1,5 @@
 top-route-3: the top on the new slice, first timed by sign-off
-=============================================================
+==============================================================
 
 The top rebuilt from its floorplan on the slice views of ``slice-ir-1``,
 with the new ``eco`` stage after routing, and then timed by ``signoff run

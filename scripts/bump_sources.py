@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import sys
 
 BEGIN = "# Bump feed points, written by scripts/bump_sources.py from the power grid stage"
@@ -14,30 +15,34 @@ def read_feeds(path):
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             box = [float(row[key]) for key in ("x_min", "y_min", "x_max", "y_max")]
-            feeds.append((row["net"], row["layer"], box))
+            feeds.append((row["net"], row["layer"], box, float(row["strap_width"])))
     if not feeds:
         raise ValueError(f"{path} lists no feed")
     return feeds
 
 
-# Points along the middle of each strap piece under a pad, the given
-# distance apart and half that in from the pad's edges
+# Points along the middle of each strap piece under a pad, at most the given
+# distance apart. Sign-off feeds a square of the strap's width around each
+# point, so the points keep half that width in from the pad's edges, and a
+# piece shorter than the strap is wide gets one point in its middle.
 def feed_points(feeds, step):
     points = {}
-    for net, layer, (x_min, y_min, x_max, y_max) in feeds:
+    for net, layer, (x_min, y_min, x_max, y_max), strap_width in feeds:
         vertical = y_max - y_min >= x_max - x_min
-        length = (y_max - y_min) if vertical else (x_max - x_min)
-        count = max(1, round(length / step))
+        start, end = (y_min, y_max) if vertical else (x_min, x_max)
+        inset = min(strap_width, end - start) / 2
+        span = end - start - 2 * inset
+        count = 1 + math.ceil(span / step - 1e-9) if span > 0 else 1
         for index in range(count):
-            along = (index + 0.5) * length / count
-            x = (x_min + x_max) / 2 if vertical else x_min + along
-            y = y_min + along if vertical else (y_min + y_max) / 2
+            along = start + inset + (span * index / (count - 1) if count > 1 else 0)
+            x = (x_min + x_max) / 2 if vertical else along
+            y = along if vertical else (y_min + y_max) / 2
             points.setdefault(net, []).append((layer, round(x, 3), round(y, 3)))
     return points
 
 
 def power_block(points):
-    lines = [BEGIN, "[power]"]
+    lines = [BEGIN]
     for net in sorted(points):
         lines.append(f"sources.{net} = [")
         lines.extend(f'    ["{layer}", {x}, {y}],' for layer, x, y in points[net])
@@ -69,7 +74,7 @@ def main():
         tail = rest.split(END, 1)[1].lstrip("\n")
         updated = head + block + ("\n" + tail if tail else "")
     else:
-        updated = text.rstrip("\n") + "\n\n" + block
+        updated = text.rstrip("\n") + "\n\n[power]\n" + block
 
     if args.check:
         if updated != text:

@@ -93,323 +93,172 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in, lockup latches added and chains stitched after placement"
 
-# Bump feed points, written by scripts/bump_sources.py from the power grid stage
 [power]
+# The workload runs the ring at 1 ns during bulk loads to keep the run
+# short; power is taken with the ring at its signed-off 5 ns throughout,
+# which takes the run to about 2,500 us, twice what its watchdog allows.
+workload = "test=workload +bulk_ring_ns=5.0 +limit_us=6000"
+
+# Bump feed points, written by scripts/bump_sources.py from the power grid stage
 sources.VDD = [
-    ["M9", 25.63, 37.45],
-    ["M9", 25.63, 39.45],
-    ["M9", 25.63, 41.45],
-    ["M9", 25.63, 43.45],
-    ["M9", 25.63, 45.45],
-    ["M9", 25.63, 47.45],
-    ["M9", 25.63, 49.45],
-    ["M9", 25.63, 51.45],
-    ["M9", 25.63, 137.45],
-    ["M9", 25.63, 139.45],
-    ["M9", 25.63, 141.45],
-    ["M9", 25.63, 143.45],
-    ["M9", 25.63, 145.45],
-    ["M9", 25.63, 147.45],
-    ["M9", 25.63, 149.45],
-    ["M9", 25.63, 151.45],
-    ["M9", 25.63, 237.45],
-    ["M9", 25.63, 239.45],
-    ["M9", 25.63, 241.45],
-    ["M9", 25.63, 243.45],
-    ["M9", 25.63, 245.45],
-    ["M9", 25.63, 247.45],
-    ["M9", 25.63, 249.45],
-    ["M9", 25.63, 251.45],
-    ["M9", 75.63, 87.45],
-    ["M9", 75.63, 89.45],
-    ["M9", 75.63, 91.45],
-    ["M9", 75.63, 93.45],
-    ["M9", 75.63, 95.45],
-    ["M9", 75.63, 97.45],
-    ["M9", 75.63, 99.45],
-    ["M9", 75.63, 101.45],
-    ["M9", 75.63, 187.45],
-    ["M9", 75.63, 189.45],
-    ["M9", 75.63, 191.45],
-    ["M9", 75.63, 193.45],
-    ["M9", 75.63, 195.45],
-    ["M9", 75.63, 197.45],
-    ["M9", 75.63, 199.45],
-    ["M9", 75.63, 201.45],
-    ["M9", 125.63, 37.45],
-    ["M9", 125.63, 39.45],
-    ["M9", 125.63, 41.45],
-    ["M9", 125.63, 43.45],
-    ["M9", 125.63, 45.45],
-    ["M9", 125.63, 47.45],
-    ["M9", 125.63, 49.45],
-    ["M9", 125.63, 51.45],
-    ["M9", 125.63, 137.45],
-    ["M9", 125.63, 139.45],
-    ["M9", 125.63, 141.45],
-    ["M9", 125.63, 143.45],
-    ["M9", 125.63, 145.45],
-    ["M9", 125.63, 147.45],
-    ["M9", 125.63, 149.45],
-    ["M9", 125.63, 151.45],
-    ["M9", 125.63, 237.45],
-    ["M9", 125.63, 239.45],
-    ["M9", 125.63, 241.45],
-    ["M9", 125.63, 243.45],
-    ["M9", 125.63, 245.45],
-    ["M9", 125.63, 247.45],
-    ["M9", 125.63, 249.45],
-    ["M9", 125.63, 251.45],
-    ["M9", 175.63, 87.45],
-    ["M9", 175.63, 89.45],
-    ["M9", 175.63, 91.45],
-    ["M9", 175.63, 93.45],
-    ["M9", 175.63, 95.45],
-    ["M9", 175.63, 97.45],
-    ["M9", 175.63, 99.45],
-    ["M9", 175.63, 101.45],
-    ["M9", 175.63, 187.45],
-    ["M9", 175.63, 189.45],
-    ["M9", 175.63, 191.45],
-    ["M9", 175.63, 193.45],
-    ["M9", 175.63, 195.45],
-    ["M9", 175.63, 197.45],
-    ["M9", 175.63, 199.45],
-    ["M9", 175.63, 201.45],
-    ["M9", 225.63, 37.45],
-    ["M9", 225.63, 39.45],
-    ["M9", 225.63, 41.45],
-    ["M9", 225.63, 43.45],
-    ["M9", 225.63, 45.45],
-    ["M9", 225.63, 47.45],
-    ["M9", 225.63, 49.45],
-    ["M9", 225.63, 51.45],
-    ["M9", 225.63, 137.45],
-    ["M9", 225.63, 139.45],
-    ["M9", 225.63, 141.45],
-    ["M9", 225.63, 143.45],
-    ["M9", 225.63, 145.45],
-    ["M9", 225.63, 147.45],
-    ["M9", 225.63, 149.45],
-    ["M9", 225.63, 151.45],
-    ["M9", 225.63, 237.45],
-    ["M9", 225.63, 239.45],
-    ["M9", 225.63, 241.45],
-    ["M9", 225.63, 243.45],
-    ["M9", 225.63, 245.45],
-    ["M9", 225.63, 247.45],
-    ["M9", 225.63, 249.45],
-    ["M9", 225.63, 251.45],
-    ["M9", 275.63, 87.45],
-    ["M9", 275.63, 89.45],
-    ["M9", 275.63, 91.45],
-    ["M9", 275.63, 93.45],
-    ["M9", 275.63, 95.45],
-    ["M9", 275.63, 97.45],
-    ["M9", 275.63, 99.45],
-    ["M9", 275.63, 101.45],
-    ["M9", 275.63, 187.45],
-    ["M9", 275.63, 189.45],
-    ["M9", 275.63, 191.45],
-    ["M9", 275.63, 193.45],
-    ["M9", 275.63, 195.45],
-    ["M9", 275.63, 197.45],
-    ["M9", 275.63, 199.45],
-    ["M9", 275.63, 201.45],
-    ["M9", 325.63, 37.45],
-    ["M9", 325.63, 39.45],
-    ["M9", 325.63, 41.45],
-    ["M9", 325.63, 43.45],
-    ["M9", 325.63, 45.45],
-    ["M9", 325.63, 47.45],
-    ["M9", 325.63, 49.45],
-    ["M9", 325.63, 51.45],
-    ["M9", 325.63, 137.45],
-    ["M9", 325.63, 139.45],
-    ["M9", 325.63, 141.45],
-    ["M9", 325.63, 143.45],
-    ["M9", 325.63, 145.45],
-    ["M9", 325.63, 147.45],
-    ["M9", 325.63, 149.45],
-    ["M9", 325.63, 151.45],
-    ["M9", 325.63, 237.45],
-    ["M9", 325.63, 239.45],
-    ["M9", 325.63, 241.45],
-    ["M9", 325.63, 243.45],
-    ["M9", 325.63, 245.45],
-    ["M9", 325.63, 247.45],
-    ["M9", 325.63, 249.45],
-    ["M9", 325.63, 251.45],
-    ["M9", 375.63, 87.45],
-    ["M9", 375.63, 89.45],
-    ["M9", 375.63, 91.45],
-    ["M9", 375.63, 93.45],
-    ["M9", 375.63, 95.45],
-    ["M9", 375.63, 97.45],
-    ["M9", 375.63, 99.45],
-    ["M9", 375.63, 101.45],
-    ["M9", 375.63, 187.45],
-    ["M9", 375.63, 189.45],
-    ["M9", 375.63, 191.45],
-    ["M9", 375.63, 193.45],
-    ["M9", 375.63, 195.45],
-    ["M9", 375.63, 197.45],
-    ["M9", 375.63, 199.45],
-    ["M9", 375.63, 201.45],
+    ["M9", 22.605, 41.45],
+    ["M9", 22.605, 43.45],
+    ["M9", 22.605, 45.45],
+    ["M9", 22.605, 47.45],
+    ["M9", 22.605, 141.45],
+    ["M9", 22.605, 143.45],
+    ["M9", 22.605, 145.45],
+    ["M9", 22.605, 147.45],
+    ["M9", 22.605, 241.45],
+    ["M9", 22.605, 243.45],
+    ["M9", 22.605, 245.45],
+    ["M9", 22.605, 247.45],
+    ["M9", 72.605, 91.45],
+    ["M9", 72.605, 93.45],
+    ["M9", 72.605, 95.45],
+    ["M9", 72.605, 97.45],
+    ["M9", 72.605, 191.45],
+    ["M9", 72.605, 193.45],
+    ["M9", 72.605, 195.45],
+    ["M9", 72.605, 197.45],
+    ["M9", 122.605, 41.45],
+    ["M9", 122.605, 43.45],
+    ["M9", 122.605, 45.45],
+    ["M9", 122.605, 47.45],
+    ["M9", 122.605, 141.45],
+    ["M9", 122.605, 143.45],
+    ["M9", 122.605, 145.45],
+    ["M9", 122.605, 147.45],
+    ["M9", 122.605, 241.45],
+    ["M9", 122.605, 243.45],
+    ["M9", 122.605, 245.45],
+    ["M9", 122.605, 247.45],
+    ["M9", 172.605, 91.45],
+    ["M9", 172.605, 93.45],
+    ["M9", 172.605, 95.45],
+    ["M9", 172.605, 97.45],
+    ["M9", 172.605, 191.45],
+    ["M9", 172.605, 193.45],
+    ["M9", 172.605, 195.45],
+    ["M9", 172.605, 197.45],
+    ["M9", 222.605, 41.45],
+    ["M9", 222.605, 43.45],
+    ["M9", 222.605, 45.45],
+    ["M9", 222.605, 47.45],
+    ["M9", 222.605, 141.45],
+    ["M9", 222.605, 143.45],
+    ["M9", 222.605, 145.45],
+    ["M9", 222.605, 147.45],
+    ["M9", 222.605, 241.45],
+    ["M9", 222.605, 243.45],
+    ["M9", 222.605, 245.45],
+    ["M9", 222.605, 247.45],
+    ["M9", 272.605, 91.45],
+    ["M9", 272.605, 93.45],
+    ["M9", 272.605, 95.45],
+    ["M9", 272.605, 97.45],
+    ["M9", 272.605, 191.45],
+    ["M9", 272.605, 193.45],
+    ["M9", 272.605, 195.45],
+    ["M9", 272.605, 197.45],
+    ["M9", 322.605, 41.45],
+    ["M9", 322.605, 43.45],
+    ["M9", 322.605, 45.45],
+    ["M9", 322.605, 47.45],
+    ["M9", 322.605, 141.45],
+    ["M9", 322.605, 143.45],
+    ["M9", 322.605, 145.45],
+    ["M9", 322.605, 147.45],
+    ["M9", 322.605, 241.45],
+    ["M9", 322.605, 243.45],
+    ["M9", 322.605, 245.45],
+    ["M9", 322.605, 247.45],
+    ["M9", 372.605, 91.45],
+    ["M9", 372.605, 93.45],
+    ["M9", 372.605, 95.45],
+    ["M9", 372.605, 97.45],
+    ["M9", 372.605, 191.45],
+    ["M9", 372.605, 193.45],
+    ["M9", 372.605, 195.45],
+    ["M9", 372.605, 197.45],
 ]
 sources.VSS = [
-    ["M9", 28.83, 87.45],
-    ["M9", 28.83, 89.45],
-    ["M9", 28.83, 91.45],
-    ["M9", 28.83, 93.45],
-    ["M9", 28.83, 95.45],
-    ["M9", 28.83, 97.45],
-    ["M9", 28.83, 99.45],
-    ["M9", 28.83, 101.45],
-    ["M9", 28.83, 187.45],
-    ["M9", 28.83, 189.45],
-    ["M9", 28.83, 191.45],
-    ["M9", 28.83, 193.45],
-    ["M9", 28.83, 195.45],
-    ["M9", 28.83, 197.45],
-    ["M9", 28.83, 199.45],
-    ["M9", 28.83, 201.45],
-    ["M9", 78.83, 37.45],
-    ["M9", 78.83, 39.45],
-    ["M9", 78.83, 41.45],
-    ["M9", 78.83, 43.45],
-    ["M9", 78.83, 45.45],
-    ["M9", 78.83, 47.45],
-    ["M9", 78.83, 49.45],
-    ["M9", 78.83, 51.45],
-    ["M9", 78.83, 137.45],
-    ["M9", 78.83, 139.45],
-    ["M9", 78.83, 141.45],
-    ["M9", 78.83, 143.45],
-    ["M9", 78.83, 145.45],
-    ["M9", 78.83, 147.45],
-    ["M9", 78.83, 149.45],
-    ["M9", 78.83, 151.45],
-    ["M9", 78.83, 237.45],
-    ["M9", 78.83, 239.45],
-    ["M9", 78.83, 241.45],
-    ["M9", 78.83, 243.45],
-    ["M9", 78.83, 245.45],
-    ["M9", 78.83, 247.45],
-    ["M9", 78.83, 249.45],
-    ["M9", 78.83, 251.45],
-    ["M9", 128.83, 87.45],
-    ["M9", 128.83, 89.45],
-    ["M9", 128.83, 91.45],
-    ["M9", 128.83, 93.45],
-    ["M9", 128.83, 95.45],
-    ["M9", 128.83, 97.45],
-    ["M9", 128.83, 99.45],
-    ["M9", 128.83, 101.45],
-    ["M9", 128.83, 187.45],
-    ["M9", 128.83, 189.45],
-    ["M9", 128.83, 191.45],
-    ["M9", 128.83, 193.45],
-    ["M9", 128.83, 195.45],
-    ["M9", 128.83, 197.45],
-    ["M9", 128.83, 199.45],
-    ["M9", 128.83, 201.45],
-    ["M9", 178.83, 37.45],
-    ["M9", 178.83, 39.45],
-    ["M9", 178.83, 41.45],
-    ["M9", 178.83, 43.45],
-    ["M9", 178.83, 45.45],
-    ["M9", 178.83, 47.45],
-    ["M9", 178.83, 49.45],
-    ["M9", 178.83, 51.45],
-    ["M9", 178.83, 137.45],
-    ["M9", 178.83, 139.45],
-    ["M9", 178.83, 141.45],
-    ["M9", 178.83, 143.45],
-    ["M9", 178.83, 145.45],
-    ["M9", 178.83, 147.45],
-    ["M9", 178.83, 149.45],
-    ["M9", 178.83, 151.45],
-    ["M9", 178.83, 237.45],
-    ["M9", 178.83, 239.45],
-    ["M9", 178.83, 241.45],
-    ["M9", 178.83, 243.45],
-    ["M9", 178.83, 245.45],
-    ["M9", 178.83, 247.45],
-    ["M9", 178.83, 249.45],
-    ["M9", 178.83, 251.45],
-    ["M9", 228.83, 87.45],
-    ["M9", 228.83, 89.45],
-    ["M9", 228.83, 91.45],
-    ["M9", 228.83, 93.45],
-    ["M9", 228.83, 95.45],
-    ["M9", 228.83, 97.45],
-    ["M9", 228.83, 99.45],
-    ["M9", 228.83, 101.45],
-    ["M9", 228.83, 187.45],
-    ["M9", 228.83, 189.45],
-    ["M9", 228.83, 191.45],
-    ["M9", 228.83, 193.45],
-    ["M9", 228.83, 195.45],
-    ["M9", 228.83, 197.45],
-    ["M9", 228.83, 199.45],
-    ["M9", 228.83, 201.45],
-    ["M9", 278.83, 37.45],
-    ["M9", 278.83, 39.45],
-    ["M9", 278.83, 41.45],
-    ["M9", 278.83, 43.45],
-    ["M9", 278.83, 45.45],
-    ["M9", 278.83, 47.45],
-    ["M9", 278.83, 49.45],
-    ["M9", 278.83, 51.45],
-    ["M9", 278.83, 137.45],
-    ["M9", 278.83, 139.45],
-    ["M9", 278.83, 141.45],
-    ["M9", 278.83, 143.45],
-    ["M9", 278.83, 145.45],
-    ["M9", 278.83, 147.45],
-    ["M9", 278.83, 149.45],
-    ["M9", 278.83, 151.45],
-    ["M9", 278.83, 237.45],
-    ["M9", 278.83, 239.45],
-    ["M9", 278.83, 241.45],
-    ["M9", 278.83, 243.45],
-    ["M9", 278.83, 245.45],
-    ["M9", 278.83, 247.45],
-    ["M9", 278.83, 249.45],
-    ["M9", 278.83, 251.45],
-    ["M9", 328.83, 87.45],
-    ["M9", 328.83, 89.45],
-    ["M9", 328.83, 91.45],
-    ["M9", 328.83, 93.45],
-    ["M9", 328.83, 95.45],
-    ["M9", 328.83, 97.45],
-    ["M9", 328.83, 99.45],
-    ["M9", 328.83, 101.45],
-    ["M9", 328.83, 187.45],
-    ["M9", 328.83, 189.45],
-    ["M9", 328.83, 191.45],
-    ["M9", 328.83, 193.45],
-    ["M9", 328.83, 195.45],
-    ["M9", 328.83, 197.45],
-    ["M9", 328.83, 199.45],
-    ["M9", 328.83, 201.45],
-    ["M9", 378.83, 37.45],
-    ["M9", 378.83, 39.45],
-    ["M9", 378.83, 41.45],
-    ["M9", 378.83, 43.45],
-    ["M9", 378.83, 45.45],
-    ["M9", 378.83, 47.45],
-    ["M9", 378.83, 49.45],
-    ["M9", 378.83, 51.45],
-    ["M9", 378.83, 137.45],
-    ["M9", 378.83, 139.45],
-    ["M9", 378.83, 141.45],
-    ["M9", 378.83, 143.45],
-    ["M9", 378.83, 145.45],
-    ["M9", 378.83, 147.45],
-    ["M9", 378.83, 149.45],
-    ["M9", 378.83, 151.45],
+    ["M9", 31.855, 91.45],
+    ["M9", 31.855, 93.45],
+    ["M9", 31.855, 95.45],
+    ["M9", 31.855, 97.45],
+    ["M9", 31.855, 191.45],
+    ["M9", 31.855, 193.45],
+    ["M9", 31.855, 195.45],
+    ["M9", 31.855, 197.45],
+    ["M9", 81.855, 41.45],
+    ["M9", 81.855, 43.45],
+    ["M9", 81.855, 45.45],
+    ["M9", 81.855, 47.45],
+    ["M9", 81.855, 141.45],
+    ["M9", 81.855, 143.45],
+    ["M9", 81.855, 145.45],
+    ["M9", 81.855, 147.45],
+    ["M9", 81.855, 241.45],
+    ["M9", 81.855, 243.45],
+    ["M9", 81.855, 245.45],
+    ["M9", 81.855, 247.45],
+    ["M9", 131.855, 91.45],
+    ["M9", 131.855, 93.45],
+    ["M9", 131.855, 95.45],
+    ["M9", 131.855, 97.45],
+    ["M9", 131.855, 191.45],
+    ["M9", 131.855, 193.45],
+    ["M9", 131.855, 195.45],
+    ["M9", 131.855, 197.45],
+    ["M9", 181.855, 41.45],
+    ["M9", 181.855, 43.45],
+    ["M9", 181.855, 45.45],
+    ["M9", 181.855, 47.45],
+    ["M9", 181.855, 141.45],
+    ["M9", 181.855, 143.45],
+    ["M9", 181.855, 145.45],
+    ["M9", 181.855, 147.45],
+    ["M9", 181.855, 241.45],
+    ["M9", 181.855, 243.45],
+    ["M9", 181.855, 245.45],
+    ["M9", 181.855, 247.45],
+    ["M9", 231.855, 91.45],
+    ["M9", 231.855, 93.45],
+    ["M9", 231.855, 95.45],
+    ["M9", 231.855, 97.45],
+    ["M9", 231.855, 191.45],
+    ["M9", 231.855, 193.45],
+    ["M9", 231.855, 195.45],
+    ["M9", 231.855, 197.45],
+    ["M9", 281.855, 41.45],
+    ["M9", 281.855, 43.45],
+    ["M9", 281.855, 45.45],
+    ["M9", 281.855, 47.45],
+    ["M9", 281.855, 141.45],
+    ["M9", 281.855, 143.45],
+    ["M9", 281.855, 145.45],
+    ["M9", 281.855, 147.45],
+    ["M9", 281.855, 241.45],
+    ["M9", 281.855, 243.45],
+    ["M9", 281.855, 245.45],
+    ["M9", 281.855, 247.45],
+    ["M9", 331.855, 91.45],
+    ["M9", 331.855, 93.45],
+    ["M9", 331.855, 95.45],
+    ["M9", 331.855, 97.45],
+    ["M9", 331.855, 191.45],
+    ["M9", 331.855, 193.45],
+    ["M9", 331.855, 195.45],
+    ["M9", 331.855, 197.45],
+    ["M9", 381.855, 41.45],
+    ["M9", 381.855, 43.45],
+    ["M9", 381.855, 45.45],
+    ["M9", 381.855, 47.45],
+    ["M9", 381.855, 141.45],
+    ["M9", 381.855, 143.45],
+    ["M9", 381.855, 145.45],
+    ["M9", 381.855, 147.45],
 ]
 # End of bump feed points
 

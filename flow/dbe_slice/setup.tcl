@@ -46,11 +46,13 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # Power grid: M1 and M2 rails, M5 and M6 straps, the M6 straps being the
-# block's supply pins. The M5 straps are 0.216 um, not the kit's 0.12, since
+# block's supply pins. The M5 straps are 0.312 um, not the kit's 0.12, since
 # the memories' current crosses M5 and its V4 and V5 cuts before it reaches
 # the pins, and the narrow straps left the slice over its share of the drop.
+# At 0.216 um the kit's via rule for that width drew M4 pads 0.096 um high
+# on the memories' stripes, which the deck forbids (M4.W.3).
 set strap_pitch 5.4
-set m5_strap_width 0.216
+set m5_strap_width 0.312
 set m5_strap_spacing 0.072
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096

@@ -38,13 +38,12 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # Core grid. The M5 straps leave the east rows' pin edges midway between
-# two pairs, as the floorplan placed them. An M8 or M9 pair is centred on
-# every bump row and column, and another lies halfway between.
+# two pairs, as the floorplan placed them. An M8 and an M9 pair is centred
+# on every bump row and column, and the others follow at their pitch.
 set first_memory [lindex [find_macros fakeram_256x128 $weight_a_macros] 0]
 set m5_offset [strap_offset_for_edge [expr {[um [[$first_memory getBBox] xMax]] - $core_west}] $strap_pitch $m5_pair]
-set upper_pitch [expr {$bump_pitch / 2.0}]
-set m8_offset [expr {fmod($first_y - $core_south - ($upper_strap_width + $upper_strap_spacing) / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
-set m9_offset [expr {fmod($first_x - $core_west - ($upper_strap_width + $upper_strap_spacing) / 2.0 + 100 * $upper_pitch, $upper_pitch)}]
+set m8_offset [expr {fmod($first_y - $core_south - ($m8_strap_width + $m8_strap_spacing) / 2.0 + 100 * $m8_strap_pitch, $m8_strap_pitch)}]
+set m9_offset [expr {fmod($first_x - $core_west - ($m9_strap_width + $m9_strap_spacing) / 2.0 + 100 * $m9_strap_pitch, $m9_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -52,8 +51,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -61,9 +60,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Slices: their M6 supply pins meet the M7 straps that cross them
+# Slices: M7 straps of their own, which their M6 supply pins meet
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $slice_m7_strap_pitch -offset [expr {$slice_m7_strap_pitch / 2.0 - $m7_strap_width}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Memories: their M4 supply stripes meet the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
@@ -77,7 +78,7 @@ set m9 [[[ord::get_db] getTech] findLayer M9]
 set report [open [report_file bumps.tsv] w]
 puts $report "net\tx\ty\tfeeds"
 set feed_report [open [report_file bump_feeds.tsv] w]
-puts $feed_report "net\tlayer\tx_min\ty_min\tx_max\ty_max"
+puts $feed_report "net\tlayer\tx_min\ty_min\tx_max\ty_max\tstrap_width"
 foreach bump $bumps {
     lassign $bump net_name x y
     set net [$block findNet $net_name]
@@ -103,7 +104,8 @@ foreach bump $bumps {
             odb::dbBox_create $pin $m9 [ord::microns_to_dbu $west] [ord::microns_to_dbu [lindex $pad 1]] \
                 [ord::microns_to_dbu $east] [ord::microns_to_dbu [lindex $pad 3]]
             $pin setPlacementStatus FIRM
-            puts $feed_report [join [list $net_name M9 [format %.3f $west] [format %.3f [lindex $pad 1]] [format %.3f $east] [format %.3f [lindex $pad 3]]] \t]
+            puts $feed_report [join [list $net_name M9 [format %.3f $west] [format %.3f [lindex $pad 1]] [format %.3f $east] [format %.3f [lindex $pad 3]] \
+                [format %.3f [um [expr {[$wire xMax] - [$wire xMin]}]]]] \t]
             incr feeds
         }
     }

@@ -36,12 +36,28 @@ stitch_scan_chains $scan_chains scan_in scan_out $lockup_master $scan_port_buffe
 # Timing-driven placement from there, then repair
 global_placement -timing_driven -skip_initial_place -density $place_density
 
-# The reset ports meet their synchronizers and the test bypass with no cell
-# between, so each gets a buffer of its own, which repair must keep
-foreach port $buffered_inputs {
-    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered]
-    set_dont_touch $buffer
+# Every input that meets logic or a register straight from the port, as the
+# resets, the TAP inputs and the samples do, gets a buffer of its own, which
+# repair must keep. Clock ports are left to their trees.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || $name in $clock_ports} {
+        continue
+    }
+    set buffered 1
+    foreach load [$net getITerms] {
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set stem [regsub -all {[][]} $name _]
+    set_dont_touch [insert_buffer -net [get_nets -of_objects [get_ports [string map {[ \\[ ] \\]} $name]]] \
+        -buffer_cell $port_buffer -buffer_name ${stem}_buffer -net_name ${stem}_buffered]
 }
 estimate_parasitics -placement
 repair_design

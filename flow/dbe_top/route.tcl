@@ -15,8 +15,8 @@ estimate_parasitics -global_routing
 # paths between the ring node and the core fail hold there. The ring_clk
 # tree serves a small area and comes out about 200 ps shorter, so buffers go
 # in at its root, one at a time, until the two mean arrivals meet. This is
-# done on global routes, once the trees are final: on the placement's
-# estimate the long core_clk tree came out 40 to 60 ps later than routed.
+# done on global routes, once the trees are final, and trimmed on extracted
+# wires in the eco stage.
 lassign $shift_clocks leading delayed
 set root [get_nets -of_objects [get_ports $delayed]]
 set lag [expr {[mean_register_arrival $leading $clock_blocks] - [mean_register_arrival $delayed $clock_blocks]}]
@@ -38,8 +38,7 @@ if {[llength $delays]} {
 }
 puts "route: $delayed delayed by [llength $delays] buffers, [format %.1f $lag] ps behind $leading"
 
-# Repair on the global routes, hold in shift too
-read_hold_modes $hold_modes
+# Repair on the global routes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -64,12 +64,15 @@ set sync_first_stages {*.stage1*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
 
-# Inputs that feed logic straight from the port
-set buffered_inputs {core_rst_n ring_rst_n}
+# Buffer of an input that feeds logic straight from the port
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Power grid: rails and M5 and M6 straps for the top's own cells, M7, M8 and
-# M9 over the whole die, bumps on M9
+# M9 over the whole die, bumps on M9. M8 and M9 carry no signal, so they are
+# nearly solid: M9 in pairs of 10 um straps every 25 um, M8 in pairs of 2 um
+# straps (its widest) every 6.25 um. Over the slices M7 comes every 2.7 um,
+# four times as often as elsewhere, since sign-off feeds each slice's current
+# in at the middle of its M6 pins; the top routes almost nothing on M7 there.
 set strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
@@ -80,8 +83,13 @@ set pin_strap_clearance 1.0
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
-set upper_strap_width 1.6
-set upper_strap_spacing 1.6
+set slice_m7_strap_pitch 2.7
+set m8_strap_width 2.0
+set m8_strap_spacing 1.125
+set m8_strap_pitch 6.25
+set m9_strap_width 10.0
+set m9_strap_spacing 2.5
+set m9_strap_pitch 25.0
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -92,9 +100,9 @@ set m8_m9_cut_pitch 0.114
 
 # Clock tree and hold. The second of the shift clocks is delayed at its
 # root to the first one's mean register arrival; blocks and memories are
-# left out of that mean. In shift the two are one tester clock, so from the
-# route stage on hold is repaired in that mode too, where the flow's own
-# mode takes the paths between them as crossings.
+# left out of that mean. In shift the two are one tester clock, so the last
+# repairs also mend hold in that mode, where the flow's own mode takes the
+# paths between them as crossings.
 set clock_max_skew 30
 set hold_margin 6
 set hold_modes {shift}
