@@ -188,12 +188,16 @@ handoff: dbe_slice-finish dbe_top-finish $(foreach level,$(LEVELS),$(FLAT_DIR)/$
 	done
 	@ls $(HANDOFF_DIR)
 
-# The README's picture: the finished top, small; it draws what the build holds
+# The documents' pictures of both finished levels, small; they draw what the build holds
 readme-picture:
-	@test -f $(BUILD)/dbe_top/final.def || { echo "readme-picture: no finished top in $(BUILD)"; exit 1; }
 	@mkdir -p doc/images
+	@for level in $(LEVELS); do \
+	  test -f $(BUILD)/$$level/final.def || { echo "readme-picture: no finished $$level in $(BUILD)"; exit 1; }; \
+	done
 	QT_QPA_PLATFORM=offscreen $(call layout_env,dbe_top) DEF_FILE=$(BUILD)/dbe_top/final.def IMAGE=doc/images/dbe_top.png IMAGE_RESOLUTION=0.5 \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/dbe_top/readme_picture.log flow/common/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen $(call layout_env,dbe_slice) DEF_FILE=$(BUILD)/dbe_slice/final.def IMAGE=doc/images/dbe_slice.png IMAGE_RESOLUTION=0.15 \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/dbe_slice/readme_picture.log flow/common/picture.tcl > /dev/null
 
 # Equivalence of the placed netlist with the RTL
 CLOCKS_dbe_slice := core_clk
