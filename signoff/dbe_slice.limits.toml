@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_spectrum"
 max = 1024
+
+# Outline at RTL freeze: a square of 124.74 um, the frozen netlist's cells, taps and macros at 54% of its core.
+# The floor is one pair of rows less on each side, about 54.5% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 15425
+max = 15561

@@ -106,3 +106,8 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_cycles_per_spectrum"
 max = 1024
+
+# Outline at RTL freeze: 404.46 x 288.90 um, 1.4:1, two frozen slices high with their channel, south strip and margin.
+[[goal]]
+figure = "die_area_um2"
+max = 116849
