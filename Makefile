@@ -114,9 +114,9 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,route,$(BUILD)/
 $(foreach level,$(LEVELS),$(eval $(level)-cts: $(level)-clock))
 
 # Hand-off views of a routed level after its last repairs: DEF, netlist and
-# GDS, and for the slice the abstract LEF and a timing view of each corner
-# for the top, in views/. The abstract LEF comes from OpenROAD, since the
-# layout tool does not write one.
+# GDS, and where the level has an abstract.tcl, its abstract LEF and a
+# timing view of each corner in views/. The abstract LEF comes from
+# OpenROAD, since the layout tool does not write one.
 # $(1) level
 define finish_rules
 $(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/eco.inputs $$(call block_handoff,$(1)) FORCE

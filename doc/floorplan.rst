@@ -9,7 +9,7 @@ region under the PLL keep-out, and the ring, TAP and scan ports in a south
 strip. This page derives the sizes and margins from the netlists, so that a
 new netlist is laid out by the same rules. The scripts that apply them are
 in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level to
-them. The figures come from runs ``slice-ir-1`` and ``top-route-9`` (see
+them. The figures come from runs ``slice-ir-2`` and ``top-route-11`` (see
 ``runs/``), with ``TAPS`` = 3, unless a section names another run.
 
 Slice
@@ -216,8 +216,8 @@ for that from the top down:
 ===== ====================================== =================================
 Layer Straps                                 Use
 ===== ====================================== =================================
-M9    10 um, a VDD and a VSS strap every     bumps; a pair centred on every
-      25 um                                  bump column
+M9    2 um (the widest the deck allows), a   bumps; a pair centred on every
+      VDD and a VSS strap every 6.25 um      bump column
 M8    2 um (the layer's widest), a pair      a pair centred on every bump row
       every 6.25 um
 M7    0.544 um, a pair every 10.8 um, and    crosses the slices' M6 pins;
@@ -236,8 +236,8 @@ Sign-off takes the bumps as feed points. The power grid stage writes the
 strap pieces under every pad to ``reports/bump_feeds.tsv``, and
 ``scripts/bump_sources.py`` turns them into the ``[power]`` sources of the
 top's sign-off configuration. Sign-off widens each point to a square of the
-strap's width, so the points keep 5 um in from the pad's edges: four along
-each piece, 2 um apart, 156 in all. The script's ``--check`` fails when the
+strap's width, so the points keep half that width in from the pad's edges,
+2 um apart along each strap under the pad. The script's ``--check`` fails when the
 configuration no longer holds the bumps of the last grid.
 
 Clock trees
@@ -249,11 +249,17 @@ latency inside it, which its timing views give (260 to 290 ps at the slow
 corner), so the tree balances the top's registers against the slices' own.
 In scan capture ``scan_en`` is timed, which makes every core_clk register of
 the top a port register, so the whole tree must stay within 5% of the period
-(44 ps) of its mean arrival. In run ``top-route-9`` the top's registers lay
-within 14 ps of their mean of 488 ps at the slow corner. The slices' pins
-were reached at 253 ps, and a slice's own sign-off puts its registers 248 ps
-behind its pin, so they are clocked about 13 ps after the top's (12 ps at
-the typical corner, 13 ps at the fast one).
+(44 ps) of its mean arrival. In run ``top-route-10`` the top's registers
+lay within 10 ps of their mean of 443 ps at the slow corner. The slices'
+pins were reached at 219 ps (230 ps in the path reports, which carry the 5%
+late derate), and a slice's own sign-off puts its registers 249 ps behind
+its pin, so they are clocked about 24 ps after the top's (23 ps at the
+typical corner, 22 ps at the fast one); in ``top-route-9`` the gap was 1 to
+6 ps. The tree is balanced on the placement's estimate, which puts the long
+paths to the top's registers later than extraction does and the short path
+to the slices about right, so the top's registers end up early by a margin
+that varies from run to run. The gap costs the paths from a slice into the
+top: the worst of them had +1.6 ps of setup in ``top-route-10``.
 
 In shift ``core_clk`` and ``ring_clk`` come from one tester clock, in phase,
 so the ring node must be clocked with the core. Its own tree reaches a small
@@ -261,11 +267,12 @@ area and comes out about 200 ps shorter. The route stage puts BUFx4 buffers
 at the root of ring_clk, one at a time on global routes, until the mean
 arrivals of the two clocks' registers meet. Global routes put the long
 core_clk tree some 65 ps later than extraction does, so the eco stage takes
-buffers out again, or adds some, on extracted wires. In ``top-route-9`` the
-route stage set nine buffers and the eco stage took two out, which left
-both clocks at 488 ps by sign-off's reckoning. The last repairs then mend hold in ``shift`` as well
-as in the flow's own mode, since the flow's mode takes the paths between the
-two clocks as crossings. ``tck`` keeps a tree of its own, since it is
+buffers out again, or adds some, on extracted wires. In ``top-route-10`` the
+route stage set six buffers and the eco stage took one out, which left the
+ring_clk registers 8 ps after the core_clk registers by sign-off's reckoning
+(452 and 443 ps). The last repairs then mend hold in ``shift`` as well as in
+the flow's own mode, since the flow's mode takes the paths between the two
+clocks as crossings. ``tck`` keeps a tree of its own, since it is
 asynchronous in every mode.
 
 Scan
@@ -283,11 +290,11 @@ run ends on a synchronizer's first stage.
 What was run
 ------------
 
-Both levels have been through every stage to GDS, the slice also through
-its hand-off views. The slice passed a whole sign-off run after
-``slice-ir-1``. The top of ``top-route-9`` passed sign-off's slack,
-electrical and clock checks in all four modes and at every corner, and its
-IR check at 1.43% on VDD and 1.33% on VSS (run ``top-ir-1``). The top has not been through a whole sign-off
-run, so its DRC, LVS, routing and grid checks have not run on the present
-grid. The drop in scan shift has not been computed, since shift is the
-lighter load (run ``scan-power-1``).
+Both levels have been through every stage to GDS, the slice also through its
+hand-off views. The slice of ``slice-ir-2`` passed a whole sign-off run. The
+top of ``top-route-11`` passed sign-off's slack, electrical and clock checks
+in all four modes and at every corner, its grid, routing and DRC checks (the
+deck on 238 of 1,189 windows), and its IR check at 1.46% on VDD and 1.55% on
+VSS (run ``top-ir-1``). The top's LVS has not run on its present grid. The
+drop in scan shift has not been computed, since shift is the lighter load
+(run ``scan-power-1``).

@@ -20,3 +20,5 @@ top-route-8,dbe_top,route and eco,0.00,0.00,7.50,0,0,,top-route-7.rst
 top-route-9,dbe_top,route and eco,1.83,0.00,11.56,0,0,80911,top-ir-1.rst
 top-ir-1,dbe_top,IR drop,,,,,,,top-ir-1.rst
 slice-ir-2,dbe_slice,route and eco,11.97,0.00,6.46,0,0,8081,slice-ir-1.rst
+top-route-10,dbe_top,route and eco,0.00,0.00,11.07,0,0,81021,top-ir-1.rst
+top-route-11,dbe_top,route and eco,0.00,0.00,11.07,0,0,81022,top-ir-1.rst

@@ -115,5 +115,9 @@ Global route at placement    100% at the west   106% at the west
 Sign-off's slack and electrical checks passed again on the rebuilt slice
 (72 and 25 items). The M5 pair now takes 0.696 um of every 5.4 um, 13% of
 M5. No via cell of the new GDS has an M4 shape an even multiple of 24 nm
-high; that was read from the GDS, and the deck itself has not run on it.
+high, and the top's DRC run on ``top-route-11``, whose windows took in
+memories of all four slices, found no M4.W.3 marker. A whole sign-off run
+of the rebuilt slice then gave ``SIGNOFF PASS dbe_slice: 29 passed``
+(setup +17.0 ps, hold +6.9 ps, 47.2 mW, drop 0.263% and 0.217%); its deck
+ran on 36 of the slice's 169 windows.
 

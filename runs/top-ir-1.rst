@@ -59,7 +59,8 @@ Fix
 
 M8 and M9 carry no signal at the top, so they are now nearly solid (try A):
 M9 straps of 10 um and M8 straps of 2 um, the widest that M8 allows, with
-an M8 and an M9 pair still centred on every bump row and column. Over the
+an M8 and an M9 pair still centred on every bump row and column. (The M9
+straps were later cut to 2 um in pairs every 6.25 um, see below.) Over the
 slices the M7 straps come every 2.7 um (try E), from a grid of their own
 over each slice. The top's signals use M7 over a slice hardly at all (822
 um of wire against 970,000 um of track in ``top-route-7``), while denser M7
@@ -90,16 +91,60 @@ um straps the squares of the first points reached up to 4 um past the pad
 along the strap, so the points were then pulled in by half a strap width
 from the pad's edges, four to a bump, and the run repeated on the same
 layout (the grid stage rebuilt with only its report changed, every figure
-of the layout the same). Across the strap the squares still take its whole
+of the layout the same). Across the strap the squares still took its whole
 width, 3.25 um more than the pad covers, which sign-off's way of reading a
-point does not let us avoid.
+point does not let us avoid; with the 2 um straps of ``top-route-11`` they
+reach at most 0.8 um past the pad, on the straps that its edge crosses.
+
+The run on ``top-route-10`` (the top rebuilt on the slice of
+``slice-ir-2``), gave::
+
+    drop/VDD: 1.4287 % (at most 2.1), 10 mV at u_slice1 (94.386, 221.055)
+    drop/VSS: 1.4576 % (at most 2.1), 10.2 mV at clkbuf_leaf_222_core_clk (395.28, 245.16)
+    figures: power_mw=268.13
+
+Sign-off took the slices' power from their own run only while that run was
+on the same slice GDS, and counted them at 0 mW once the slice was rebuilt.
+The top's configuration therefore states the slice's 47.2 mW (``macro_mw``
+under ``[power]``), and that figure must follow the slice's own power run.
+The worst VSS point is a clock buffer beside the keep-out, where the bump
+that the grid would have there is left out.
+
+A run of sign-off's ``drc``, ``grid`` and ``routing`` checks on
+``top-route-10`` then passed grid and routing, showed no M4.W.3 marker left
+in the slices, and failed a rule that the technology LEF does not state::
+
+    fail rule/M9.W.5: 31 of 'Max. width of M9 : 2000nm' at (370.98, 124.14) in dbe_top ...
+
+So M9 now has the same straps as M8, a pair of 2 um straps every 6.25 um,
+2 um being the widest that the deck allows on either layer. On the trial
+grid of the table above this gave 8.4 mV on VDD against 8.2 mV with the 10
+um straps. Sign-off on the rebuilt top, ``top-route-11``, with feed points
+on the two or three VDD (or VSS) straps under each pad (480 and 456 in all)::
+
+    drop/VDD: 1.4647 % (at most 2.1), 10.3 mV at u_slice1 (94.386, 221.055)
+    drop/VSS: 1.5503 % (at most 2.1), 10.9 mV at clkbuf_leaf_222_core_clk (395.28, 245.16)
+    figures: power_mw=268.14
+
+On the same layout sign-off's ``drc`` found no marker in a rule that stock
+blocks keep (238 of the die's 1,189 windows, as it samples them), and its
+``grid``, ``routing``, ``slack`` (84 items), ``electrical`` and ``clocks``
+(44 items) checks passed. Each of those runs failed only on a row of
+``signoff/pending`` under which nothing fails any more.
+
+The floorplan check then failed the keep-out on the wide M9 straps, which
+end 1.9 um or more short of it. The check had taken a supply wire in the DEF
+to run half its width past each end of its path, as a signal wire does;
+OpenROAD and KLayout read it without that extension, and the merged GDS
+has no M9 in the keep-out. The check now reads supply wires that way, and
+it still fails on a copy of the DEF with one M9 strap carried 11 um into
+the keep-out.
 
 What was not run
 ----------------
 
 No drop was computed in scan shift; run ``scan-power-1`` puts the top's
 shift load at 102 mW against 268 mW streaming, so the streaming run is the
-heavier load that the target names. The memories' power is only what their views and the
-specification state, so the drop is an estimate. No DRC or LVS of the new
-grid has run; M8 and M9 wires of this width have not been through the
-kit's deck.
+heavier load that the target names. The memories' power is only what their
+views and the specification state, so the drop is an estimate. The deck saw
+a fifth of the die, and LVS has not run on the new grid.

@@ -42,8 +42,9 @@ Diagnosis
 
 The clock tree is sound for the functional modes. Every core_clk register
 of the top lies within 9 ps of the mean arrival (434 ps at SS), and the
-slices' clock pins are reached at 203 ps, so with the 267 ps inside a slice
-its registers are clocked at about 470 ps, 36 ps after the top's.
+slices' clock pins are reached at 194 ps (203 ps in the path reports, with
+the late derate), so with the 248 ps inside a slice its registers are
+clocked at about 441 ps, 8 ps after the top's.
 
 The misses are all in ``shift``, where ``core_clk`` and ``ring_clk`` are one
 tester clock, in phase. The ring_clk tree serves the ring node alone and

@@ -70,11 +70,11 @@ into the lockup latch that starts the top's part of its chain, which
 borrows from the latch as much as it needs. The worst path into a
 flip-flop had +12 ps in ``top-route-3``.
 
-The slices' clock pins are reached at 212 ps and the top's registers at
-438 ps on average (sign-off, slow corner). With the 248 ps from a slice's
-pin to its registers (the slice's own sign-off run) those are clocked at
-about 460 ps, 22 ps after the top's. At the typical and fast corners the
-gap is 17 and 15 ps.
+The slices' clock pins are reached at 202 ps and the top's registers at
+438 ps on average (sign-off, slow corner, without the late derate that the
+path reports add). With the 248 ps from a slice's pin to its registers (the
+slice's own sign-off run) those are clocked at about 450 ps, 12 ps after the
+top's. At the typical and fast corners the gap is 9 ps.
 
 Afterwards
 ----------

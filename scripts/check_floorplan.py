@@ -219,7 +219,12 @@ def special_shape(words, index):
         y2 = y1 if words[start + 6] == "*" else float(words[start + 6])
     except (ValueError, IndexError):
         return None
+    # A special wire ends where its path ends: DEF gives it no extension
     half = width / 2
+    if x1 == x2:
+        return (layer, x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+    if y1 == y2:
+        return (layer, min(x1, x2), y1 - half, max(x1, x2), y1 + half)
     return (layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
 
 

@@ -105,164 +105,944 @@ macro_mw.dbe_slice = 47.2
 
 # Bump feed points, written by scripts/bump_sources.py from the power grid stage
 sources.VDD = [
-    ["M9", 22.605, 41.45],
-    ["M9", 22.605, 43.45],
-    ["M9", 22.605, 45.45],
-    ["M9", 22.605, 47.45],
-    ["M9", 22.605, 141.45],
-    ["M9", 22.605, 143.45],
-    ["M9", 22.605, 145.45],
-    ["M9", 22.605, 147.45],
-    ["M9", 22.605, 241.45],
-    ["M9", 22.605, 243.45],
-    ["M9", 22.605, 245.45],
-    ["M9", 22.605, 247.45],
-    ["M9", 72.605, 91.45],
-    ["M9", 72.605, 93.45],
-    ["M9", 72.605, 95.45],
-    ["M9", 72.605, 97.45],
-    ["M9", 72.605, 191.45],
-    ["M9", 72.605, 193.45],
-    ["M9", 72.605, 195.45],
-    ["M9", 72.605, 197.45],
-    ["M9", 122.605, 41.45],
-    ["M9", 122.605, 43.45],
-    ["M9", 122.605, 45.45],
-    ["M9", 122.605, 47.45],
-    ["M9", 122.605, 141.45],
-    ["M9", 122.605, 143.45],
-    ["M9", 122.605, 145.45],
-    ["M9", 122.605, 147.45],
-    ["M9", 122.605, 241.45],
-    ["M9", 122.605, 243.45],
-    ["M9", 122.605, 245.45],
-    ["M9", 122.605, 247.45],
-    ["M9", 172.605, 91.45],
-    ["M9", 172.605, 93.45],
-    ["M9", 172.605, 95.45],
-    ["M9", 172.605, 97.45],
-    ["M9", 172.605, 191.45],
-    ["M9", 172.605, 193.45],
-    ["M9", 172.605, 195.45],
-    ["M9", 172.605, 197.45],
-    ["M9", 222.605, 41.45],
-    ["M9", 222.605, 43.45],
-    ["M9", 222.605, 45.45],
-    ["M9", 222.605, 47.45],
-    ["M9", 222.605, 141.45],
-    ["M9", 222.605, 143.45],
-    ["M9", 222.605, 145.45],
-    ["M9", 222.605, 147.45],
-    ["M9", 222.605, 241.45],
-    ["M9", 222.605, 243.45],
-    ["M9", 222.605, 245.45],
-    ["M9", 222.605, 247.45],
-    ["M9", 272.605, 91.45],
-    ["M9", 272.605, 93.45],
-    ["M9", 272.605, 95.45],
-    ["M9", 272.605, 97.45],
-    ["M9", 272.605, 191.45],
-    ["M9", 272.605, 193.45],
-    ["M9", 272.605, 195.45],
-    ["M9", 272.605, 197.45],
-    ["M9", 322.605, 41.45],
-    ["M9", 322.605, 43.45],
-    ["M9", 322.605, 45.45],
-    ["M9", 322.605, 47.45],
-    ["M9", 322.605, 141.45],
-    ["M9", 322.605, 143.45],
-    ["M9", 322.605, 145.45],
-    ["M9", 322.605, 147.45],
-    ["M9", 322.605, 241.45],
-    ["M9", 322.605, 243.45],
-    ["M9", 322.605, 245.45],
-    ["M9", 322.605, 247.45],
-    ["M9", 372.605, 91.45],
-    ["M9", 372.605, 93.45],
-    ["M9", 372.605, 95.45],
-    ["M9", 372.605, 97.45],
-    ["M9", 372.605, 191.45],
-    ["M9", 372.605, 193.45],
-    ["M9", 372.605, 195.45],
-    ["M9", 372.605, 197.45],
+    ["M9", 31.917, 37.45],
+    ["M9", 31.917, 39.45],
+    ["M9", 31.917, 41.45],
+    ["M9", 31.917, 43.45],
+    ["M9", 31.917, 45.45],
+    ["M9", 31.917, 47.45],
+    ["M9", 31.917, 49.45],
+    ["M9", 31.917, 51.45],
+    ["M9", 25.667, 37.45],
+    ["M9", 25.667, 39.45],
+    ["M9", 25.667, 41.45],
+    ["M9", 25.667, 43.45],
+    ["M9", 25.667, 45.45],
+    ["M9", 25.667, 47.45],
+    ["M9", 25.667, 49.45],
+    ["M9", 25.667, 51.45],
+    ["M9", 19.824, 37.45],
+    ["M9", 19.824, 39.45],
+    ["M9", 19.824, 41.45],
+    ["M9", 19.824, 43.45],
+    ["M9", 19.824, 45.45],
+    ["M9", 19.824, 47.45],
+    ["M9", 19.824, 49.45],
+    ["M9", 19.824, 51.45],
+    ["M9", 31.917, 137.45],
+    ["M9", 31.917, 139.45],
+    ["M9", 31.917, 141.45],
+    ["M9", 31.917, 143.45],
+    ["M9", 31.917, 145.45],
+    ["M9", 31.917, 147.45],
+    ["M9", 31.917, 149.45],
+    ["M9", 31.917, 151.45],
+    ["M9", 25.667, 137.45],
+    ["M9", 25.667, 139.45],
+    ["M9", 25.667, 141.45],
+    ["M9", 25.667, 143.45],
+    ["M9", 25.667, 145.45],
+    ["M9", 25.667, 147.45],
+    ["M9", 25.667, 149.45],
+    ["M9", 25.667, 151.45],
+    ["M9", 19.824, 137.45],
+    ["M9", 19.824, 139.45],
+    ["M9", 19.824, 141.45],
+    ["M9", 19.824, 143.45],
+    ["M9", 19.824, 145.45],
+    ["M9", 19.824, 147.45],
+    ["M9", 19.824, 149.45],
+    ["M9", 19.824, 151.45],
+    ["M9", 31.917, 237.45],
+    ["M9", 31.917, 239.45],
+    ["M9", 31.917, 241.45],
+    ["M9", 31.917, 243.45],
+    ["M9", 31.917, 245.45],
+    ["M9", 31.917, 247.45],
+    ["M9", 31.917, 249.45],
+    ["M9", 31.917, 251.45],
+    ["M9", 25.667, 237.45],
+    ["M9", 25.667, 239.45],
+    ["M9", 25.667, 241.45],
+    ["M9", 25.667, 243.45],
+    ["M9", 25.667, 245.45],
+    ["M9", 25.667, 247.45],
+    ["M9", 25.667, 249.45],
+    ["M9", 25.667, 251.45],
+    ["M9", 19.824, 237.45],
+    ["M9", 19.824, 239.45],
+    ["M9", 19.824, 241.45],
+    ["M9", 19.824, 243.45],
+    ["M9", 19.824, 245.45],
+    ["M9", 19.824, 247.45],
+    ["M9", 19.824, 249.45],
+    ["M9", 19.824, 251.45],
+    ["M9", 81.917, 87.45],
+    ["M9", 81.917, 89.45],
+    ["M9", 81.917, 91.45],
+    ["M9", 81.917, 93.45],
+    ["M9", 81.917, 95.45],
+    ["M9", 81.917, 97.45],
+    ["M9", 81.917, 99.45],
+    ["M9", 81.917, 101.45],
+    ["M9", 75.667, 87.45],
+    ["M9", 75.667, 89.45],
+    ["M9", 75.667, 91.45],
+    ["M9", 75.667, 93.45],
+    ["M9", 75.667, 95.45],
+    ["M9", 75.667, 97.45],
+    ["M9", 75.667, 99.45],
+    ["M9", 75.667, 101.45],
+    ["M9", 69.823, 87.45],
+    ["M9", 69.823, 89.45],
+    ["M9", 69.823, 91.45],
+    ["M9", 69.823, 93.45],
+    ["M9", 69.823, 95.45],
+    ["M9", 69.823, 97.45],
+    ["M9", 69.823, 99.45],
+    ["M9", 69.823, 101.45],
+    ["M9", 81.917, 187.45],
+    ["M9", 81.917, 189.45],
+    ["M9", 81.917, 191.45],
+    ["M9", 81.917, 193.45],
+    ["M9", 81.917, 195.45],
+    ["M9", 81.917, 197.45],
+    ["M9", 81.917, 199.45],
+    ["M9", 81.917, 201.45],
+    ["M9", 75.667, 187.45],
+    ["M9", 75.667, 189.45],
+    ["M9", 75.667, 191.45],
+    ["M9", 75.667, 193.45],
+    ["M9", 75.667, 195.45],
+    ["M9", 75.667, 197.45],
+    ["M9", 75.667, 199.45],
+    ["M9", 75.667, 201.45],
+    ["M9", 69.823, 187.45],
+    ["M9", 69.823, 189.45],
+    ["M9", 69.823, 191.45],
+    ["M9", 69.823, 193.45],
+    ["M9", 69.823, 195.45],
+    ["M9", 69.823, 197.45],
+    ["M9", 69.823, 199.45],
+    ["M9", 69.823, 201.45],
+    ["M9", 131.917, 37.45],
+    ["M9", 131.917, 39.45],
+    ["M9", 131.917, 41.45],
+    ["M9", 131.917, 43.45],
+    ["M9", 131.917, 45.45],
+    ["M9", 131.917, 47.45],
+    ["M9", 131.917, 49.45],
+    ["M9", 131.917, 51.45],
+    ["M9", 125.667, 37.45],
+    ["M9", 125.667, 39.45],
+    ["M9", 125.667, 41.45],
+    ["M9", 125.667, 43.45],
+    ["M9", 125.667, 45.45],
+    ["M9", 125.667, 47.45],
+    ["M9", 125.667, 49.45],
+    ["M9", 125.667, 51.45],
+    ["M9", 119.823, 37.45],
+    ["M9", 119.823, 39.45],
+    ["M9", 119.823, 41.45],
+    ["M9", 119.823, 43.45],
+    ["M9", 119.823, 45.45],
+    ["M9", 119.823, 47.45],
+    ["M9", 119.823, 49.45],
+    ["M9", 119.823, 51.45],
+    ["M9", 131.917, 137.45],
+    ["M9", 131.917, 139.45],
+    ["M9", 131.917, 141.45],
+    ["M9", 131.917, 143.45],
+    ["M9", 131.917, 145.45],
+    ["M9", 131.917, 147.45],
+    ["M9", 131.917, 149.45],
+    ["M9", 131.917, 151.45],
+    ["M9", 125.667, 137.45],
+    ["M9", 125.667, 139.45],
+    ["M9", 125.667, 141.45],
+    ["M9", 125.667, 143.45],
+    ["M9", 125.667, 145.45],
+    ["M9", 125.667, 147.45],
+    ["M9", 125.667, 149.45],
+    ["M9", 125.667, 151.45],
+    ["M9", 119.823, 137.45],
+    ["M9", 119.823, 139.45],
+    ["M9", 119.823, 141.45],
+    ["M9", 119.823, 143.45],
+    ["M9", 119.823, 145.45],
+    ["M9", 119.823, 147.45],
+    ["M9", 119.823, 149.45],
+    ["M9", 119.823, 151.45],
+    ["M9", 131.917, 237.45],
+    ["M9", 131.917, 239.45],
+    ["M9", 131.917, 241.45],
+    ["M9", 131.917, 243.45],
+    ["M9", 131.917, 245.45],
+    ["M9", 131.917, 247.45],
+    ["M9", 131.917, 249.45],
+    ["M9", 131.917, 251.45],
+    ["M9", 125.667, 237.45],
+    ["M9", 125.667, 239.45],
+    ["M9", 125.667, 241.45],
+    ["M9", 125.667, 243.45],
+    ["M9", 125.667, 245.45],
+    ["M9", 125.667, 247.45],
+    ["M9", 125.667, 249.45],
+    ["M9", 125.667, 251.45],
+    ["M9", 119.823, 237.45],
+    ["M9", 119.823, 239.45],
+    ["M9", 119.823, 241.45],
+    ["M9", 119.823, 243.45],
+    ["M9", 119.823, 245.45],
+    ["M9", 119.823, 247.45],
+    ["M9", 119.823, 249.45],
+    ["M9", 119.823, 251.45],
+    ["M9", 181.917, 87.45],
+    ["M9", 181.917, 89.45],
+    ["M9", 181.917, 91.45],
+    ["M9", 181.917, 93.45],
+    ["M9", 181.917, 95.45],
+    ["M9", 181.917, 97.45],
+    ["M9", 181.917, 99.45],
+    ["M9", 181.917, 101.45],
+    ["M9", 175.667, 87.45],
+    ["M9", 175.667, 89.45],
+    ["M9", 175.667, 91.45],
+    ["M9", 175.667, 93.45],
+    ["M9", 175.667, 95.45],
+    ["M9", 175.667, 97.45],
+    ["M9", 175.667, 99.45],
+    ["M9", 175.667, 101.45],
+    ["M9", 169.823, 87.45],
+    ["M9", 169.823, 89.45],
+    ["M9", 169.823, 91.45],
+    ["M9", 169.823, 93.45],
+    ["M9", 169.823, 95.45],
+    ["M9", 169.823, 97.45],
+    ["M9", 169.823, 99.45],
+    ["M9", 169.823, 101.45],
+    ["M9", 181.917, 187.45],
+    ["M9", 181.917, 189.45],
+    ["M9", 181.917, 191.45],
+    ["M9", 181.917, 193.45],
+    ["M9", 181.917, 195.45],
+    ["M9", 181.917, 197.45],
+    ["M9", 181.917, 199.45],
+    ["M9", 181.917, 201.45],
+    ["M9", 175.667, 187.45],
+    ["M9", 175.667, 189.45],
+    ["M9", 175.667, 191.45],
+    ["M9", 175.667, 193.45],
+    ["M9", 175.667, 195.45],
+    ["M9", 175.667, 197.45],
+    ["M9", 175.667, 199.45],
+    ["M9", 175.667, 201.45],
+    ["M9", 169.823, 187.45],
+    ["M9", 169.823, 189.45],
+    ["M9", 169.823, 191.45],
+    ["M9", 169.823, 193.45],
+    ["M9", 169.823, 195.45],
+    ["M9", 169.823, 197.45],
+    ["M9", 169.823, 199.45],
+    ["M9", 169.823, 201.45],
+    ["M9", 231.917, 37.45],
+    ["M9", 231.917, 39.45],
+    ["M9", 231.917, 41.45],
+    ["M9", 231.917, 43.45],
+    ["M9", 231.917, 45.45],
+    ["M9", 231.917, 47.45],
+    ["M9", 231.917, 49.45],
+    ["M9", 231.917, 51.45],
+    ["M9", 225.667, 37.45],
+    ["M9", 225.667, 39.45],
+    ["M9", 225.667, 41.45],
+    ["M9", 225.667, 43.45],
+    ["M9", 225.667, 45.45],
+    ["M9", 225.667, 47.45],
+    ["M9", 225.667, 49.45],
+    ["M9", 225.667, 51.45],
+    ["M9", 219.823, 37.45],
+    ["M9", 219.823, 39.45],
+    ["M9", 219.823, 41.45],
+    ["M9", 219.823, 43.45],
+    ["M9", 219.823, 45.45],
+    ["M9", 219.823, 47.45],
+    ["M9", 219.823, 49.45],
+    ["M9", 219.823, 51.45],
+    ["M9", 231.917, 137.45],
+    ["M9", 231.917, 139.45],
+    ["M9", 231.917, 141.45],
+    ["M9", 231.917, 143.45],
+    ["M9", 231.917, 145.45],
+    ["M9", 231.917, 147.45],
+    ["M9", 231.917, 149.45],
+    ["M9", 231.917, 151.45],
+    ["M9", 225.667, 137.45],
+    ["M9", 225.667, 139.45],
+    ["M9", 225.667, 141.45],
+    ["M9", 225.667, 143.45],
+    ["M9", 225.667, 145.45],
+    ["M9", 225.667, 147.45],
+    ["M9", 225.667, 149.45],
+    ["M9", 225.667, 151.45],
+    ["M9", 219.823, 137.45],
+    ["M9", 219.823, 139.45],
+    ["M9", 219.823, 141.45],
+    ["M9", 219.823, 143.45],
+    ["M9", 219.823, 145.45],
+    ["M9", 219.823, 147.45],
+    ["M9", 219.823, 149.45],
+    ["M9", 219.823, 151.45],
+    ["M9", 231.917, 237.45],
+    ["M9", 231.917, 239.45],
+    ["M9", 231.917, 241.45],
+    ["M9", 231.917, 243.45],
+    ["M9", 231.917, 245.45],
+    ["M9", 231.917, 247.45],
+    ["M9", 231.917, 249.45],
+    ["M9", 231.917, 251.45],
+    ["M9", 225.667, 237.45],
+    ["M9", 225.667, 239.45],
+    ["M9", 225.667, 241.45],
+    ["M9", 225.667, 243.45],
+    ["M9", 225.667, 245.45],
+    ["M9", 225.667, 247.45],
+    ["M9", 225.667, 249.45],
+    ["M9", 225.667, 251.45],
+    ["M9", 219.823, 237.45],
+    ["M9", 219.823, 239.45],
+    ["M9", 219.823, 241.45],
+    ["M9", 219.823, 243.45],
+    ["M9", 219.823, 245.45],
+    ["M9", 219.823, 247.45],
+    ["M9", 219.823, 249.45],
+    ["M9", 219.823, 251.45],
+    ["M9", 281.917, 87.45],
+    ["M9", 281.917, 89.45],
+    ["M9", 281.917, 91.45],
+    ["M9", 281.917, 93.45],
+    ["M9", 281.917, 95.45],
+    ["M9", 281.917, 97.45],
+    ["M9", 281.917, 99.45],
+    ["M9", 281.917, 101.45],
+    ["M9", 275.667, 87.45],
+    ["M9", 275.667, 89.45],
+    ["M9", 275.667, 91.45],
+    ["M9", 275.667, 93.45],
+    ["M9", 275.667, 95.45],
+    ["M9", 275.667, 97.45],
+    ["M9", 275.667, 99.45],
+    ["M9", 275.667, 101.45],
+    ["M9", 269.823, 87.45],
+    ["M9", 269.823, 89.45],
+    ["M9", 269.823, 91.45],
+    ["M9", 269.823, 93.45],
+    ["M9", 269.823, 95.45],
+    ["M9", 269.823, 97.45],
+    ["M9", 269.823, 99.45],
+    ["M9", 269.823, 101.45],
+    ["M9", 281.917, 187.45],
+    ["M9", 281.917, 189.45],
+    ["M9", 281.917, 191.45],
+    ["M9", 281.917, 193.45],
+    ["M9", 281.917, 195.45],
+    ["M9", 281.917, 197.45],
+    ["M9", 281.917, 199.45],
+    ["M9", 281.917, 201.45],
+    ["M9", 275.667, 187.45],
+    ["M9", 275.667, 189.45],
+    ["M9", 275.667, 191.45],
+    ["M9", 275.667, 193.45],
+    ["M9", 275.667, 195.45],
+    ["M9", 275.667, 197.45],
+    ["M9", 275.667, 199.45],
+    ["M9", 275.667, 201.45],
+    ["M9", 269.823, 187.45],
+    ["M9", 269.823, 189.45],
+    ["M9", 269.823, 191.45],
+    ["M9", 269.823, 193.45],
+    ["M9", 269.823, 195.45],
+    ["M9", 269.823, 197.45],
+    ["M9", 269.823, 199.45],
+    ["M9", 269.823, 201.45],
+    ["M9", 331.917, 37.45],
+    ["M9", 331.917, 39.45],
+    ["M9", 331.917, 41.45],
+    ["M9", 331.917, 43.45],
+    ["M9", 331.917, 45.45],
+    ["M9", 331.917, 47.45],
+    ["M9", 331.917, 49.45],
+    ["M9", 331.917, 51.45],
+    ["M9", 325.667, 37.45],
+    ["M9", 325.667, 39.45],
+    ["M9", 325.667, 41.45],
+    ["M9", 325.667, 43.45],
+    ["M9", 325.667, 45.45],
+    ["M9", 325.667, 47.45],
+    ["M9", 325.667, 49.45],
+    ["M9", 325.667, 51.45],
+    ["M9", 319.823, 37.45],
+    ["M9", 319.823, 39.45],
+    ["M9", 319.823, 41.45],
+    ["M9", 319.823, 43.45],
+    ["M9", 319.823, 45.45],
+    ["M9", 319.823, 47.45],
+    ["M9", 319.823, 49.45],
+    ["M9", 319.823, 51.45],
+    ["M9", 331.917, 137.45],
+    ["M9", 331.917, 139.45],
+    ["M9", 331.917, 141.45],
+    ["M9", 331.917, 143.45],
+    ["M9", 331.917, 145.45],
+    ["M9", 331.917, 147.45],
+    ["M9", 331.917, 149.45],
+    ["M9", 331.917, 151.45],
+    ["M9", 325.667, 137.45],
+    ["M9", 325.667, 139.45],
+    ["M9", 325.667, 141.45],
+    ["M9", 325.667, 143.45],
+    ["M9", 325.667, 145.45],
+    ["M9", 325.667, 147.45],
+    ["M9", 325.667, 149.45],
+    ["M9", 325.667, 151.45],
+    ["M9", 319.823, 137.45],
+    ["M9", 319.823, 139.45],
+    ["M9", 319.823, 141.45],
+    ["M9", 319.823, 143.45],
+    ["M9", 319.823, 145.45],
+    ["M9", 319.823, 147.45],
+    ["M9", 319.823, 149.45],
+    ["M9", 319.823, 151.45],
+    ["M9", 331.917, 237.45],
+    ["M9", 331.917, 239.45],
+    ["M9", 331.917, 241.45],
+    ["M9", 331.917, 243.45],
+    ["M9", 331.917, 245.45],
+    ["M9", 331.917, 247.45],
+    ["M9", 331.917, 249.45],
+    ["M9", 331.917, 251.45],
+    ["M9", 325.667, 237.45],
+    ["M9", 325.667, 239.45],
+    ["M9", 325.667, 241.45],
+    ["M9", 325.667, 243.45],
+    ["M9", 325.667, 245.45],
+    ["M9", 325.667, 247.45],
+    ["M9", 325.667, 249.45],
+    ["M9", 325.667, 251.45],
+    ["M9", 319.823, 237.45],
+    ["M9", 319.823, 239.45],
+    ["M9", 319.823, 241.45],
+    ["M9", 319.823, 243.45],
+    ["M9", 319.823, 245.45],
+    ["M9", 319.823, 247.45],
+    ["M9", 319.823, 249.45],
+    ["M9", 319.823, 251.45],
+    ["M9", 381.917, 87.45],
+    ["M9", 381.917, 89.45],
+    ["M9", 381.917, 91.45],
+    ["M9", 381.917, 93.45],
+    ["M9", 381.917, 95.45],
+    ["M9", 381.917, 97.45],
+    ["M9", 381.917, 99.45],
+    ["M9", 381.917, 101.45],
+    ["M9", 375.667, 87.45],
+    ["M9", 375.667, 89.45],
+    ["M9", 375.667, 91.45],
+    ["M9", 375.667, 93.45],
+    ["M9", 375.667, 95.45],
+    ["M9", 375.667, 97.45],
+    ["M9", 375.667, 99.45],
+    ["M9", 375.667, 101.45],
+    ["M9", 369.823, 87.45],
+    ["M9", 369.823, 89.45],
+    ["M9", 369.823, 91.45],
+    ["M9", 369.823, 93.45],
+    ["M9", 369.823, 95.45],
+    ["M9", 369.823, 97.45],
+    ["M9", 369.823, 99.45],
+    ["M9", 369.823, 101.45],
+    ["M9", 381.917, 187.45],
+    ["M9", 381.917, 189.45],
+    ["M9", 381.917, 191.45],
+    ["M9", 381.917, 193.45],
+    ["M9", 381.917, 195.45],
+    ["M9", 381.917, 197.45],
+    ["M9", 381.917, 199.45],
+    ["M9", 381.917, 201.45],
+    ["M9", 375.667, 187.45],
+    ["M9", 375.667, 189.45],
+    ["M9", 375.667, 191.45],
+    ["M9", 375.667, 193.45],
+    ["M9", 375.667, 195.45],
+    ["M9", 375.667, 197.45],
+    ["M9", 375.667, 199.45],
+    ["M9", 375.667, 201.45],
+    ["M9", 369.823, 187.45],
+    ["M9", 369.823, 189.45],
+    ["M9", 369.823, 191.45],
+    ["M9", 369.823, 193.45],
+    ["M9", 369.823, 195.45],
+    ["M9", 369.823, 197.45],
+    ["M9", 369.823, 199.45],
+    ["M9", 369.823, 201.45],
 ]
 sources.VSS = [
-    ["M9", 31.855, 91.45],
-    ["M9", 31.855, 93.45],
-    ["M9", 31.855, 95.45],
-    ["M9", 31.855, 97.45],
-    ["M9", 31.855, 191.45],
-    ["M9", 31.855, 193.45],
-    ["M9", 31.855, 195.45],
-    ["M9", 31.855, 197.45],
-    ["M9", 81.855, 41.45],
-    ["M9", 81.855, 43.45],
-    ["M9", 81.855, 45.45],
-    ["M9", 81.855, 47.45],
-    ["M9", 81.855, 141.45],
-    ["M9", 81.855, 143.45],
-    ["M9", 81.855, 145.45],
-    ["M9", 81.855, 147.45],
-    ["M9", 81.855, 241.45],
-    ["M9", 81.855, 243.45],
-    ["M9", 81.855, 245.45],
-    ["M9", 81.855, 247.45],
-    ["M9", 131.855, 91.45],
-    ["M9", 131.855, 93.45],
-    ["M9", 131.855, 95.45],
-    ["M9", 131.855, 97.45],
-    ["M9", 131.855, 191.45],
-    ["M9", 131.855, 193.45],
-    ["M9", 131.855, 195.45],
-    ["M9", 131.855, 197.45],
-    ["M9", 181.855, 41.45],
-    ["M9", 181.855, 43.45],
-    ["M9", 181.855, 45.45],
-    ["M9", 181.855, 47.45],
-    ["M9", 181.855, 141.45],
-    ["M9", 181.855, 143.45],
-    ["M9", 181.855, 145.45],
-    ["M9", 181.855, 147.45],
-    ["M9", 181.855, 241.45],
-    ["M9", 181.855, 243.45],
-    ["M9", 181.855, 245.45],
-    ["M9", 181.855, 247.45],
-    ["M9", 231.855, 91.45],
-    ["M9", 231.855, 93.45],
-    ["M9", 231.855, 95.45],
-    ["M9", 231.855, 97.45],
-    ["M9", 231.855, 191.45],
-    ["M9", 231.855, 193.45],
-    ["M9", 231.855, 195.45],
-    ["M9", 231.855, 197.45],
-    ["M9", 281.855, 41.45],
-    ["M9", 281.855, 43.45],
-    ["M9", 281.855, 45.45],
-    ["M9", 281.855, 47.45],
-    ["M9", 281.855, 141.45],
-    ["M9", 281.855, 143.45],
-    ["M9", 281.855, 145.45],
-    ["M9", 281.855, 147.45],
-    ["M9", 281.855, 241.45],
-    ["M9", 281.855, 243.45],
-    ["M9", 281.855, 245.45],
-    ["M9", 281.855, 247.45],
-    ["M9", 331.855, 91.45],
-    ["M9", 331.855, 93.45],
-    ["M9", 331.855, 95.45],
-    ["M9", 331.855, 97.45],
-    ["M9", 331.855, 191.45],
-    ["M9", 331.855, 193.45],
-    ["M9", 331.855, 195.45],
-    ["M9", 331.855, 197.45],
-    ["M9", 381.855, 41.45],
-    ["M9", 381.855, 43.45],
-    ["M9", 381.855, 45.45],
-    ["M9", 381.855, 47.45],
-    ["M9", 381.855, 141.45],
-    ["M9", 381.855, 143.45],
-    ["M9", 381.855, 145.45],
-    ["M9", 381.855, 147.45],
+    ["M9", 34.636, 87.45],
+    ["M9", 34.636, 89.45],
+    ["M9", 34.636, 91.45],
+    ["M9", 34.636, 93.45],
+    ["M9", 34.636, 95.45],
+    ["M9", 34.636, 97.45],
+    ["M9", 34.636, 99.45],
+    ["M9", 34.636, 101.45],
+    ["M9", 28.792, 87.45],
+    ["M9", 28.792, 89.45],
+    ["M9", 28.792, 91.45],
+    ["M9", 28.792, 93.45],
+    ["M9", 28.792, 95.45],
+    ["M9", 28.792, 97.45],
+    ["M9", 28.792, 99.45],
+    ["M9", 28.792, 101.45],
+    ["M9", 22.542, 87.45],
+    ["M9", 22.542, 89.45],
+    ["M9", 22.542, 91.45],
+    ["M9", 22.542, 93.45],
+    ["M9", 22.542, 95.45],
+    ["M9", 22.542, 97.45],
+    ["M9", 22.542, 99.45],
+    ["M9", 22.542, 101.45],
+    ["M9", 34.636, 187.45],
+    ["M9", 34.636, 189.45],
+    ["M9", 34.636, 191.45],
+    ["M9", 34.636, 193.45],
+    ["M9", 34.636, 195.45],
+    ["M9", 34.636, 197.45],
+    ["M9", 34.636, 199.45],
+    ["M9", 34.636, 201.45],
+    ["M9", 28.792, 187.45],
+    ["M9", 28.792, 189.45],
+    ["M9", 28.792, 191.45],
+    ["M9", 28.792, 193.45],
+    ["M9", 28.792, 195.45],
+    ["M9", 28.792, 197.45],
+    ["M9", 28.792, 199.45],
+    ["M9", 28.792, 201.45],
+    ["M9", 22.542, 187.45],
+    ["M9", 22.542, 189.45],
+    ["M9", 22.542, 191.45],
+    ["M9", 22.542, 193.45],
+    ["M9", 22.542, 195.45],
+    ["M9", 22.542, 197.45],
+    ["M9", 22.542, 199.45],
+    ["M9", 22.542, 201.45],
+    ["M9", 84.636, 37.45],
+    ["M9", 84.636, 39.45],
+    ["M9", 84.636, 41.45],
+    ["M9", 84.636, 43.45],
+    ["M9", 84.636, 45.45],
+    ["M9", 84.636, 47.45],
+    ["M9", 84.636, 49.45],
+    ["M9", 84.636, 51.45],
+    ["M9", 78.792, 37.45],
+    ["M9", 78.792, 39.45],
+    ["M9", 78.792, 41.45],
+    ["M9", 78.792, 43.45],
+    ["M9", 78.792, 45.45],
+    ["M9", 78.792, 47.45],
+    ["M9", 78.792, 49.45],
+    ["M9", 78.792, 51.45],
+    ["M9", 72.542, 37.45],
+    ["M9", 72.542, 39.45],
+    ["M9", 72.542, 41.45],
+    ["M9", 72.542, 43.45],
+    ["M9", 72.542, 45.45],
+    ["M9", 72.542, 47.45],
+    ["M9", 72.542, 49.45],
+    ["M9", 72.542, 51.45],
+    ["M9", 84.636, 137.45],
+    ["M9", 84.636, 139.45],
+    ["M9", 84.636, 141.45],
+    ["M9", 84.636, 143.45],
+    ["M9", 84.636, 145.45],
+    ["M9", 84.636, 147.45],
+    ["M9", 84.636, 149.45],
+    ["M9", 84.636, 151.45],
+    ["M9", 78.792, 137.45],
+    ["M9", 78.792, 139.45],
+    ["M9", 78.792, 141.45],
+    ["M9", 78.792, 143.45],
+    ["M9", 78.792, 145.45],
+    ["M9", 78.792, 147.45],
+    ["M9", 78.792, 149.45],
+    ["M9", 78.792, 151.45],
+    ["M9", 72.542, 137.45],
+    ["M9", 72.542, 139.45],
+    ["M9", 72.542, 141.45],
+    ["M9", 72.542, 143.45],
+    ["M9", 72.542, 145.45],
+    ["M9", 72.542, 147.45],
+    ["M9", 72.542, 149.45],
+    ["M9", 72.542, 151.45],
+    ["M9", 84.636, 237.45],
+    ["M9", 84.636, 239.45],
+    ["M9", 84.636, 241.45],
+    ["M9", 84.636, 243.45],
+    ["M9", 84.636, 245.45],
+    ["M9", 84.636, 247.45],
+    ["M9", 84.636, 249.45],
+    ["M9", 84.636, 251.45],
+    ["M9", 78.792, 237.45],
+    ["M9", 78.792, 239.45],
+    ["M9", 78.792, 241.45],
+    ["M9", 78.792, 243.45],
+    ["M9", 78.792, 245.45],
+    ["M9", 78.792, 247.45],
+    ["M9", 78.792, 249.45],
+    ["M9", 78.792, 251.45],
+    ["M9", 72.542, 237.45],
+    ["M9", 72.542, 239.45],
+    ["M9", 72.542, 241.45],
+    ["M9", 72.542, 243.45],
+    ["M9", 72.542, 245.45],
+    ["M9", 72.542, 247.45],
+    ["M9", 72.542, 249.45],
+    ["M9", 72.542, 251.45],
+    ["M9", 134.636, 87.45],
+    ["M9", 134.636, 89.45],
+    ["M9", 134.636, 91.45],
+    ["M9", 134.636, 93.45],
+    ["M9", 134.636, 95.45],
+    ["M9", 134.636, 97.45],
+    ["M9", 134.636, 99.45],
+    ["M9", 134.636, 101.45],
+    ["M9", 128.792, 87.45],
+    ["M9", 128.792, 89.45],
+    ["M9", 128.792, 91.45],
+    ["M9", 128.792, 93.45],
+    ["M9", 128.792, 95.45],
+    ["M9", 128.792, 97.45],
+    ["M9", 128.792, 99.45],
+    ["M9", 128.792, 101.45],
+    ["M9", 122.542, 87.45],
+    ["M9", 122.542, 89.45],
+    ["M9", 122.542, 91.45],
+    ["M9", 122.542, 93.45],
+    ["M9", 122.542, 95.45],
+    ["M9", 122.542, 97.45],
+    ["M9", 122.542, 99.45],
+    ["M9", 122.542, 101.45],
+    ["M9", 134.636, 187.45],
+    ["M9", 134.636, 189.45],
+    ["M9", 134.636, 191.45],
+    ["M9", 134.636, 193.45],
+    ["M9", 134.636, 195.45],
+    ["M9", 134.636, 197.45],
+    ["M9", 134.636, 199.45],
+    ["M9", 134.636, 201.45],
+    ["M9", 128.792, 187.45],
+    ["M9", 128.792, 189.45],
+    ["M9", 128.792, 191.45],
+    ["M9", 128.792, 193.45],
+    ["M9", 128.792, 195.45],
+    ["M9", 128.792, 197.45],
+    ["M9", 128.792, 199.45],
+    ["M9", 128.792, 201.45],
+    ["M9", 122.542, 187.45],
+    ["M9", 122.542, 189.45],
+    ["M9", 122.542, 191.45],
+    ["M9", 122.542, 193.45],
+    ["M9", 122.542, 195.45],
+    ["M9", 122.542, 197.45],
+    ["M9", 122.542, 199.45],
+    ["M9", 122.542, 201.45],
+    ["M9", 184.636, 37.45],
+    ["M9", 184.636, 39.45],
+    ["M9", 184.636, 41.45],
+    ["M9", 184.636, 43.45],
+    ["M9", 184.636, 45.45],
+    ["M9", 184.636, 47.45],
+    ["M9", 184.636, 49.45],
+    ["M9", 184.636, 51.45],
+    ["M9", 178.792, 37.45],
+    ["M9", 178.792, 39.45],
+    ["M9", 178.792, 41.45],
+    ["M9", 178.792, 43.45],
+    ["M9", 178.792, 45.45],
+    ["M9", 178.792, 47.45],
+    ["M9", 178.792, 49.45],
+    ["M9", 178.792, 51.45],
+    ["M9", 172.542, 37.45],
+    ["M9", 172.542, 39.45],
+    ["M9", 172.542, 41.45],
+    ["M9", 172.542, 43.45],
+    ["M9", 172.542, 45.45],
+    ["M9", 172.542, 47.45],
+    ["M9", 172.542, 49.45],
+    ["M9", 172.542, 51.45],
+    ["M9", 184.636, 137.45],
+    ["M9", 184.636, 139.45],
+    ["M9", 184.636, 141.45],
+    ["M9", 184.636, 143.45],
+    ["M9", 184.636, 145.45],
+    ["M9", 184.636, 147.45],
+    ["M9", 184.636, 149.45],
+    ["M9", 184.636, 151.45],
+    ["M9", 178.792, 137.45],
+    ["M9", 178.792, 139.45],
+    ["M9", 178.792, 141.45],
+    ["M9", 178.792, 143.45],
+    ["M9", 178.792, 145.45],
+    ["M9", 178.792, 147.45],
+    ["M9", 178.792, 149.45],
+    ["M9", 178.792, 151.45],
+    ["M9", 172.542, 137.45],
+    ["M9", 172.542, 139.45],
+    ["M9", 172.542, 141.45],
+    ["M9", 172.542, 143.45],
+    ["M9", 172.542, 145.45],
+    ["M9", 172.542, 147.45],
+    ["M9", 172.542, 149.45],
+    ["M9", 172.542, 151.45],
+    ["M9", 184.636, 237.45],
+    ["M9", 184.636, 239.45],
+    ["M9", 184.636, 241.45],
+    ["M9", 184.636, 243.45],
+    ["M9", 184.636, 245.45],
+    ["M9", 184.636, 247.45],
+    ["M9", 184.636, 249.45],
+    ["M9", 184.636, 251.45],
+    ["M9", 178.792, 237.45],
+    ["M9", 178.792, 239.45],
+    ["M9", 178.792, 241.45],
+    ["M9", 178.792, 243.45],
+    ["M9", 178.792, 245.45],
+    ["M9", 178.792, 247.45],
+    ["M9", 178.792, 249.45],
+    ["M9", 178.792, 251.45],
+    ["M9", 172.542, 237.45],
+    ["M9", 172.542, 239.45],
+    ["M9", 172.542, 241.45],
+    ["M9", 172.542, 243.45],
+    ["M9", 172.542, 245.45],
+    ["M9", 172.542, 247.45],
+    ["M9", 172.542, 249.45],
+    ["M9", 172.542, 251.45],
+    ["M9", 234.636, 87.45],
+    ["M9", 234.636, 89.45],
+    ["M9", 234.636, 91.45],
+    ["M9", 234.636, 93.45],
+    ["M9", 234.636, 95.45],
+    ["M9", 234.636, 97.45],
+    ["M9", 234.636, 99.45],
+    ["M9", 234.636, 101.45],
+    ["M9", 228.792, 87.45],
+    ["M9", 228.792, 89.45],
+    ["M9", 228.792, 91.45],
+    ["M9", 228.792, 93.45],
+    ["M9", 228.792, 95.45],
+    ["M9", 228.792, 97.45],
+    ["M9", 228.792, 99.45],
+    ["M9", 228.792, 101.45],
+    ["M9", 222.542, 87.45],
+    ["M9", 222.542, 89.45],
+    ["M9", 222.542, 91.45],
+    ["M9", 222.542, 93.45],
+    ["M9", 222.542, 95.45],
+    ["M9", 222.542, 97.45],
+    ["M9", 222.542, 99.45],
+    ["M9", 222.542, 101.45],
+    ["M9", 234.636, 187.45],
+    ["M9", 234.636, 189.45],
+    ["M9", 234.636, 191.45],
+    ["M9", 234.636, 193.45],
+    ["M9", 234.636, 195.45],
+    ["M9", 234.636, 197.45],
+    ["M9", 234.636, 199.45],
+    ["M9", 234.636, 201.45],
+    ["M9", 228.792, 187.45],
+    ["M9", 228.792, 189.45],
+    ["M9", 228.792, 191.45],
+    ["M9", 228.792, 193.45],
+    ["M9", 228.792, 195.45],
+    ["M9", 228.792, 197.45],
+    ["M9", 228.792, 199.45],
+    ["M9", 228.792, 201.45],
+    ["M9", 222.542, 187.45],
+    ["M9", 222.542, 189.45],
+    ["M9", 222.542, 191.45],
+    ["M9", 222.542, 193.45],
+    ["M9", 222.542, 195.45],
+    ["M9", 222.542, 197.45],
+    ["M9", 222.542, 199.45],
+    ["M9", 222.542, 201.45],
+    ["M9", 284.636, 37.45],
+    ["M9", 284.636, 39.45],
+    ["M9", 284.636, 41.45],
+    ["M9", 284.636, 43.45],
+    ["M9", 284.636, 45.45],
+    ["M9", 284.636, 47.45],
+    ["M9", 284.636, 49.45],
+    ["M9", 284.636, 51.45],
+    ["M9", 278.792, 37.45],
+    ["M9", 278.792, 39.45],
+    ["M9", 278.792, 41.45],
+    ["M9", 278.792, 43.45],
+    ["M9", 278.792, 45.45],
+    ["M9", 278.792, 47.45],
+    ["M9", 278.792, 49.45],
+    ["M9", 278.792, 51.45],
+    ["M9", 272.542, 37.45],
+    ["M9", 272.542, 39.45],
+    ["M9", 272.542, 41.45],
+    ["M9", 272.542, 43.45],
+    ["M9", 272.542, 45.45],
+    ["M9", 272.542, 47.45],
+    ["M9", 272.542, 49.45],
+    ["M9", 272.542, 51.45],
+    ["M9", 284.636, 137.45],
+    ["M9", 284.636, 139.45],
+    ["M9", 284.636, 141.45],
+    ["M9", 284.636, 143.45],
+    ["M9", 284.636, 145.45],
+    ["M9", 284.636, 147.45],
+    ["M9", 284.636, 149.45],
+    ["M9", 284.636, 151.45],
+    ["M9", 278.792, 137.45],
+    ["M9", 278.792, 139.45],
+    ["M9", 278.792, 141.45],
+    ["M9", 278.792, 143.45],
+    ["M9", 278.792, 145.45],
+    ["M9", 278.792, 147.45],
+    ["M9", 278.792, 149.45],
+    ["M9", 278.792, 151.45],
+    ["M9", 272.542, 137.45],
+    ["M9", 272.542, 139.45],
+    ["M9", 272.542, 141.45],
+    ["M9", 272.542, 143.45],
+    ["M9", 272.542, 145.45],
+    ["M9", 272.542, 147.45],
+    ["M9", 272.542, 149.45],
+    ["M9", 272.542, 151.45],
+    ["M9", 284.636, 237.45],
+    ["M9", 284.636, 239.45],
+    ["M9", 284.636, 241.45],
+    ["M9", 284.636, 243.45],
+    ["M9", 284.636, 245.45],
+    ["M9", 284.636, 247.45],
+    ["M9", 284.636, 249.45],
+    ["M9", 284.636, 251.45],
+    ["M9", 278.792, 237.45],
+    ["M9", 278.792, 239.45],
+    ["M9", 278.792, 241.45],
+    ["M9", 278.792, 243.45],
+    ["M9", 278.792, 245.45],
+    ["M9", 278.792, 247.45],
+    ["M9", 278.792, 249.45],
+    ["M9", 278.792, 251.45],
+    ["M9", 272.542, 237.45],
+    ["M9", 272.542, 239.45],
+    ["M9", 272.542, 241.45],
+    ["M9", 272.542, 243.45],
+    ["M9", 272.542, 245.45],
+    ["M9", 272.542, 247.45],
+    ["M9", 272.542, 249.45],
+    ["M9", 272.542, 251.45],
+    ["M9", 334.636, 87.45],
+    ["M9", 334.636, 89.45],
+    ["M9", 334.636, 91.45],
+    ["M9", 334.636, 93.45],
+    ["M9", 334.636, 95.45],
+    ["M9", 334.636, 97.45],
+    ["M9", 334.636, 99.45],
+    ["M9", 334.636, 101.45],
+    ["M9", 328.792, 87.45],
+    ["M9", 328.792, 89.45],
+    ["M9", 328.792, 91.45],
+    ["M9", 328.792, 93.45],
+    ["M9", 328.792, 95.45],
+    ["M9", 328.792, 97.45],
+    ["M9", 328.792, 99.45],
+    ["M9", 328.792, 101.45],
+    ["M9", 322.542, 87.45],
+    ["M9", 322.542, 89.45],
+    ["M9", 322.542, 91.45],
+    ["M9", 322.542, 93.45],
+    ["M9", 322.542, 95.45],
+    ["M9", 322.542, 97.45],
+    ["M9", 322.542, 99.45],
+    ["M9", 322.542, 101.45],
+    ["M9", 334.636, 187.45],
+    ["M9", 334.636, 189.45],
+    ["M9", 334.636, 191.45],
+    ["M9", 334.636, 193.45],
+    ["M9", 334.636, 195.45],
+    ["M9", 334.636, 197.45],
+    ["M9", 334.636, 199.45],
+    ["M9", 334.636, 201.45],
+    ["M9", 328.792, 187.45],
+    ["M9", 328.792, 189.45],
+    ["M9", 328.792, 191.45],
+    ["M9", 328.792, 193.45],
+    ["M9", 328.792, 195.45],
+    ["M9", 328.792, 197.45],
+    ["M9", 328.792, 199.45],
+    ["M9", 328.792, 201.45],
+    ["M9", 322.542, 187.45],
+    ["M9", 322.542, 189.45],
+    ["M9", 322.542, 191.45],
+    ["M9", 322.542, 193.45],
+    ["M9", 322.542, 195.45],
+    ["M9", 322.542, 197.45],
+    ["M9", 322.542, 199.45],
+    ["M9", 322.542, 201.45],
+    ["M9", 384.636, 37.45],
+    ["M9", 384.636, 39.45],
+    ["M9", 384.636, 41.45],
+    ["M9", 384.636, 43.45],
+    ["M9", 384.636, 45.45],
+    ["M9", 384.636, 47.45],
+    ["M9", 384.636, 49.45],
+    ["M9", 384.636, 51.45],
+    ["M9", 378.792, 37.45],
+    ["M9", 378.792, 39.45],
+    ["M9", 378.792, 41.45],
+    ["M9", 378.792, 43.45],
+    ["M9", 378.792, 45.45],
+    ["M9", 378.792, 47.45],
+    ["M9", 378.792, 49.45],
+    ["M9", 378.792, 51.45],
+    ["M9", 372.542, 37.45],
+    ["M9", 372.542, 39.45],
+    ["M9", 372.542, 41.45],
+    ["M9", 372.542, 43.45],
+    ["M9", 372.542, 45.45],
+    ["M9", 372.542, 47.45],
+    ["M9", 372.542, 49.45],
+    ["M9", 372.542, 51.45],
+    ["M9", 384.636, 137.45],
+    ["M9", 384.636, 139.45],
+    ["M9", 384.636, 141.45],
+    ["M9", 384.636, 143.45],
+    ["M9", 384.636, 145.45],
+    ["M9", 384.636, 147.45],
+    ["M9", 384.636, 149.45],
+    ["M9", 384.636, 151.45],
+    ["M9", 378.792, 137.45],
+    ["M9", 378.792, 139.45],
+    ["M9", 378.792, 141.45],
+    ["M9", 378.792, 143.45],
+    ["M9", 378.792, 145.45],
+    ["M9", 378.792, 147.45],
+    ["M9", 378.792, 149.45],
+    ["M9", 378.792, 151.45],
+    ["M9", 372.542, 137.45],
+    ["M9", 372.542, 139.45],
+    ["M9", 372.542, 141.45],
+    ["M9", 372.542, 143.45],
+    ["M9", 372.542, 145.45],
+    ["M9", 372.542, 147.45],
+    ["M9", 372.542, 149.45],
+    ["M9", 372.542, 151.45],
 ]
 # End of bump feed points
 

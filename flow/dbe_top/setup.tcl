@@ -69,8 +69,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # Power grid: rails and M5 and M6 straps for the top's own cells, M7, M8 and
 # M9 over the whole die, bumps on M9. M8 and M9 carry no signal, so they are
-# nearly solid: M9 in pairs of 10 um straps every 25 um, M8 in pairs of 2 um
-# straps (its widest) every 6.25 um. Over the slices M7 comes every 2.7 um,
+# nearly solid: pairs of 2 um straps, the widest that the deck allows on
+# either, every 6.25 um. Over the slices M7 comes every 2.7 um,
 # four times as often as elsewhere, since sign-off feeds each slice's current
 # in at the middle of its M6 pins; the top routes almost nothing on M7 there.
 set strap_pitch 5.4
@@ -87,9 +87,9 @@ set slice_m7_strap_pitch 2.7
 set m8_strap_width 2.0
 set m8_strap_spacing 1.125
 set m8_strap_pitch 6.25
-set m9_strap_width 10.0
-set m9_strap_spacing 2.5
-set m9_strap_pitch 25.0
+set m9_strap_width 2.0
+set m9_strap_spacing 1.125
+set m9_strap_pitch 6.25
 set bump_pitch 50.0
 set bump_pad 16.0
 
