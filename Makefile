@@ -48,7 +48,11 @@ block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).le
 block_handoff = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/handoff.stamp)
 
 # Sources and constraints
-RTL_FILES := rtl/dbe_pkg.sv $(filter-out rtl/dbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level's sources are those of its sign-off design file, so a change to
+# the top's RTL leaves the slice's synthesis and layout as they are.
+design_files = $(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+RTL_FILES_dbe_slice := $(call design_files,designs/dbe_slice.json)
+RTL_FILES_dbe_top := $(call design_files,design.json)
 SDC_dbe_slice ?= constraints/dbe_slice.sdc
 SDC_dbe_top ?= constraints/dbe_top.sdc
 SDC_READ_DIR ?= /opt/signoff
@@ -66,12 +70,12 @@ endef
 # $(1) level
 define synth_rules
 $(BUILD)/$(1)/synth.inputs: FORCE
-	$$(call stamp,$$(RTL_FILES) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$(shell $$(SYNTH) --version) $$(SYNTH_VT) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(PLATFORM_DIR))
+	$$(call stamp,$$(RTL_FILES_$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$(shell $$(SYNTH) --version) $$(SYNTH_VT) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "$(1): synthesis"
-	@$$(call synth_run,$(1),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
+	@$$(call synth_run,$(1),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES_$(1)),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
 		|| { rm -f $$@; tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth/results.txt
 
