@@ -133,7 +133,7 @@ Addresses are 16-bit word addresses of 32-bit words.
 =============== ==================================== ==========================
 Range           Content                              Access
 =============== ==================================== ==========================
-0x0000..0x0008  control and status registers         see below
+0x0000..0x0009  control and status registers         see below
 0x1000..0x1FFF  window memories                      write through staging, read
 0x2000..0x27FF  weights, standby bank                write through staging, read
 0x4000..0x4FFF  accumulations                        read only
@@ -187,9 +187,12 @@ Address Name       R/W  Reset    Fields
 0x0006  ACC_STATUS R    0        0 running, 1 done, 31:16 spectra accepted
 0x0007  BANK       RW   0        write bit 0 = 1 requests a swap; read 0 swap pending, 1 active bank
 0x0008  STATUS     R    0        7:0 realignments (wrapping), 8 BIST running, 15:12 invalid spectra still to come (saturating)
+0x0009  FLAGS      RW1C 0        sticky; write 1 to clear: 3:0 saturation in slice 0 to 3, 5:4 combiner A and B, 7:6 accumulator USB and LSB, 11:8 alignment of slice 0 to 3
 ======= ========== ==== ======== ============================================
 
-Unused bits read 0 and ignore writes.
+Unused bits read 0 and ignore writes. FLAGS bits are set by the events that
+the specification lists under *Status flags*; a write of 1 clears a bit, a
+write of 0 leaves it, and an event in the cycle of the clear keeps it set.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

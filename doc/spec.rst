@@ -347,6 +347,51 @@ Integration
   held until the next start. ACC_STATUS gives running, done and the number
   accepted. A start while an integration runs restarts it.
 
+Status flags
+  FLAGS holds twelve sticky bits that tell the host of saturation in the
+  data it receives and of a slice that has fallen out of step. Each bit is
+  set by an event in the core and cleared by the host writing 1 to it;
+  writing 0 leaves a bit as it is, and a core reset clears them all. Where
+  an event and a clear of the same bit meet in one cycle, the bit stays
+  set, so no event is lost: a host that reads FLAGS and then clears the
+  bits it saw loses nothing that happened after its read.
+
+  Slice saturation (one bit per slice): set when a slice reports
+  saturation (``chan_ovf``) for a spectrum whose last channel, 257, leaves
+  on ``sb_*`` with ``sb_valid`` = 1. The bit belongs to the slice whatever
+  XBAR selects. An invalid or cut spectrum sets nothing, since its channels
+  reach neither the outputs as valid nor the accumulators.
+
+  Combiner saturation (one bit per polarization): set when the real or
+  imaginary part of *U* or *L* was saturated to 16 bits in a channel that
+  leaves with ``sb_valid`` = 1.
+
+  Accumulator saturation (one bit per sideband): set when, for a channel of
+  an accepted spectrum, a product was saturated to 32 bits after its shift,
+  or a sum was saturated when the product was added.
+
+  Slice alignment (one bit per slice): set when a slice's channel outputs
+  disagree with what the top's frame counter predicts for them. The top
+  stamps every frame of full length with the cycle at which its spectrum
+  must leave the slices (``SLICE_LATENCY`` after its first sample), and
+  expects ``chan_first`` exactly there, ``chan_valid`` on every other cycle
+  of a spectrum that the slices emit, ``chan_index`` giving the channel of
+  each such cycle in the order above, and ``chan_ovf`` only with channel
+  257. A slice whose frame counter or pipeline has slipped against the
+  others, through a glitch on its frame or reset input, sets its bit with
+  its next spectrum. The check starts with the first spectrum after a core
+  reset and stops when a BIST run starts, until the next core reset: a run
+  drops frames in the slices' FFT in a way the top does not predict, and
+  the core is reset before streaming again in any case (see *TAP and memory
+  BIST*). Both the slices' outputs and the prediction are registered once
+  before they are compared, so a bit is set two cycles after the
+  disagreement at the slice's ports.
+
+  The slices' ``chan_valid``, ``chan_first``, ``chan_index`` and
+  ``chan_ovf`` are kept and used for these bits rather than taken out of
+  the slice: they are how a slice out of step, or a clipped spectrum, shows
+  at the host in silicon, and their logic in the slice is small.
+
 Register ring node
 ------------------
 
