@@ -323,9 +323,70 @@ ROUNDING_IMPULSES = [
 ]
 
 
+def split_steps(bins):
+    """(channel, part, gap) for every split product, where the sum that is rounded lies gap below a rounding step."""
+    steps = []
+    for k in range(1, model.PAIRS):
+        zk, zm = bins[k], bins[model.FFT_LEN - k]
+        a = (zk[0] + zm[0], zk[1] - zm[1])
+        b = (zk[0] - zm[0], zk[1] + zm[1])
+        wb = model.complex_product(model.twiddle(k, 1024), b)
+
+        # The product is subtracted in the imaginary part of channel k and the real part of channel 512 - k
+        for channel, part, total in ((k, "imaginary", (a[1] << 14) - wb[0]),
+                                     (model.FFT_LEN - k, "real", (a[0] << 14) - wb[1])):
+            steps.append((channel, part, -(total + (1 << 14)) % (1 << 15)))
+    return steps
+
+
+# Split products next to a rounding step. The split subtracts its twiddle
+# product from 2^14 A and rounds by 15 bits. Where the product's bits below
+# bit 14 are 2^j alone and the sum lies exactly 2^j below a rounding step, a
+# lost bit j changes the channel by one, and a sum exactly on a step (gap 0)
+# does the same for a bit set in error. With the coefficient 2048 at positions
+# 0 to 3 and schedule 0, a frame whose only samples are re and im at positions
+# 0 and 1 gives every FFT bin the value (re, im), so each product is |wi| or wr
+# times 2 im, which is even. The two SPLIT_ODD frames, found by a random search
+# over the model's FFT, reach bit 0.
+SPLIT_GAPS = [0] + [1 << bit for bit in range(14)]
+SPLIT_COEF = 2048
+SPLIT_ODD = [
+    ((13, -61, -82, 108), {("real", 1)}),
+    ((-100, -95, -51, 59), {("imaginary", 1)}),
+]
+
+
+def split_frames(generator):
+    """(samples at positions 0 to 3, (part, gap) reached) of frames that reach every gap in both parts."""
+    wanted = {(part, gap) for part in ("real", "imaginary") for gap in SPLIT_GAPS}
+    chosen = list(SPLIT_ODD)
+    for _, gaps in SPLIT_ODD:
+        wanted -= gaps
+    reached = {}
+    for imag in range(-128, 128):
+        bins = [(0, imag)] * model.FFT_LEN
+        reached[imag] = {(part, gap) for _, part, gap in split_steps(bins)} & wanted
+    while wanted:
+        imag = max(sorted(reached), key=lambda value: len(reached[value] & wanted))
+        if not reached[imag] & wanted:
+            raise ValueError("no frame reaches %s" % sorted(wanted))
+        chosen.append(((generator.randint(-128, 127), imag, 0, 0), reached[imag] & wanted))
+        wanted -= reached[imag]
+    return chosen
+
+
 def run_rounding(taps, latency):
     coefs = [[0] * model.FRAME_LEN for _ in range(taps)]
-    frames = []
+    frames = [([0] * model.FRAME_LEN, 0x1FF)] * (taps + 2)
+
+    # Split products first, since the wide impulse below reaches later frames through every tap
+    for position in range(4):
+        coefs[0][position] = SPLIT_COEF
+    split_first = len(frames)
+    split_wanted = split_frames(random.Random(10))
+    for samples, _ in split_wanted:
+        frames.append((list(samples) + [0] * (model.FRAME_LEN - 4), 0x000))
+
     for word_index, real, imag, schedule in ROUNDING_IMPULSES:
         frame = [0] * model.FRAME_LEN
         wide = max(abs(real), abs(imag)) > 16255
@@ -335,10 +396,14 @@ def run_rounding(taps, latency):
                 coefs[tap][position] = coef
         frames.extend([(frame, schedule)] * (taps if wide else 1))
 
+    for number, (_, wanted) in enumerate(split_wanted, split_first):
+        history = [frames[number - tap][0] for tap in range(taps)]
+        bins = model.natural_order(model.fft(model.pack(model.pfb(history, coefs, taps)), 0x000).out)
+        if not wanted <= {(part, gap) for _, part, gap in split_steps(bins)}:
+            raise ValueError("frame %d misses %s" % (number, sorted(wanted)))
+
     stimulus = Stimulus(taps, latency)
     stimulus.reset(16)
-    for _ in range(taps + 2):
-        stimulus.frame([0] * model.FRAME_LEN)
     for frame, schedule in frames:
         stimulus.frame(frame, shift=schedule)
     return stimulus, coefs

@@ -168,8 +168,8 @@ module dbe_slice_tb;
     bit due;
     int offset;
 
-    if ($isunknown({chan_valid, chan_first}))
-      mismatch($sformatf("chan_valid %b chan_first %b", chan_valid, chan_first));
+    if ($isunknown({chan_valid, chan_first, chan_ovf}))
+      mismatch($sformatf("chan_valid %b chan_first %b chan_ovf %b", chan_valid, chan_first, chan_ovf));
 
     due = pending_start.size() > 0 && pending_start[0] + SLICE_LATENCY == cycle;
     if (due) begin
@@ -190,17 +190,21 @@ module dbe_slice_tb;
       mismatch("chan_first with no frame due");
     end
 
-    if (!spectrum_active)
-      return;
-    offset = cycle - spectrum_start;
-    if (offset >= FRAME_LEN) begin
+    // chan_ovf may be 1 only in the cycle that carries channel 257
+    if (spectrum_active && cycle - spectrum_start >= FRAME_LEN)
       spectrum_active = 1'b0;
+    if (!spectrum_active) begin
+      if (chan_valid !== 1'b0 || chan_ovf !== 1'b0)
+        mismatch($sformatf("between spectra: chan_valid %b chan_ovf %b", chan_valid, chan_ovf));
       return;
     end
+    offset = cycle - spectrum_start;
     if (chan_valid !== (offset % 2 == 0))
       mismatch($sformatf("frame at %0d, offset %0d: chan_valid %b", spectrum_frame, offset, chan_valid));
     else if (chan_valid)
       check_channel(offset / 2);
+    else if (chan_ovf !== 1'b0)
+      mismatch($sformatf("frame at %0d, offset %0d: chan_ovf %b between channels", spectrum_frame, offset, chan_ovf));
   endtask
 
   // Frames follow the frame counter: one begins when a reset ends, at every
@@ -215,9 +219,9 @@ module dbe_slice_tb;
       spectrum_active = 1'b0;
       if (reset_cycles >= RESET_SETTLE) begin
         armed = 1'b1;
-        if (chan_valid !== 1'b0 || chan_first !== 1'b0 || bist_done !== 1'b0)
-          mismatch($sformatf("in reset: chan_valid %b chan_first %b bist_done %b",
-                             chan_valid, chan_first, bist_done));
+        if (chan_valid !== 1'b0 || chan_first !== 1'b0 || chan_ovf !== 1'b0 || bist_done !== 1'b0)
+          mismatch($sformatf("in reset: chan_valid %b chan_first %b chan_ovf %b bist_done %b",
+                             chan_valid, chan_first, chan_ovf, bist_done));
       end
     end else if (paused) begin
       if ($isunknown({chan_valid, chan_first}))
