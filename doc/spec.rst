@@ -516,3 +516,13 @@ RTL freeze
 The RTL was frozen at commit 41584d7, after the first full pass of both
 levels through sign-off. A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and is recorded with it.
+
+The review of the first full pass found that the slices' ``chan_ovf``,
+``chan_valid``, ``chan_first`` and ``chan_index`` had no load at the top,
+so saturation never reached the host and a slice out of step could not be
+seen. FLAGS was therefore added to the control registers (see *Status
+flags*): the slices' channel outputs and the top's prediction of them are
+each registered once and compared, ``chan_ovf`` is delayed seven cycles to
+meet channel 257 on ``sb_*``, and the combiners and accumulators flag their
+own saturation. The slice's RTL is unchanged. The top's synthesis grew from
+27,241 to 27,575 cells (5,005 to 5,123 registers).

@@ -324,13 +324,24 @@ def weighted(value, weight):
     return rnd(product[0], WEIGHT_FRACTION), rnd(product[1], WEIGHT_FRACTION)
 
 
-def combine(first, second, upper_weight, lower_weight):
-    """Sidebands (U, L) of one polarization: U = S1 + Wu S2, L = S2 + Wl S1, saturated to 16 bits."""
+def _combine(first, second, upper_weight, lower_weight):
     upper_product = weighted(second, upper_weight)
     lower_product = weighted(first, lower_weight)
-    upper = (sat(first[0] + upper_product[0], 16), sat(first[1] + upper_product[1], 16))
-    lower = (sat(second[0] + lower_product[0], 16), sat(second[1] + lower_product[1], 16))
-    return upper, lower
+    parts = [clip(first[0] + upper_product[0], 16), clip(first[1] + upper_product[1], 16),
+             clip(second[0] + lower_product[0], 16), clip(second[1] + lower_product[1], 16)]
+    upper = (parts[0][0], parts[1][0])
+    lower = (parts[2][0], parts[3][0])
+    return upper, lower, any(clipped for _, clipped in parts)
+
+
+def combine(first, second, upper_weight, lower_weight):
+    """Sidebands (U, L) of one polarization: U = S1 + Wu S2, L = S2 + Wl S1, saturated to 16 bits."""
+    return _combine(first, second, upper_weight, lower_weight)[:2]
+
+
+def combine_saturation(first, second, upper_weight, lower_weight):
+    """True when a real or imaginary part of U or L of one channel was saturated to 16 bits."""
+    return _combine(first, second, upper_weight, lower_weight)[2]
 
 
 def sideband_channel(slices, xbar, weights_a, weights_b):
@@ -339,6 +350,13 @@ def sideband_channel(slices, xbar, weights_a, weights_b):
     a_usb, a_lsb = combine(s1a, s2a, weights_a[0], weights_a[1])
     b_usb, b_lsb = combine(s1b, s2b, weights_b[0], weights_b[1])
     return a_usb, a_lsb, b_usb, b_lsb
+
+
+def sideband_saturation(slices, xbar, weights_a, weights_b):
+    """(A, B): whether each polarization's combiner saturated any part of U or L of one channel."""
+    s1a, s2a, s1b, s2b = crossbar(slices, xbar)
+    return (combine_saturation(s1a, s2a, weights_a[0], weights_a[1]),
+            combine_saturation(s1b, s2b, weights_b[0], weights_b[1]))
 
 
 # Accumulators
@@ -351,9 +369,14 @@ def products(a, b):
             a[1] * b[0] - a[0] * b[1])
 
 
+def scaled_products_clipped(a, b, acc_shift):
+    """(value, clipped) of each product shifted right arithmetically by ACC_SHIFT and saturated to 32 bits."""
+    return tuple(clip(value >> acc_shift, 32) for value in products(a, b))
+
+
 def scaled_products(a, b, acc_shift):
     """Products shifted right arithmetically by ACC_SHIFT and saturated to 32 bits."""
-    return tuple(sat(value >> acc_shift, 32) for value in products(a, b))
+    return tuple(value for value, _ in scaled_products_clipped(a, b, acc_shift))
 
 
 def add_sat32(total, value):
@@ -382,10 +405,16 @@ def accepts(select, tag):
 
 
 class Integration:
-    """Accumulator state of both sidebands, stepped one spectrum at a time."""
+    """Accumulator state of both sidebands, stepped one spectrum at a time.
+
+    saturated holds, per sideband (USB, LSB), whether a shifted product or a sum
+    saturated in a channel written since it was last cleared; the host's FLAGS
+    takes it from there.
+    """
 
     def __init__(self):
         self.sums = [[[0] * 4 for _ in range(CHANNELS)] for _ in range(2)]
+        self.saturated = [False, False]
         self.running = False
         self.done = False
         self.accepted = 0
@@ -405,8 +434,26 @@ class Integration:
             self.settings(count, shift, select)
         self.pending = True
 
-    def spectrum(self, valid, tag, usb, lsb, cut=False):
-        """One spectrum at the accumulators; usb[c] and lsb[c] are (A, B); return True if accepted."""
+    def _write(self, usb, lsb, channels, first):
+        for side, values in enumerate((usb, lsb)):
+            for channel in channels:
+                fresh = scaled_products_clipped(values[channel][0], values[channel][1], self.shift)
+                sums = self.sums[side][channel]
+                for k in range(4):
+                    value, clipped = fresh[k]
+                    if not first:
+                        value, added_clipped = clip(sums[k] + value, 32)
+                        clipped = clipped or added_clipped
+                    sums[k] = value
+                    if clipped:
+                        self.saturated[side] = True
+
+    def spectrum(self, valid, tag, usb, lsb, cut=False, cut_place=0):
+        """One spectrum at the accumulators; usb[c] and lsb[c] are (A, B); return True if accepted.
+
+        A cut spectrum that the integration accepted still writes the channels that
+        left valid before the cut, the first cut_place places in output order.
+        """
         if self.pending:
             count, shift, select = self.held
             self.count = (count & 0xFFFF) or 1
@@ -420,16 +467,12 @@ class Integration:
             return False
 
         # A cut spectrum restarts the count, and the next accepted one writes every sum
+        first = self.accepted == 0
         if cut:
+            self._write(usb, lsb, channel_order()[:cut_place], first)
             self.accepted = 0
             return False
-        first = self.accepted == 0
-        for side, values in enumerate((usb, lsb)):
-            for channel in range(CHANNELS):
-                fresh = scaled_products(values[channel][0], values[channel][1], self.shift)
-                sums = self.sums[side][channel]
-                for k in range(4):
-                    sums[k] = fresh[k] if first else add_sat32(sums[k], fresh[k])
+        self._write(usb, lsb, range(CHANNELS), first)
         self.accepted += 1
         if self.accepted >= self.count:
             self.running = False
@@ -658,6 +701,7 @@ ACC_CTRL = 0x0005
 ACC_STATUS = 0x0006
 BANK = 0x0007
 STATUS = 0x0008
+FLAGS = 0x0009
 
 WINDOW_BASE = 0x1000
 WEIGHT_BASE = 0x2000
@@ -678,6 +722,7 @@ REGISTER_RESET = {
     ACC_STATUS: 0,
     BANK: 0,
     STATUS: 0,
+    FLAGS: 0,
 }
 
 REGISTER_MASK = {
@@ -687,6 +732,33 @@ REGISTER_MASK = {
     ACC_COUNT: 0xFFFF,
     ACC_CTRL: 0x3,
 }
+
+
+# FLAGS bits: saturation in slices 0 to 3, in combiners A and B and in the
+# USB and LSB accumulators, then alignment of slices 0 to 3
+FLAG_SLICE_SATURATION = 0
+FLAG_COMBINER_SATURATION = 4
+FLAG_ACCUMULATOR_SATURATION = 6
+FLAG_SLICE_ALIGNMENT = 8
+FLAGS_MASK = 0xFFF
+
+
+def flags_word(slice_saturation=(), combiner_saturation=(), accumulator_saturation=(), slice_alignment=()):
+    """FLAGS bits from per-unit truth values, each sequence in bit order.
+
+    A slice's saturation is its Spectrum.ovf for a spectrum whose channel 257 leaves
+    valid, a combiner's is combine_saturation of a channel that leaves valid, and an
+    accumulator's is Integration.saturated.
+    """
+    bits = 0
+    for base, values in ((FLAG_SLICE_SATURATION, slice_saturation),
+                         (FLAG_COMBINER_SATURATION, combiner_saturation),
+                         (FLAG_ACCUMULATOR_SATURATION, accumulator_saturation),
+                         (FLAG_SLICE_ALIGNMENT, slice_alignment)):
+        for index, value in enumerate(values):
+            if value:
+                bits |= 1 << (base + index)
+    return bits
 
 
 def window_address(tap, index, half):
@@ -712,7 +784,7 @@ def window_words(coefs):
 
 def decode_address(address, taps=DEFAULT_TAPS):
     """('register', a), ('window', t, w, h), ('weight', q, j, k), ('accum', s, b, j, k) or ('unmapped',)."""
-    if 0 <= address <= STATUS:
+    if 0 <= address <= FLAGS:
         return ("register", address)
     if WINDOW_BASE <= address < WINDOW_BASE + 512 * taps:
         offset = address - WINDOW_BASE
@@ -739,6 +811,7 @@ class Host:
         self.integration = Integration()
         self.staging = [0, 0, 0]
         self.flags = [False, False, False]
+        self.status_flags = 0
         self.in_reset = False
         self.bist_running = False
         self.realignments = 0
@@ -749,12 +822,21 @@ class Host:
         """A core reset: registers and staging flags return to reset; memories keep their words."""
         self.registers = dict(REGISTER_RESET)
         self.flags = [False, False, False]
+        self.status_flags = 0
         sums = self.integration.sums
         self.integration = Integration()
         self.integration.sums = sums
         self.banks.active = 0
         self.banks.pending = False
         self.realignments = 0
+
+    def raise_flags(self, bits):
+        """Set FLAGS bits for events seen in the datapath (flags_word gives them)."""
+        self.status_flags |= bits & FLAGS_MASK
+
+    def _gather_flags(self):
+        self.raise_flags(flags_word(accumulator_saturation=self.integration.saturated))
+        self.integration.saturated = [False, False]
 
     def read_register(self, address):
         """Value a register read returns."""
@@ -769,6 +851,9 @@ class Host:
         if address == STATUS:
             return ((self.realignments & 0xFF) | (int(self.bist_running) << 8)
                     | (min(self.invalid_coming, 15) << 12))
+        if address == FLAGS:
+            self._gather_flags()
+            return self.status_flags
         return self.registers[address]
 
     def _commit(self, last_index, data):
@@ -801,6 +886,11 @@ class Host:
             if address == BANK:
                 if data & 1:
                     self.banks.request_swap()
+                return OK, None
+            if address == FLAGS:
+                # Events raised after this write stay set
+                self._gather_flags()
+                self.status_flags &= ~data & FLAGS_MASK
                 return OK, None
             if address == FFT_SHIFT:
                 self.events.append("fft_shift")

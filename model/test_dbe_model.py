@@ -198,6 +198,18 @@ def test_pairs_and_addresses():
             assert m.channel_pair(channel) == (pair, place)
 
 
+def test_slice_saturation_flag():
+    generator = random.Random(9)
+    history = [[generator.randint(-128, 127) for _ in range(1024)] for _ in range(4)]
+    quiet = [[generator.randint(-128, 127) for _ in range(1024)] for _ in range(4)]
+    coefs = [[32767] * 1024 for _ in range(4)]
+    small = [[64] * 1024 for _ in range(4)]
+    loud = m.spectrum(history, coefs, 0x000)
+    calm = m.spectrum(quiet, small, 0x1FF)
+    assert loud.ovf and not calm.ovf
+    assert m.flags_word(slice_saturation=[calm.ovf, calm.ovf, loud.ovf, calm.ovf]) == 0x004
+
+
 def test_slice_channels_flag_only_the_last():
     generator = random.Random(7)
     history = [[generator.randint(-128, 127) for _ in range(1024)] for _ in range(4)]
@@ -238,6 +250,32 @@ def test_combiner():
     assert upper == (32767, 0)
     upper, _ = m.combine((10, 10), (8192, -8192), (1, 0), (0, 0))
     assert upper == (11, 10)
+
+
+def test_combiner_saturation():
+    # U = 32000 + 1.0 * 1000 clips in its real part
+    assert m.combine_saturation((32000, 0), (1000, 0), (16384, 0), (0, 0))
+
+    # L = S2 - j S1 clips in its imaginary part only, and not with S1 at zero
+    assert m.combine_saturation((1000, 0), (0, -32000), (0, 0), (0, -16384))
+    assert not m.combine_saturation((0, 0), (0, -32000), (0, 0), (0, -16384))
+
+    # Large but in range
+    assert not m.combine_saturation((32000, -32000), (767, -768), (16384, 0), (0, 0))
+    assert not m.combine_saturation((1000, -2000), (300, 400), (16384, 0), (0, 8192))
+
+
+def test_sideband_saturation_follows_the_crossbar():
+    slices = [(30000, 0), (5000, 0), (100, 0), (100, 0)]
+    one = (16384, 0)
+    zero = (0, 0)
+
+    # A adds slices 0 and 1 and clips; B adds slices 2 and 3 and does not
+    assert m.sideband_saturation(slices, 0xE4, (one, zero), (one, zero)) == (True, False)
+
+    # Swapped pairs move the saturation to B
+    assert m.sideband_saturation(slices, 0x4E, (one, zero), (one, zero)) == (False, True)
+    assert m.sideband_saturation(slices, 0xE4, (zero, zero), (zero, zero)) == (False, False)
 
 
 def test_sideband_channel():
@@ -324,6 +362,70 @@ def test_integration_takes_settings_at_the_boundary():
     assert integration.sums[0][3][0] == 32
     assert access(host, m.READ, m.ACC_STATUS) == (m.OK, 2 | (2 << 16))
     assert access(host, m.READ, m.accum_address(0, 0, 129, 0)) == (m.OK, 32)
+
+
+def test_accumulator_saturation_in_a_product():
+    full = ((-32768, -32768), (-32768, -32768))
+    small = ((100, -100), (50, 25))
+
+    integration = m.Integration()
+    integration.start(2, 0, m.NOISE_EITHER)
+    lsb_full = [small] * 512
+    lsb_full[9] = full
+    assert integration.spectrum(True, m.TAG_OFF, [small] * 512, lsb_full)
+    assert integration.saturated == [False, True]
+
+    # The shift brings the same products in range
+    integration = m.Integration()
+    integration.start(2, 1, m.NOISE_EITHER)
+    assert integration.spectrum(True, m.TAG_OFF, [full] * 512, [small] * 512)
+    assert integration.saturated == [False, False]
+
+
+def test_accumulator_saturation_in_a_sum():
+    # |A|^2 = 2^30 per spectrum: the second add reaches 2^31 and saturates
+    big = ((-32768, 0), (0, 0))
+    integration = m.Integration()
+    integration.start(3, 0, m.NOISE_EITHER)
+    assert integration.spectrum(True, m.TAG_ON, [big] * 512, [big] * 512)
+    assert integration.saturated == [False, False]
+    assert integration.spectrum(True, m.TAG_ON, [big] * 512, [big] * 512)
+    assert integration.saturated == [True, True]
+    assert integration.sums[0][7][0] == (1 << 31) - 1
+
+
+def test_accumulator_saturation_needs_an_accepted_spectrum():
+    full = ((-32768, -32768), (-32768, -32768))
+    integration = m.Integration()
+    integration.start(1, 0, m.NOISE_ON)
+    assert not integration.spectrum(True, m.TAG_OFF, [full] * 512, [full] * 512)
+    assert not integration.spectrum(True, m.TAG_MIXED, [full] * 512, [full] * 512)
+    assert not integration.spectrum(False, m.TAG_ON, [full] * 512, [full] * 512)
+    assert integration.saturated == [False, False]
+
+
+def test_cut_spectrum_writes_channels_before_the_cut():
+    full = ((-32768, -32768), (-32768, -32768))
+    small = ((1, 0), (1, 0))
+    order = m.channel_order()
+
+    # Channel 256 is the second place, so it was written before a cut at place 4
+    usb = [small] * 512
+    usb[256] = full
+    integration = m.Integration()
+    integration.start(2, 0, m.NOISE_EITHER)
+    assert not integration.spectrum(True, m.TAG_OFF, usb, [small] * 512, cut=True, cut_place=4)
+    assert integration.saturated == [True, False]
+    assert integration.sums[0][order[3]] == [1, 1, 1, 0]
+    assert integration.status() == 1
+
+    # A channel after the cut is not written
+    usb = [small] * 512
+    usb[257] = full
+    integration = m.Integration()
+    integration.start(2, 0, m.NOISE_EITHER)
+    assert not integration.spectrum(True, m.TAG_OFF, usb, [small] * 512, cut=True, cut_place=4)
+    assert integration.saturated == [False, False]
 
 
 def test_noise_select():
@@ -463,7 +565,8 @@ def test_addresses():
     assert m.decode_address(0x4FFF) == ("accum", 1, 1, 255, 3)
     assert m.decode_address(0x1800) == ("unmapped",)
     assert m.decode_address(0x1800, taps=5) == ("window", 4, 0, 0)
-    assert m.decode_address(0x0009) == ("unmapped",)
+    assert m.decode_address(0x0009) == ("register", m.FLAGS)
+    assert m.decode_address(0x000A) == ("unmapped",)
     assert m.version() == 0xAED00104
     words = m.window_words([-1, 2, 3, 4] + [0] * 1020)
     assert words[0] == 0x000400030002FFFF
@@ -522,3 +625,38 @@ def test_host_busy_and_read_only():
     assert access(host, m.READ, m.accum_address(0, 0, 0, 0))[0] == m.BUSY
     assert access(host, m.READ, m.window_address(0, 0, 0))[0] == m.BUSY
     assert access(host, m.READ, m.STATUS) == (m.OK, 0x100)
+
+
+def test_flags_register():
+    host = m.Host()
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0)
+
+    host.raise_flags(m.flags_word(slice_saturation=[True, False, False, True],
+                                  combiner_saturation=[False, True],
+                                  slice_alignment=[False, True]))
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0x229)
+
+    # Write 1 clears, write 0 leaves, unused bits ignore writes
+    assert access(host, m.WRITE, m.FLAGS, 0xFFFFF001)[0] == m.OK
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0x228)
+    assert access(host, m.WRITE, m.FLAGS, 0)[0] == m.OK
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0x228)
+
+    # An event after the clear stays set
+    assert access(host, m.WRITE, m.FLAGS, 0x008)[0] == m.OK
+    host.raise_flags(0x008)
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0x228)
+
+    host.core_reset()
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0)
+
+
+def test_flags_register_takes_accumulator_saturation():
+    host = m.Host()
+    full = ((-32768, -32768), (-32768, -32768))
+    small = ((1, 0), (1, 0))
+    assert access(host, m.WRITE, m.ACC_CTRL, 0x100)[0] == m.OK
+    assert host.integration.spectrum(True, m.TAG_OFF, [small] * 512, [full] * 512)
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0x080)
+    assert access(host, m.WRITE, m.FLAGS, 0x080)[0] == m.OK
+    assert access(host, m.READ, m.FLAGS) == (m.OK, 0)

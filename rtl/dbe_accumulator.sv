@@ -4,6 +4,8 @@
 // multipliers, and adds the shifted products into the sums of the channel's
 // macro. Each macro holds one channel of every pair and spends two of its four
 // cycles on the read and the write, which leaves the other two to the host.
+// A write in which a shifted product or a sum saturated raises saturated for a
+// cycle.
 module dbe_accumulator
   import dbe_pkg::*;
 (
@@ -21,6 +23,7 @@ module dbe_accumulator
   input  logic [1:0]           write_issue,
   input  logic [7:0]           write_pair,
   input  logic                 write_first,
+  output logic                 saturated,
 
   // Host access
   input  logic                 host_req,
@@ -65,11 +68,21 @@ module dbe_accumulator
   logic signed [31:0]      cross1;
   logic signed [32:0]      power_sum;
   logic signed [32:0]      cross_sum;
+  logic signed [32:0]      power_shifted;
+  logic signed [32:0]      cross_shifted;
   logic [31:0]             power_term;
   logic [31:0]             cross_term;
   logic [31:0]             power_held;
   logic [31:0]             cross_held;
+  logic                    power_term_clipped;
+  logic                    cross_term_clipped;
+  logic                    power_held_clipped;
+  logic                    cross_held_clipped;
   logic [3:0][31:0]        old_q;
+  logic [3:0][31:0]        fresh;
+  logic [3:0]              fresh_clipped;
+  logic [3:0][32:0]        total;
+  logic [3:0]              total_clipped;
 
   // Operand registers
   // First cycle: Ar^2 + Ai^2 and Ar Br + Ai Bi. Second cycle: Br^2 + Bi^2 and
@@ -130,12 +143,19 @@ module dbe_accumulator
   assign power_sum = 33'(square_0) + 33'(square_1);
   assign cross_sum = first_part[2] ? 33'(cross0) + 33'(cross1) : 33'(cross0) - 33'(cross1);
 
+  assign power_shifted = power_sum >>> shift;
+  assign cross_shifted = cross_sum >>> shift;
+
   // The first cycle's terms are held a cycle so that all four words meet the old sums together.
   always_ff @(posedge core_clk) begin
-    power_term <= saturate(power_sum >>> shift);
-    cross_term <= saturate(cross_sum >>> shift);
-    power_held <= power_term;
-    cross_held <= cross_term;
+    power_term         <= saturate(power_shifted);
+    cross_term         <= saturate(cross_shifted);
+    power_term_clipped <= clips(power_shifted);
+    cross_term_clipped <= clips(cross_shifted);
+    power_held         <= power_term;
+    cross_held         <= cross_term;
+    power_held_clipped <= power_term_clipped;
+    cross_held_clipped <= cross_term_clipped;
   end
 
   // Macro input registers
@@ -168,14 +188,29 @@ module dbe_accumulator
 
   // Saturating add, or a plain write for the first spectrum
   // Word order: power of A, power of B, real and imaginary part of A B*.
+  assign fresh         = {cross_term, cross_held, power_term, power_held};
+  assign fresh_clipped = {cross_term_clipped, cross_held_clipped, power_term_clipped, power_held_clipped};
+
+  for (genvar index = 0; index < 4; index++) begin : g_add
+    assign total[index]         = 33'($signed(old_q[index])) + 33'($signed(fresh[index]));
+    assign total_clipped[index] = clips(total[index]);
+  end
+
   always_ff @(posedge core_clk) begin
     if (write_issue != 2'b00) begin
       if (write_first) begin
-        wdata_q <= {cross_term, cross_held, power_term, power_held};
+        wdata_q <= fresh;
       end else begin
-        wdata_q <= {add_saturated(old_q[3], cross_term), add_saturated(old_q[2], cross_held),
-                    add_saturated(old_q[1], power_term), add_saturated(old_q[0], power_held)};
+        wdata_q <= {saturate(total[3]), saturate(total[2]), saturate(total[1]), saturate(total[0])};
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= (write_issue != 2'b00) && ((|fresh_clipped) || (!write_first && (|total_clipped)));
     end
   end
 
@@ -237,12 +272,12 @@ module dbe_accumulator
     end
   end
 
-  function automatic logic [31:0] add_saturated(input logic [31:0] sum, input logic [31:0] term);
-    return saturate(33'($signed(sum)) + 33'($signed(term)));
+  function automatic logic clips(input logic signed [32:0] value);
+    return value[32] != value[31];
   endfunction
 
   function automatic logic [31:0] saturate(input logic signed [32:0] value);
-    if (value[32] != value[31]) begin
+    if (clips(value)) begin
       return value[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
     end else begin
       return value[31:0];

@@ -3,7 +3,8 @@
 // cycle, so each complex product uses two real multipliers over two cycles, the
 // real part first. The active bank is read for every channel, one cycle before
 // the channel leaves the slices, and its half of the word goes straight into the
-// operand registers.
+// operand registers. Each half of the sideband registers keeps a bit that says
+// whether U or L was saturated in it.
 module dbe_combiner
   import dbe_pkg::*;
 (
@@ -22,6 +23,7 @@ module dbe_combiner
 
   output logic [31:0]          usb,
   output logic [31:0]          lsb,
+  output logic                 saturated,
 
   // Host access
   input  logic [127:0]         host_wdata,
@@ -66,21 +68,31 @@ module dbe_combiner
   logic signed [31:0]     l1_product;
   logic signed [32:0]     u_sum;
   logic signed [32:0]     l_sum;
+  logic signed [33:0]     u_total;
+  logic signed [33:0]     l_total;
   logic [15:0]            u_value;
   logic [15:0]            l_value;
+  logic                   clipped;
+  logic                   real_clipped;
+  logic                   imag_clipped;
 
-  // Stream plus product rounded to 14 fraction bits, saturated to 16 bits.
+  // Stream plus product rounded to 14 fraction bits.
   // The rounding half sits just below the stream's lowest bit, so one add serves.
-  function automatic logic [15:0] round_add(input logic [15:0] stream, input logic signed [32:0] product);
-    logic signed [33:0] sum;
+  function automatic logic signed [33:0] round_add(input logic [15:0] stream, input logic signed [32:0] product);
+    return $signed({{4{stream[15]}}, stream, 1'b1, 13'd0}) + 34'(product);
+  endfunction
 
-    sum = $signed({{4{stream[15]}}, stream, 1'b1, 13'd0}) + 34'(product);
-    if (sum >= 34'sd536870912) begin
+  function automatic logic clips(input logic signed [33:0] total);
+    return (total >= 34'sd536870912) || (total < -34'sd536870912);
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [33:0] total);
+    if (total >= 34'sd536870912) begin
       return 16'h7FFF;
-    end else if (sum < -34'sd536870912) begin
+    end else if (total < -34'sd536870912) begin
       return 16'h8000;
     end else begin
-      return sum[29:14];
+      return total[29:14];
     end
   endfunction
 
@@ -225,8 +237,11 @@ module dbe_combiner
   end
 
   // Add the other stream, round and saturate
-  assign u_value = round_add(u_add[3], u_sum);
-  assign l_value = round_add(l_add[3], l_sum);
+  assign u_total = round_add(u_add[3], u_sum);
+  assign l_total = round_add(l_add[3], l_sum);
+  assign u_value = saturate(u_total);
+  assign l_value = saturate(l_total);
+  assign clipped = clips(u_total) || clips(l_total);
 
   // Sideband registers
   // The real half is written a cycle before the imaginary half, so a whole
@@ -240,6 +255,20 @@ module dbe_combiner
       lsb[15:0]  <= l_value;
     end
   end
+
+  // Saturation of the channel in the sideband registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      real_clipped <= 1'b0;
+      imag_clipped <= 1'b0;
+    end else if (real_part[3]) begin
+      real_clipped <= clipped;
+    end else begin
+      imag_clipped <= clipped;
+    end
+  end
+
+  assign saturated = real_clipped || imag_clipped;
 
   // Host read data
   always_ff @(posedge core_clk) begin

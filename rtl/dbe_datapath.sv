@@ -54,6 +54,7 @@ module dbe_datapath
   output logic                     active_bank,
   output logic [7:0]               realign_count,
   output logic [3:0]               invalid_left,
+  output logic [11:0]              flag_set,
 
   // Host access to the top's memories
   input  logic                     mem_req,
@@ -81,6 +82,10 @@ module dbe_datapath
   logic                    ended_invalid;
   logic [1:0]              ended_tag;
   logic [3:0]              invalid_ahead;
+  logic [3:0]              slice_saturated;
+  logic [3:0]              slice_misaligned;
+  logic [1:0]              combiner_saturated;
+  logic [1:0]              accumulator_saturated;
 
   logic [31:0]             s1a;
   logic [31:0]             s2a;
@@ -175,40 +180,42 @@ module dbe_datapath
 
   // Spectrum timing and tags
   dbe_spectrum_ctrl u_spectrum_ctrl (
-    .core_clk      (core_clk),
-    .rst_n         (rst_n),
-    .samp_frame    (samp_frame),
-    .frame_ended   (frame_ended),
-    .ended_invalid (ended_invalid),
-    .ended_tag     (ended_tag),
-    .invalidate    (invalidate),
-    .cut           (cut),
-    .invalid_ahead (invalid_ahead),
-    .invalid_left  (invalid_left),
-    .chan_valid    (chan_valid),
-    .chan_first    (chan_first),
-    .chan_index    (chan_index),
-    .chan_ovf      (chan_ovf),
-    .bist_active   (bist_active),
-    .weight_read   (weight_read),
-    .weight_pair   (weight_pair),
-    .read_bank     (read_bank),
-    .operand_load  (operand_load),
-    .operand_second(operand_second),
-    .swap_req      (swap_req),
-    .swap_pending  (swap_pending),
-    .active_bank   (active_bank),
-    .sb_valid      (sb_valid),
-    .sb_chan       (sb_chan),
-    .flag_frame_out(flag_frame_out),
-    .flag_noise_out(flag_noise_out),
-    .boundary      (boundary),
-    .boundary_valid(boundary_valid),
-    .boundary_tag  (boundary_tag),
-    .out_channel   (out_channel),
-    .out_pair      (out_pair),
-    .out_second    (out_second),
-    .out_last      (out_last)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .samp_frame      (samp_frame),
+    .frame_ended     (frame_ended),
+    .ended_invalid   (ended_invalid),
+    .ended_tag       (ended_tag),
+    .invalidate      (invalidate),
+    .cut             (cut),
+    .invalid_ahead   (invalid_ahead),
+    .invalid_left    (invalid_left),
+    .chan_valid      (chan_valid),
+    .chan_first      (chan_first),
+    .chan_index      (chan_index),
+    .chan_ovf        (chan_ovf),
+    .bist_active     (bist_active),
+    .slice_saturated (slice_saturated),
+    .slice_misaligned(slice_misaligned),
+    .weight_read     (weight_read),
+    .weight_pair     (weight_pair),
+    .read_bank       (read_bank),
+    .operand_load    (operand_load),
+    .operand_second  (operand_second),
+    .swap_req        (swap_req),
+    .swap_pending    (swap_pending),
+    .active_bank     (active_bank),
+    .sb_valid        (sb_valid),
+    .sb_chan         (sb_chan),
+    .flag_frame_out  (flag_frame_out),
+    .flag_noise_out  (flag_noise_out),
+    .boundary        (boundary),
+    .boundary_valid  (boundary_valid),
+    .boundary_tag    (boundary_tag),
+    .out_channel     (out_channel),
+    .out_pair        (out_pair),
+    .out_second      (out_second),
+    .out_last        (out_last)
   );
 
   // Crossbar and combiners, east region
@@ -234,6 +241,7 @@ module dbe_datapath
     .operand_second(operand_second),
     .usb           (sb_a_usb),
     .lsb           (sb_a_lsb),
+    .saturated     (combiner_saturated[0]),
     .host_wdata    (weight_wdata),
     .host_req      (weight_req[0]),
     .host_we       (host_we),
@@ -262,6 +270,7 @@ module dbe_datapath
     .operand_second(operand_second),
     .usb           (sb_b_usb),
     .lsb           (sb_b_lsb),
+    .saturated     (combiner_saturated[1]),
     .host_wdata    (weight_wdata),
     .host_req      (weight_req[1]),
     .host_we       (host_we),
@@ -317,6 +326,7 @@ module dbe_datapath
     .write_issue (write_issue),
     .write_pair  (write_pair),
     .write_first (write_first),
+    .saturated   (accumulator_saturated[0]),
     .host_req    (accum_req[0]),
     .host_second (host_addr[8]),
     .host_pair   (host_addr[7:0]),
@@ -343,6 +353,7 @@ module dbe_datapath
     .write_issue (write_issue),
     .write_pair  (write_pair),
     .write_first (write_first),
+    .saturated   (accumulator_saturated[1]),
     .host_req    (accum_req[1]),
     .host_second (host_addr[8]),
     .host_pair   (host_addr[7:0]),
@@ -356,6 +367,13 @@ module dbe_datapath
     .bist_wdata  (bist_wdata),
     .bist_rdata  (accum_bist_rdata[1])
   );
+
+  // FLAGS events
+  // A combiner's bit counts only for a channel that leaves valid.
+  assign flag_set = {slice_misaligned,
+                     accumulator_saturated,
+                     sb_valid ? combiner_saturated : 2'b00,
+                     slice_saturated};
 
   // Host access
   // Write data goes to the macros' write registers with the request.

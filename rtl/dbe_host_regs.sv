@@ -2,7 +2,9 @@
 // memories. An access gets its status in the cycle it arrives and is
 // performed in the next, where a register access finishes; a memory access
 // finishes with the datapath's acknowledge. Memory words wider than 32 bits are gathered in
-// the staging register and written by the access to their last word.
+// the staging register and written by the access to their last word. FLAGS
+// collects the datapath's saturation and alignment events until the host
+// clears them.
 module dbe_host_regs
   import dbe_pkg::*;
 (
@@ -39,6 +41,7 @@ module dbe_host_regs
   input  logic         active_bank,
   input  logic [7:0]   realign_count,
   input  logic [3:0]   invalid_left,
+  input  logic [11:0]  flag_set,
 
   // Host access to the datapath's memories
   output logic         mem_req,
@@ -68,6 +71,7 @@ module dbe_host_regs
   localparam logic [3:0] ADDR_ACC_STATUS = 4'd6;
   localparam logic [3:0] ADDR_BANK       = 4'd7;
   localparam logic [3:0] ADDR_STATUS     = 4'd8;
+  localparam logic [3:0] ADDR_FLAGS      = 4'd9;
 
   localparam logic [31:0] VERSION = {24'hAED001, 8'(TAPS)};
 
@@ -96,13 +100,15 @@ module dbe_host_regs
   logic [2:0]     staging_flags;
   logic [3:0][31:0] staging;
   logic [31:0]    register_data;
+  logic [11:0]    flag_clear;
+  logic [11:0]    flags;
 
   // Decode
   assign is_read  = (access_command == COMMAND_READ);
   assign is_write = (access_command == COMMAND_WRITE);
   assign register = access_addr[3:0];
 
-  assign in_registers = (access_addr[15:4] == 12'd0) && (register <= ADDR_STATUS);
+  assign in_registers = (access_addr[15:4] == 12'd0) && (register <= ADDR_FLAGS);
   assign in_window    = (access_addr[15:12] == 4'h1) && (access_addr[11:9] < 3'(TAPS));
   assign in_weight    = (access_addr[15:11] == 5'b00100);
   assign in_accum     = (access_addr[15:12] == 4'h4);
@@ -169,6 +175,7 @@ module dbe_host_regs
       ADDR_ACC_STATUS: register_data = {acc_accepted, 14'd0, acc_done, acc_running};
       ADDR_BANK:       register_data = {30'd0, active_bank, swap_pending};
       ADDR_STATUS:     register_data = {16'd0, invalid_left, 3'd0, bist_running, realign_count};
+      ADDR_FLAGS:      register_data = {20'd0, flags};
       default:         register_data = 32'd0;
     endcase
   end
@@ -200,6 +207,23 @@ module dbe_host_regs
       end
     end
   end
+
+  // Status flags
+  // A bit set in the cycle of its clear stays set, so an event after the
+  // host's read is never lost.
+  assign flag_clear = (register_write && (register == ADDR_FLAGS)) ? access_wdata[11:0] : 12'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= (flags & ~flag_clear) | flag_set;
+    end
+  end
+
+  // Event wins over clear
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    |(flag_set & flag_clear) |=> ((flags & $past(flag_set)) == $past(flag_set)));
 
   // Staging
   always_ff @(posedge core_clk) begin

@@ -4,7 +4,9 @@
 // because the slices drop the spectrum of a frame that a realignment ended
 // short. The channel counter restarts when a stamp comes up and otherwise runs
 // on, so the weight reads lead the data by a fixed two cycles, and a count with
-// no record behind it stays empty up to the output flags.
+// no record behind it stays empty up to the output flags. The same count
+// predicts the slices' channel flags, and a slice that disagrees, or that
+// reports saturation for a channel leaving valid, raises its FLAGS bit.
 module dbe_spectrum_ctrl
   import dbe_pkg::*;
 (
@@ -27,6 +29,8 @@ module dbe_spectrum_ctrl
   input  logic [3:0][8:0]      chan_index,
   input  logic [3:0]           chan_ovf,
   input  logic                 bist_active,
+  output logic [3:0]           slice_saturated,
+  output logic [3:0]           slice_misaligned,
 
   // Combiner timing
   output logic                 weight_read,
@@ -341,6 +345,93 @@ module dbe_spectrum_ctrl
       (checking_stream && chan_valid[slice]) |-> (chan_index[slice] == expected_index));
     assert property (@(posedge core_clk) disable iff (!rst_n)
       (checking_stream && chan_ovf[slice]) |-> (chan_valid[slice] && (expected_index == 9'd257)));
+  end
+
+  // Slice outputs and prediction, registered once
+  // The slice outputs get a plain flop stage with no reset, so that the hop
+  // from the slice's output flops has nothing in front of the top's flops.
+  logic [3:0]       chan_valid_q;
+  logic [3:0]       chan_first_q;
+  logic [3:0][8:0]  chan_index_q;
+  logic [3:0]       chan_ovf_q;
+  logic             check_first_q;
+  logic             check_stream_q;
+  logic             expect_first_q;
+  logic             expect_valid_q;
+  logic [8:0]       expect_index_q;
+  logic             expect_last_q;
+
+  always_ff @(posedge core_clk) begin
+    chan_valid_q <= chan_valid;
+    chan_first_q <= chan_first;
+    chan_index_q <= chan_index;
+    chan_ovf_q   <= chan_ovf;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_first_q  <= 1'b0;
+      check_stream_q <= 1'b0;
+    end else begin
+      check_first_q  <= checking;
+      check_stream_q <= checking_stream;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    expect_first_q <= present && !count_silent && (position == 10'(LEAD));
+    expect_valid_q <= slice_present && !position[0];
+    expect_index_q <= expected_index;
+    expect_last_q  <= (expected_index == 9'd257);
+  end
+
+  // Alignment
+  for (genvar slice = 0; slice < 4; slice++) begin : g_align
+    assign slice_misaligned[slice] =
+        (check_first_q && (chan_first_q[slice] != expect_first_q))
+     || (check_stream_q && (chan_valid_q[slice] != expect_valid_q))
+     || (check_stream_q && chan_valid_q[slice] && (chan_index_q[slice] != expect_index_q))
+     || (check_stream_q && chan_ovf_q[slice] && !(chan_valid_q[slice] && expect_last_q));
+  end
+
+  // Slice saturation
+  // chan_ovf comes with channel 257 at the slice ports, at position LEAD + 1022
+  // of the count, and that channel is at the sideband registers with sb_valid
+  // at OUT_START + 1023, so the flag is delayed by the difference.
+  localparam int OVF_DELAY = OUT_START + 1 - LEAD;
+
+  logic [OVF_DELAY:2][3:0] ovf_stage;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ovf_stage <= '0;
+    end else begin
+      ovf_stage <= {ovf_stage[OVF_DELAY-1:2], chan_ovf_q};
+    end
+  end
+
+  assign slice_saturated = (sb_valid && out_last) ? ovf_stage[OVF_DELAY] : 4'd0;
+
+  // Delay check
+  // The predicted slot of channel 257 at the slice ports is carried along as
+  // the flags are, and must meet channel 257 at the sideband registers. It has
+  // no load outside the assertions.
+  logic [OVF_DELAY:1] last_slot;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      last_slot <= '0;
+    end else begin
+      last_slot <= {last_slot[OVF_DELAY-1:1], checking_stream && slice_present && !position[0] && (expected_index == 9'd257)};
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    last_slot[OVF_DELAY] |-> (out_channel && out_last && (sb_chan == 9'd257)));
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_ovf_check
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      last_slot[OVF_DELAY] |-> (ovf_stage[OVF_DELAY][slice] == $past(chan_ovf[slice], OVF_DELAY)));
   end
 
   // Records come at least a frame apart, so none is overwritten and every

@@ -84,6 +84,7 @@ module dbe_top
   logic                           active_bank;
   logic [7:0]                     realign_count;
   logic [3:0]                     invalid_left;
+  logic [11:0]                    flag_set;
 
   // Host path
   logic                           host_req;
@@ -272,6 +273,7 @@ module dbe_top
     .active_bank      (active_bank),
     .realign_count    (realign_count),
     .invalid_left     (invalid_left),
+    .flag_set         (flag_set),
     .mem_req          (mem_req),
     .mem_we           (mem_we),
     .mem_class        (mem_class),
@@ -354,6 +356,7 @@ module dbe_top
     .active_bank      (active_bank),
     .realign_count    (realign_count),
     .invalid_left     (invalid_left),
+    .flag_set         (flag_set),
     .mem_req          (mem_req),
     .mem_we           (mem_we),
     .mem_class        (mem_class),
