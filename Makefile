@@ -9,6 +9,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 include tools/tools.mk
+include tests/mutants/mutants.mk
 
 LEVELS := dbe_slice dbe_top
 
@@ -192,16 +193,17 @@ handoff: dbe_slice-finish dbe_top-finish $(foreach level,$(LEVELS),$(FLAT_DIR)/$
 	done
 	@ls $(HANDOFF_DIR)
 
-# The documents' pictures of both finished levels, small; they draw what the build holds
+# The documents' pictures of both finished levels, drawn from their merged
+# GDS, small; they draw what the build holds
 readme-picture:
 	@mkdir -p doc/images
-	@for level in $(LEVELS); do \
-	  test -f $(BUILD)/$$level/final.def || { echo "readme-picture: no finished $$level in $(BUILD)"; exit 1; }; \
+	@for file in dbe_top/final.gds dbe_top/final.def dbe_slice/final.gds; do \
+	  test -f $(BUILD)/$$file || { echo "readme-picture: no $$file in $(BUILD)"; exit 1; }; \
 	done
-	QT_QPA_PLATFORM=offscreen $(call layout_env,dbe_top) DEF_FILE=$(BUILD)/dbe_top/final.def IMAGE=doc/images/dbe_top.png IMAGE_RESOLUTION=0.5 \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/dbe_top/readme_picture.log flow/common/picture.tcl > /dev/null
-	QT_QPA_PLATFORM=offscreen $(call layout_env,dbe_slice) DEF_FILE=$(BUILD)/dbe_slice/final.def IMAGE=doc/images/dbe_slice.png IMAGE_RESOLUTION=0.15 \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/dbe_slice/readme_picture.log flow/common/picture.tcl > /dev/null
+	$(PYTHON) scripts/draw_layout.py $(BUILD)/dbe_top/final.gds doc/images/dbe_top.png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef-dir $(LEF_DIR) --block dbe_slice --grid M8 M9 --bumps M9.PIN --keepout-def $(BUILD)/dbe_top/final.def
+	$(PYTHON) scripts/draw_layout.py $(BUILD)/dbe_slice/final.gds doc/images/dbe_slice.png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef-dir $(LEF_DIR) --block dbe_slice --grid M5 M6
 
 # Equivalence of the placed netlist with the RTL
 CLOCKS_dbe_slice := core_clk
@@ -217,14 +219,89 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # Sign-off: both levels to GDS, then the sign-off command on each, one at a
-# time, and the flow's own checks of the targets that it does not measure.
-# Every step runs; the target fails if any of them failed.
+# time, then the project's own checks of what the command does not measure.
+# Every check runs and gives one line (PASS or FAIL, its name, a figure and
+# its time), a last line counts them, and the target fails if any failed. A
+# check that can't run, times out or prints no verdict fails. Only SIGNOFF
+# PASS passes a level, since OPEN leaves items pending. Logs go to
+# SIGNOFF_CHECK_DIR. make signoff-checks runs the project's checks alone,
+# on what build/ holds, and SIGNOFF_ONLY='scan-sim*' some of them.
+.PHONY: signoff-checks clock-arrival signoff-self-test
+
+SIGNOFF_CHECK_DIR ?= $(BUILD)/signoff-checks
+SIGNOFF_ONLY ?=
+sub_make = $(MAKE) --no-print-directory
+
+# The floorplan checks read the placed layout, where the specification puts
+# the slice's utilization; the final netlist's chains are traced by scan-sim.
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def --reports $(BUILD)/$(1)/reports \
+	--lef-dir $(LEF_DIR) $(foreach block,$(BLOCKS_$(1)),--lef $(BUILD)/$(block)/views/$(block).lef --block-reports $(BUILD)/$(block)/reports)
+
+# NAME|MINUTES|COMMAND: the name's first word says how the output is read
+SIGNOFF_CHECKS = \
+	$(foreach level,$(LEVELS),'scan-sim $(level)|60|$(sub_make) scan-sim LEVEL=$(level)') \
+	'mbist-sim|60|$(sub_make) mbist-sim' \
+	$(foreach level,$(LEVELS),'four-state $(level)|60|$(sub_make) four-state LEVEL=$(level)') \
+	'flat-timing|240|$(sub_make) flat-timing' \
+	'flat-clocks|60|$(sub_make) flat-clocks' \
+	'clock-arrival|60|$(sub_make) clock-arrival' \
+	'scan-power|60|$(sub_make) scan-power' \
+	$(foreach level,$(LEVELS),'floorplan $(level)|10|$(call floorplan_check,$(level))') \
+	$(foreach level,$(LEVELS),'slvt $(level)|10|$(PYTHON) scripts/count_vt.py $(BUILD)/$(level)/final.def')
+
+signoff_checks = $(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_CHECK_DIR) --signoff-dir $(BUILD)/signoff \
+	--levels '$(LEVELS)' --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' $(if $(SIGNOFF_ONLY),--only '$(SIGNOFF_ONLY)')
+
 signoff: dbe_slice-finish dbe_top-finish
-	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	for level in $(LEVELS); do $(PYTHON) scripts/count_vt.py $(BUILD)/$$level/final.def || status=1; done; \
-	$(MAKE) --no-print-directory $(addsuffix -checks,$(LEVELS)) || status=1; \
-	exit $$status
+	@runs=; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml; runs="$$runs --signoff $$level $$?"; done; \
+	$(signoff_checks) $$runs $(SIGNOFF_CHECKS)
+
+signoff-checks:
+	@$(signoff_checks) $(SIGNOFF_CHECKS)
+
+# Arrival of the slices' registers against the top's, from the flat clock report
+clock-arrival:
+	@$(sub_make) $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/summary.txt)
+	$(PYTHON) scripts/check_clock_arrival.py $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/clocks.txt)
+
+# The new checks on bad inputs, which they must fail: the top's mean arrival
+# moved 50 ps early and the slices' group left out of a clock report; a run
+# of checks that crash, hang, print no verdict, an unparsed slack, streaming
+# power of another layout or a floorplan verdict without its checks, with
+# levels that sign-off left OPEN or without a report. Every one of these
+# must fail for its own reason, and only the level at SIGNOFF PASS passes.
+SIGNOFF_SELF_TEST := $(SIGNOFF_CHECK_DIR)/self-test
+signoff_must_fail = if $(1) > $(2) 2>&1; then echo "$(3): passed a bad input"; exit 1; fi; \
+	grep -q '$(4)' $(2) || { echo "$(3): failed for another reason"; tail -3 $(2); exit 1; }; echo "$(3): failed as it must"
+
+signoff-self-test:
+	@$(sub_make) $(FLAT_DIR)/clocks/slow/summary.txt
+	@rm -rf $(SIGNOFF_SELF_TEST) && mkdir -p $(SIGNOFF_SELF_TEST)/signoff/dbe_top
+	@awk '$$1 == "core_clk" && $$2 == "top" && $$3 ~ /^[0-9]+$$/ { $$5 = sprintf("%.2f", $$5 - 50) } { print }' \
+		$(FLAT_DIR)/clocks/slow/clocks.txt > $(SIGNOFF_SELF_TEST)/early.txt
+	@grep -v '^core_clk  *slices  ' $(FLAT_DIR)/clocks/slow/clocks.txt > $(SIGNOFF_SELF_TEST)/no_slices.txt
+	@$(call signoff_must_fail,$(PYTHON) scripts/check_clock_arrival.py $(SIGNOFF_SELF_TEST)/early.txt,$(SIGNOFF_SELF_TEST)/early.log,check_clock_arrival,^FAIL slow: .* limit 44.44 ps)
+	@$(call signoff_must_fail,$(PYTHON) scripts/check_clock_arrival.py $(SIGNOFF_SELF_TEST)/no_slices.txt,$(SIGNOFF_SELF_TEST)/no_slices.log,check_clock_arrival,group .slices.)
+	@echo '{"verdict": "OPEN", "checks": {"ir": {"status": "fail"}}}' > $(SIGNOFF_SELF_TEST)/signoff/dbe_top/report.json
+	@mkdir -p $(SIGNOFF_SELF_TEST)/signoff/dbe_slice
+	@echo '{"verdict": "PASS", "checks": {"ir": {"status": "pass"}}}' > $(SIGNOFF_SELF_TEST)/signoff/dbe_slice/report.json
+	@$(call signoff_must_fail,$(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_SELF_TEST)/runs --signoff-dir $(SIGNOFF_SELF_TEST)/signoff \
+		--modes func --corners slow --signoff dbe_slice 0 --signoff dbe_top 0 --signoff dbe_spare 0 \
+		'scan-sim dbe_slice|1|echo "scan shift PASS"; exit 1' \
+		'four-state dbe_top|0.05|sleep 60' \
+		'mbist-sim|1|true' \
+		'flat-timing|1|printf "mode corner setup_wns hold_wns top_setup_wns slice_setup_wns\nfunc slow 1.0 nan 1.0 1.0\n"' \
+		'scan-power|1|printf "level shift_counted_mw streaming_mw same_layout heavier\ndbe_slice 20 40 no streaming\ndbe_top 90 260 yes streaming\n"' \
+		'floorplan dbe_slice|1|echo "check_floorplan: dbe_slice: pass (0 failed)"' \
+		'slvt dbe_top|1|$(PYTHON) scripts/count_vt.py $(SIGNOFF_SELF_TEST)/missing.def',$(SIGNOFF_SELF_TEST)/runs.log,signoff_checks,SIGNOFF CHECKS FAIL: 1 of 13 passed)
+	@grep -q '^PASS signoff dbe_slice: SIGNOFF PASS' $(SIGNOFF_SELF_TEST)/runs.log || { echo "signoff_checks: a level that signed off did not pass"; exit 1; }
+	@for reason in 'signoff dbe_top: SIGNOFF OPEN' 'signoff dbe_spare: exit status 0, no readable report' 'scan-sim dbe_slice: no chain count' \
+		'four-state dbe_top: timed out' 'mbist-sim: no verdict line' "hold_wns of func slow 'nan'" 'scan-power: .* of another layout' \
+		'utilization dbe_slice: no utilization line' 'scan-chains dbe_slice: no chain count' 'scan-balance dbe_slice: no balance line' \
+		'floorplan dbe_slice: 0 of 0 checks' 'slvt dbe_top: no verdict line'; do \
+		grep -q "^FAIL .*$$reason" $(SIGNOFF_SELF_TEST)/runs.log || { echo "signoff_checks: no failure '$$reason'"; exit 1; }; \
+	done; echo "signoff_checks: each bad check failed for its own reason"
 
 # CI: the slice through global placement, with its checks and the proof that
 # its placed netlist equals the RTL
