@@ -315,6 +315,7 @@ ci-flow: dbe_slice-place dbe_slice-checks dbe_slice-equiv
 # and its last line counts them.
 CI_STEPS = \
 	"$(PYTHON) -m pytest -q model" \
+	"$(MAKE) --no-print-directory equivalent-mutants" \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory dbe_top-synth" \
 	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \
