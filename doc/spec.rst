@@ -510,6 +510,48 @@ Sizes
   The sizes of the slice and the top follow from the netlists and are
   derived in *Floorplan*.
 
+Planned sizes
+-------------
+
+Synthesis gives the slice 27,942 standard cells (7,570 of them flip-flops)
+beside its six memories, and the top 27,560 cells of its own (5,123
+flip-flops) beside its eleven memories and the four slices. These counts
+replace the plan's estimates of about 24,000 and about 16,000 (*Aoede-DBE
+architecture*, Budgets) as the planned sizes. The slice is 16% above its
+estimate and the top 72% above, so the chip holds 139,328 cells at
+synthesis against about 112,000, and each level stays within the ceiling
+of its limits (48,000 and 32,000). The counts by unit below come from a
+second synthesis of each level with the flow's own script and settings and
+every module kept as a group of cells. Logic is still optimised across the
+module borders, so the units add up cell for cell to the flow's totals
+(27,948 and 27,575 with the macros). A third synthesis with closed borders
+(29,736 and 29,918 cells) shows how much that optimisation takes out of
+each unit.
+
+Most of the difference is arithmetic and flip-flop polarity. The test and
+control logic adds little. In the slice the FFT takes 20,592 cells (74%).
+Of these, its flip-flop stages take 8,542, including 4,572 flip-flops for
+the 18+18-bit delay words of stages 3 to 9, and its twiddle units take
+9,703, mostly eight 18 x 15-bit multipliers (6,726) with registered partial
+products. The split takes 3,930 cells and the filter 2,037. The BIST engine
+takes 481 and the six memory wrappers 196. The plan's review counted about
+6,800 flip-flops and 17,200 other cells (*Aoede-DBE plan review*, R10). The
+slice has 770 more flip-flops and 3,172 more other cells, and 2,332 of
+those cells are inverters on flip-flop outputs: every flip-flop maps to
+DFFHQN so that the scan swap can replace it, its only output is inverted,
+and registers keep their polarity for the RTL checks and the equivalence
+proof. At the top, the plan expected the twelve 16 x 16 multipliers and
+four squarers to lift the count to about 20,000. They take 10,739 cells
+(746 per multiplier, 446 per squarer). The accumulators' and combiners' own
+logic takes 8,907 more, and 3,575 cells are inverters on flip-flop outputs.
+The ring node, bridge, host registers and host port take 2,379 cells, and
+the BIST engine, its control and the TAP take 1,453. The memory wrappers
+take 164, or 1,345 with closed borders, because their 128-bit multiplexers
+merge into the logic in front of them. The reset synchronizers take 20.
+Nothing was padded or cut to move these counts.
+
+.. include:: unit_cells.rst
+
 RTL freeze
 ----------
 
