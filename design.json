@@ -100,7 +100,11 @@
       "+test=ring",
       "+test=review",
       "+test=crossbar",
-      "+test=bist"
+      "+test=bist",
+      "+test=flags",
+      "+test=restart",
+      "+test=test_mode",
+      "+test=bist_stream"
     ]
   },
   "spec": "doc/spec.rst",

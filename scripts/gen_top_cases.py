@@ -39,6 +39,18 @@ XBAR_SWAPPED = 0xB1
 XBAR_CROSS = 0xD8
 XBAR_SAME_SLICE = 0xF0
 
+# Saturation runs at FFT_SHIFT 0: a quiet frame on every stream, or full scale on stream k alone with
+# FLAGS_XBAR[k] and FLAGS_ACC_SHIFT[k]. The settings were picked with the model so that the runs
+# between them set each combiner bit and each accumulator bit alone, and slice 1 is seen while the
+# crossbar selects only slices 0 and 3.
+FLAGS_XBAR = (0x01, XBAR_SAME_SLICE, 0x0A, XBAR_SWAPPED)
+FLAGS_ACC_SHIFT = (0, 0, 0, 2)
+COUNT_FLAGS = 2
+QUIET_AMPLITUDE = 0.7
+
+# Schedules whose bits differ stage by stage, for the runs that reset the core in mid-stream
+RESTART_SHIFTS = (0x0AD, 0x152)
+
 
 def byte(value):
     return model.to_bits(max(-128, min(127, int(round(value)))), 8)
@@ -76,6 +88,27 @@ def full_stimulus():
         values = [127 if ((position + delays[i]) // (periods[i] // 2)) % 2 == 0 else -128 for i in range(4)]
         words.append(sum(model.to_bits(value, 8) << (8 * i) for i, value in enumerate(values)))
     return [words]
+
+
+def quiet_frame():
+    """Two tones of under one LSB and sparse one-LSB noise on every stream, one frame repeated."""
+    rng = random.Random(1907)
+    words = [0] * model.FRAME_LEN
+    for stream in range(4):
+        low_bin = 17 + 29 * stream
+        high_bin = 203 - 31 * stream
+        for position in range(model.FRAME_LEN):
+            value = (QUIET_AMPLITUDE * math.cos(2 * math.pi * low_bin * position / model.FRAME_LEN + stream)
+                     + QUIET_AMPLITUDE * math.sin(2 * math.pi * high_bin * position / model.FRAME_LEN)
+                     + rng.choice((-1, 0, 0, 0, 0, 1)))
+            words[position] |= byte(value) << (8 * stream)
+    return words
+
+
+def single_frame(quiet, full, stream):
+    """The quiet frame with stream k taken from the full-scale frame."""
+    mask = 0xFF << (8 * stream)
+    return [(low & ~mask) | (high & mask) for low, high in zip(quiet, full)]
 
 
 def stream_samples(frames, stream):
@@ -223,6 +256,26 @@ def integrate(slices, config, frames, shift, select=model.NOISE_EITHER):
     return integration
 
 
+def stream_flags(slices, config, frames):
+    """FLAGS bits that valid spectra of these frames set on their way out: slice and combiner saturation."""
+    window, schedule, stimulus, xbar, weights = config
+    slice_bits = [False] * 4
+    combiner_bits = [False, False]
+    for frame in frames:
+        spectra = slices.channels(window, schedule, stimulus, frame)
+        for number, spectrum in enumerate(spectra):
+            slice_bits[number] |= spectrum.ovf
+        for channel in range(model.CHANNELS):
+            values = tuple(spectrum.channels[channel] for spectrum in spectra)
+            both = model.sideband_saturation(values, xbar, weights[0][channel], weights[1][channel])
+            combiner_bits = [old or new for old, new in zip(combiner_bits, both)]
+    return model.flags_word(slice_saturation=slice_bits, combiner_saturation=combiner_bits)
+
+
+def accumulator_flags(integration):
+    return model.flags_word(accumulator_saturation=integration.saturated)
+
+
 def write_accumulations(folder, name, integration):
     lines = []
     peak = 0
@@ -264,8 +317,11 @@ def main():
     folder = parser.parse_args().out
     os.makedirs(folder, exist_ok=True)
 
-    stimuli = [normal_stimulus(), full_stimulus()]
-    for name, frames in (("normal", stimuli[0]), ("full", stimuli[1])):
+    quiet = quiet_frame()
+    full = full_stimulus()[0]
+    stimuli = [normal_stimulus(), full_stimulus(), [quiet]] + [[single_frame(quiet, full, k)] for k in range(4)]
+    stimulus_names = ["normal", "full", "quiet"] + ["single%d" % k for k in range(4)]
+    for name, frames in zip(stimulus_names, stimuli):
         write_lines(os.path.join(folder, "stimulus_%s.hex" % name),
                     ["%08x" % word for frame in frames for word in frame])
 
@@ -280,7 +336,8 @@ def main():
     on, off = noise_spectra()
     settings = [FFT_SHIFT_WORK, FFT_SHIFT_EDIT, ACC_SHIFT_CAL, ACC_SHIFT_SCIENCE,
                 model.WINDOW_BASE + edit_index, edit_words[edit_index], edit_words[edit_index + 1],
-                COUNT_WORK, COUNT_FULL, len(on), len(off), NOISE_PERIOD, NOISE_ON, NOISE_MIXED]
+                COUNT_WORK, COUNT_FULL, len(on), len(off), NOISE_PERIOD, NOISE_ON, NOISE_MIXED,
+                COUNT_FLAGS, RESTART_SHIFTS[0], RESTART_SHIFTS[1]]
     write_lines(os.path.join(folder, "settings.hex"), ["%08x" % value for value in settings])
 
     slices = Slices(stimuli, windows)
@@ -295,7 +352,12 @@ def main():
         "same": (0, FFT_SHIFT_WORK, 0, XBAR_SAME_SLICE, weights),
         "edit": (1, FFT_SHIFT_EDIT, 0, XBAR_IDENTITY, weights),
         "full": (1, 0x000, 1, XBAR_IDENTITY, weights),
+        "quiet": (0, 0x000, 2, XBAR_IDENTITY, weights),
+        "restart_a": (0, RESTART_SHIFTS[0], 0, XBAR_IDENTITY, weights),
+        "restart_b": (0, RESTART_SHIFTS[1], 0, XBAR_IDENTITY, weights),
     }
+    for k in range(4):
+        configs["single%d" % k] = (0, 0x000, 3 + k, FLAGS_XBAR[k], weights)
     for name, config in configs.items():
         frames = len(stimuli[config[2]])
         saturated, overflows = write_table(folder, name, slices, config, frames)
@@ -311,10 +373,23 @@ def main():
         "off": ("science", off, ACC_SHIFT_SCIENCE, model.NOISE_OFF),
         "edit": ("edit", every, ACC_SHIFT_SCIENCE, model.NOISE_EITHER),
         "full": ("full", [0] * COUNT_FULL, 0, model.NOISE_EITHER),
+        "single2": ("single2", [0] * COUNT_FLAGS, FLAGS_ACC_SHIFT[2], model.NOISE_EITHER),
     }
     for name, (table, frames, shift, select) in integrations.items():
         peak = write_accumulations(folder, name, integrate(slices, configs[table], frames, shift, select))
         print("accumulations %-10s over frames %s, largest |sum| %d" % (name, frames, peak))
+
+    # Per run (quiet, then full scale on stream 0 to 3): XBAR, ACC_SHIFT, FLAGS from the spectra
+    # leaving and FLAGS from an integration of COUNT_FLAGS of them
+    lines = []
+    runs = [("quiet", XBAR_IDENTITY, 0)] + [("single%d" % k, FLAGS_XBAR[k], FLAGS_ACC_SHIFT[k]) for k in range(4)]
+    for name, xbar, shift in runs:
+        config = configs[name]
+        spectra = stream_flags(slices, config, [0])
+        summed = accumulator_flags(integrate(slices, config, [0] * COUNT_FLAGS, shift))
+        lines.extend("%08x" % value for value in (xbar, shift, spectra, summed))
+        print("flags %-8s XBAR %02x ACC_SHIFT %d: spectra %03x, integration %03x" % (name, xbar, shift, spectra, summed))
+    write_lines(os.path.join(folder, "flags.hex"), lines)
 
 
 if __name__ == "__main__":

@@ -21,6 +21,19 @@ module dbe_top_tb;
   localparam int SET_NOISE_PERIOD = 11;
   localparam int SET_NOISE_ON = 12;
   localparam int SET_NOISE_MIXED = 13;
+  localparam int SET_COUNT_FLAGS = 14;
+  localparam int SET_RESTART_A = 15;
+  localparam int SET_RESTART_B = 16;
+  localparam int SETTINGS = 17;
+
+  // Stimulus sets
+  localparam int S_NORMAL = 0;
+  localparam int S_FULL = 1;
+  localparam int S_QUIET = 2;
+  localparam int S_SINGLE = 3;
+
+  // Runs of flags.hex: quiet, then full scale on stream 0 to 3
+  localparam int FLAG_RUNS = 5;
 
   // Expected sideband tables
   localparam int T_CAL = 0;
@@ -32,14 +45,28 @@ module dbe_top_tb;
   localparam int T_SAME = 6;
   localparam int T_EDIT = 7;
   localparam int T_FULL = 8;
+  localparam int T_QUIET = 9;
+  localparam int T_RESTART_A = 10;
+  localparam int T_RESTART_B = 11;
+  localparam int T_SINGLE = 12;
 
   // Macros given a stuck bit, by instance name, and their MBIST_STATUS fail bits
   localparam string FAULT_TOP_PATH = "u_window.g_tap[1].u_sram";
   localparam int FAULT_TOP_BIT = 5 + 1;
   localparam string FAULT_SLICE_PATH = "u_slice2.u_reorder.g_bank[1].u_sram";
   localparam int FAULT_SLICE_BIT = 5 + TOP_MACROS + 6 * 2 + 5;
+
+  // Macros of every slice at once, with their number within a slice
+  localparam string FAULT_STAGE2_PATH = "u_fft.u_stage2.u_sram";
+  localparam int FAULT_STAGE2_MACRO = 3;
+  localparam string FAULT_DELAY1_PATH = "u_pfb.g_delay[1].u_sram";
+  localparam int FAULT_DELAY1_MACRO = 1;
   string fault_path = FAULT_SLICE_PATH;
   int    fault_bit = FAULT_SLICE_BIT;
+
+  // A FLAGS bit set by a channel 257 leaving on sb_* may show this many cycles before or after it
+  localparam int FLAG_EARLY = 4;
+  localparam int FLAG_LATE = 24;
 
   // Pairs loaded with weights in runs that do not load them all
   localparam int CHECKED_PAIRS[16] = '{0, 1, 2, 3, 63, 64, 126, 127, 128, 129, 130, 191, 192, 253, 254, 255};
@@ -126,6 +153,7 @@ module dbe_top_tb;
   logic        tdo;
   logic        tdo_en;
   logic [47:0] scan_out;
+  logic        test_mode = 0;
 
   dbe_top dut (
     .core_clk       (core_clk),
@@ -157,7 +185,7 @@ module dbe_top_tb;
     .tdo            (tdo),
     .tdo_en         (tdo_en),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (48'h0),
     .scan_out       (scan_out)
   );
@@ -203,6 +231,10 @@ module dbe_top_tb;
 
   // Case files
   logic [31:0] settings [32];
+  logic [31:0] flags_xbar [FLAG_RUNS];
+  logic [31:0] flags_shift [FLAG_RUNS];
+  logic [31:0] flags_spectra [FLAG_RUNS];
+  logic [31:0] flags_summed [FLAG_RUNS];
   logic [31:0] file_words [ACCUM_WORDS];
 
   task automatic read_file(input string name, input int count, ref logic [31:0] words[$]);
@@ -219,11 +251,21 @@ module dbe_top_tb;
 
   task automatic load_cases();
     logic [31:0] words[$];
-    read_file("settings.hex", 14, words);
+    read_file("settings.hex", SETTINGS, words);
     foreach (words[i])
       settings[i] = words[i];
-    stream.load_stimulus(0, {CASES, "stimulus_normal.hex"}, 8);
-    stream.load_stimulus(1, {CASES, "stimulus_full.hex"}, 1);
+    read_file("flags.hex", 4 * FLAG_RUNS, words);
+    for (int k = 0; k < FLAG_RUNS; k++) begin
+      flags_xbar[k] = words[4 * k];
+      flags_shift[k] = words[4 * k + 1];
+      flags_spectra[k] = words[4 * k + 2];
+      flags_summed[k] = words[4 * k + 3];
+    end
+    stream.load_stimulus(S_NORMAL, {CASES, "stimulus_normal.hex"}, 8);
+    stream.load_stimulus(S_FULL, {CASES, "stimulus_full.hex"}, 1);
+    stream.load_stimulus(S_QUIET, {CASES, "stimulus_quiet.hex"}, 1);
+    for (int k = 0; k < 4; k++)
+      stream.load_stimulus(S_SINGLE + k, {CASES, $sformatf("stimulus_single%0d.hex", k)}, 1);
   endtask
 
   task automatic load_table(int table_id, int set, string name);
@@ -532,6 +574,85 @@ module dbe_top_tb;
     #(delay);
   endtask
 
+  // A write or read that executes somewhere between its request and its answer
+  task automatic access_timed(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                              output int status, output logic [31:0] value, output longint low, output longint high);
+    int id;
+    ring.post(command, address, data, id);
+    ring.wait_result(id, status, value);
+    low = ring.results[id].sent_core;
+    high = ring.results[id].core_cycle;
+  endtask
+
+  task automatic read_flags(output logic [31:0] value, output longint low, output longint high);
+    int status;
+    access_timed(CMD_READ, REG_FLAGS, 32'h0, status, value, low, high);
+    if (status != ST_OK)
+      fail($sformatf("FLAGS read answered %s", status_name(status)));
+  endtask
+
+  task automatic expect_flags(logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    read_flags(value, low, high);
+    checks++;
+    note($sformatf("%s: FLAGS %03h", what, value));
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: FLAGS reads %03h, expected %03h (mask %03h)", what, value, expected, mask));
+  endtask
+
+  // An invalidating write that retries while the core is still in reset
+  task automatic write_invalidating_when_ready(logic [15:0] address, logic [31:0] data);
+    int status;
+    logic [31:0] value;
+    longint low;
+    longint high;
+    for (int tries = 0; tries < 40; tries++) begin
+      access_timed(CMD_WRITE, address, data, status, value, low, high);
+      if (status == ST_OK) begin
+        stream.add_event(low, high, 1);
+        return;
+      end
+    end
+    fail($sformatf("write of %h never answered OK", address));
+  endtask
+
+  // The next frame takes its samples from another stimulus set, from its first sample on
+  task automatic next_frame_set(int set);
+    wait_position(FRAME - 1);
+    stream.current_set = set;
+  endtask
+
+  // The first valid spectrum that began to leave after a cycle must match a table
+  task automatic expect_first_valid(longint after, int table_id, int limit_spectra, string what);
+    int index;
+    int start;
+    start = stream.spectra_out;
+    index = stream.first_valid_after(after);
+    while (index < 0 && stream.spectra_out - start < limit_spectra) begin
+      @(negedge core_clk);
+      index = stream.first_valid_after(after);
+    end
+    checks++;
+    if (index < 0)
+      fail($sformatf("%s: no valid spectrum within %0d spectra", what, limit_spectra));
+    else if (stream.valid_log[index].table_id != table_id)
+      fail($sformatf("%s: the first valid spectrum (frame %0d, channel 0 at cycle %0d) matched %s", what,
+                     stream.valid_log[index].frame, stream.valid_log[index].start,
+                     stream.valid_log[index].table_id < 0 ? "no table" : stream.table_name[stream.valid_log[index].table_id]));
+    else
+      note($sformatf("%s: frame %0d, channel 0 at cycle %0d, matches %s", what, stream.valid_log[index].frame,
+                     stream.valid_log[index].start, stream.table_name[table_id]));
+  endtask
+
+  // Core reset of some cycles starting at a frame position; returns the cycle of the release
+  task automatic reset_at(input int position, input int cycles, output longint released);
+    wait_position(position);
+    stream.core_reset(cycles);
+    released = cycle;
+  endtask
+
   // Sustained streaming with the calibration sequence of the host
   task automatic test_workload();
     int count;
@@ -549,6 +670,9 @@ module dbe_top_tb;
     swap_bank(T_CAL, "calibration");
     stream.wait_valid_run(2, 20);
     settle(1);
+
+    // Bank 0 held unloaded weights until the swap
+    write_register(REG_FLAGS, FLAGS_ALL);
     start_integration(count, settings[SET_ACC_SHIFT_CAL], 0);
     finish_integration(count, count + 12, "calibration");
     check_accumulations("cal", 1);
@@ -564,6 +688,7 @@ module dbe_top_tb;
     check_accumulations("science", 1);
     stream.wait_spectra(2);
 
+    expect_flags(32'h0, FLAGS_ALL, "workload, which saturates nothing");
     checks++;
     if (stream.valid_spectra < 2)
       fail("workload: fewer than two valid spectra");
@@ -697,7 +822,7 @@ module dbe_top_tb;
 
   // Ring protocol, register map and staging, with the streams running
   task automatic test_ring();
-    logic [15:0] unmapped[$] = '{16'h0009, 16'h0FFF, 16'h1800, 16'h2800, 16'h3000, 16'h5000, 16'h8000, 16'hFFFF};
+    logic [15:0] unmapped[$] = '{16'h000A, 16'h000F, 16'h0FFF, 16'h1800, 16'h2800, 16'h3000, 16'h5000, 16'h8000, 16'hFFFF};
     logic [15:0] read_only[$] = '{REG_VERSION, REG_ACC_STATUS, REG_STATUS, ACCUM_BASE, ACCUM_BASE + 16'h0FFF};
     logic [7:0] unknown[$] = '{8'h00, 8'h03, 8'h0F, 8'h7F};
     int first;
@@ -717,6 +842,7 @@ module dbe_top_tb;
     expect_register(REG_ACC_STATUS, 32'h0, 32'hFFFF_FFFF, "ACC_STATUS at reset");
     expect_register(REG_BANK, 32'h0, 32'hFFFF_FFFF, "BANK at reset");
     expect_register(REG_STATUS, 32'h0, 32'hFFFF_0F00, "STATUS BIST bit and unused bits at reset");
+    expect_register(REG_FLAGS, 32'h0, 32'hFFFF_FFFF, "FLAGS at reset");
     expect_realignments(0, "at reset");
     write_register(REG_XBAR, 32'hFFFF_FFFF);
     expect_register(REG_XBAR, 32'hFF, 32'hFFFF_FFFF, "XBAR written with ones");
@@ -732,11 +858,13 @@ module dbe_top_tb;
     expect_register(REG_ACC_CTRL, 32'h2, 32'hFFFF_FFFF, "ACC_CTRL written without START");
     write_register(REG_BANK, 32'hFFFF_FFFE);
     expect_register(REG_BANK, 32'h0, 32'hFFFF_FFFF, "BANK after a write without a swap");
+    write_register(REG_FLAGS, 32'hFFFF_FFFF);
+    expect_register(REG_FLAGS, 32'h0, 32'hFFFF_FF00, "FLAGS unused and alignment bits after writing ones");
 
     // Unmapped, read-only and unknown
     foreach (unmapped[i])
       expect_status(CMD_READ, unmapped[i], 32'h0, ST_ERROR, "unmapped read");
-    expect_status(CMD_WRITE, 16'h0009, 32'h1, ST_ERROR, "unmapped write");
+    expect_status(CMD_WRITE, 16'h000A, 32'h1, ST_ERROR, "unmapped write");
     foreach (read_only[i])
       expect_status(CMD_WRITE, read_only[i], 32'h1, ST_ERROR, "write to a read-only location");
     expect_status(CMD_READ, ACCUM_BASE + 16'h0FFF, 32'h0, ST_OK, "accumulation read");
@@ -1006,6 +1134,7 @@ module dbe_top_tb;
     crossbar_class(XBAR_IDENTITY, T_SCIENCE, "identity");
 
     // Missing pulse: nothing changes
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "crossbar classes");
     wait_position(300);
     stream.skip_pulses = 1;
     compared = stream.invalid_spectra;
@@ -1014,6 +1143,7 @@ module dbe_top_tb;
     if (stream.invalid_spectra != compared)
       fail("a missing frame pulse made spectra invalid");
     expect_realignments(0, "after a missing pulse");
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "after a missing pulse");
 
     // Late pulse: the frame without a pulse ends after 5 samples
     wait_position(300);
@@ -1023,6 +1153,7 @@ module dbe_top_tb;
     note_invalid_count();
     stream.wait_valid_run(2, 14);
     expect_realignments(1, "after a late pulse");
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "after a frame of 5 samples");
 
     // Early pulse at position 1000
     wait_position(300);
@@ -1031,6 +1162,7 @@ module dbe_top_tb;
     note_invalid_count();
     stream.wait_valid_run(2, 14);
     expect_realignments(2, "after an early pulse");
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "after a frame of 1000 samples");
     check_invalid_counts();
   endtask
 
@@ -1141,6 +1273,348 @@ module dbe_top_tb;
     check_invalid_counts();
   endtask
 
+  // FLAGS: saturation of each slice alone at FFT_SHIFT 0, the combiners and accumulators as the
+  // model predicts, clears, saturation in invalid spectra only, and a core reset
+  typedef struct {
+    longint      low;
+    longint      high;
+    logic [31:0] value;
+  } flags_access_t;
+
+  // Reads that clear each time they see the bit, while slice bit events keep coming once a
+  // spectrum. A read must show the bit when an event has certainly come between the last clear
+  // and the read, and must not when none can have come since the clear began.
+  task automatic hammer_clears(logic [31:0] bit_mask, logic [31:0] steady, int spectra, string what);
+    flags_access_t reads[$];
+    flags_access_t clears[$];
+    int start;
+    int decided_set;
+    int decided_clear;
+    longint arrival;
+
+    // A request executes only once its last byte has reached the node
+    arrival = longint'(7.0 * ring_period / core_period);
+    start = stream.spectra_out;
+    while (stream.spectra_out < start + spectra) begin
+      flags_access_t entry;
+      read_flags(entry.value, entry.low, entry.high);
+      reads.push_back(entry);
+      if (entry.value & bit_mask) begin
+        flags_access_t clear;
+        int status;
+        access_timed(CMD_WRITE, REG_FLAGS, bit_mask, status, clear.value, clear.low, clear.high);
+        if (status != ST_OK)
+          fail($sformatf("%s: FLAGS clear answered %s", what, status_name(status)));
+        clears.push_back(clear);
+      end
+    end
+
+    decided_set = 0;
+    decided_clear = 0;
+    foreach (reads[i]) begin
+      longint clear_low;
+      longint clear_high;
+      bit must_set;
+      bit may_set;
+      clear_low = -1;
+      clear_high = -1;
+      foreach (clears[c])
+        if (clears[c].high < reads[i].low) begin
+          clear_low = clears[c].low;
+          clear_high = clears[c].high;
+        end
+      must_set = 0;
+      may_set = clear_high < 0;
+      foreach (stream.last_channel_valid[e]) begin
+        longint event_time;
+        event_time = stream.last_channel_valid[e];
+        if (clear_high >= 0 && event_time - FLAG_EARLY > clear_high && event_time + FLAG_LATE < reads[i].low + arrival)
+          must_set = 1;
+        if (event_time + FLAG_LATE >= clear_low + arrival && event_time - FLAG_EARLY <= reads[i].high)
+          may_set = 1;
+      end
+      checks++;
+      if ((reads[i].value & steady) !== steady)
+        fail($sformatf("%s: FLAGS %03h at cycles %0d to %0d lost bits of %03h that were never cleared", what,
+                       reads[i].value, reads[i].low, reads[i].high, steady));
+      if (must_set) begin
+        decided_set++;
+        if (!(reads[i].value & bit_mask))
+          fail($sformatf("%s: FLAGS %03h at cycles %0d to %0d, but an event came after the clear at %0d",
+                         what, reads[i].value, reads[i].low, reads[i].high, clear_high));
+      end else if (!may_set) begin
+        decided_clear++;
+        if (reads[i].value & bit_mask)
+          fail($sformatf("%s: FLAGS %03h at cycles %0d to %0d, but no event came after the clear at %0d",
+                         what, reads[i].value, reads[i].low, reads[i].high, clear_low));
+      end
+    end
+    note($sformatf("%s: %0d reads, %0d clears, %0d reads had to show the bit and %0d had to show it clear",
+                   what, reads.size(), clears.size(), decided_set, decided_clear));
+    checks++;
+    if (decided_set < 2 || decided_clear < 2)
+      fail($sformatf("%s: too few reads decided", what));
+
+    // The events that keep coming set the bit again once the clears stop
+    stream.wait_spectra(2);
+    expect_flags(steady | bit_mask, FLAGS_ALL, {what, ", after the clears stopped"});
+  endtask
+
+  task automatic flags_saturating(int slice);
+    int run;
+    string name;
+    logic [31:0] expected;
+    logic [31:0] lowest;
+    run = slice + 1;
+    name = $sformatf("full scale on stream %0d", slice);
+
+    // The crossbar changes while quiet frames pass, which saturate nothing
+    stream.add_setting(-1, TAKES_ANYTIME, "quiet, crossbar of the next run");
+    write_register(REG_XBAR, flags_xbar[run]);
+    next_frame_set(S_SINGLE + slice);
+    stream.add_setting(T_SINGLE + slice, TAKES_AFTER_INVALID, $sformatf("single%0d", slice));
+    write_invalidating(REG_FFT_SHIFT, 32'h0);
+    stream.wait_valid_run(2, 16);
+    settle(1);
+    expect_flags(flags_spectra[run], FLAGS_ALL, {name, ", no integration running"});
+
+    start_integration(settings[SET_COUNT_FLAGS], flags_shift[run], 0);
+    finish_integration(settings[SET_COUNT_FLAGS], settings[SET_COUNT_FLAGS] + 12, name);
+    if (slice == 2)
+      check_accumulations("single2", 0);
+    expected = flags_spectra[run] | flags_summed[run];
+    expect_flags(expected, FLAGS_ALL, {name, ", after an integration"});
+    if (slice == 0)
+      hammer_clears(32'h1, expected & ~32'h1, 8, {name, ", clears while saturating"});
+
+    // Bits stay set once the saturating frames have gone
+    stream.add_setting(-1, TAKES_AFTER_INVALID, "quiet");
+    next_frame_set(S_QUIET);
+    write_invalidating(REG_FFT_SHIFT, 32'h0);
+    stream.wait_valid_run(2, 16);
+    expect_flags(expected, FLAGS_ALL, {name, ", quiet again"});
+    if (slice == 0) begin
+      write_register(REG_FLAGS, 32'h0);
+      expect_flags(expected, FLAGS_ALL, "after writing 0 to FLAGS");
+      write_register(REG_FLAGS, ~FLAGS_ALL);
+      expect_flags(expected, FLAGS_ALL, "after writing 1 to the unused bits of FLAGS");
+      lowest = expected & -expected;
+      write_register(REG_FLAGS, lowest);
+      expect_flags(expected & ~lowest, FLAGS_ALL, $sformatf("after clearing FLAGS bit %03h", lowest));
+      write_register(REG_FLAGS, FLAGS_ALL & ~expected);
+      expect_flags(expected & ~lowest, FLAGS_ALL, "after writing 1 to bits already clear");
+      write_register(REG_FLAGS, expected & ~lowest);
+      expect_flags(32'h0, FLAGS_ALL, "after clearing the other bits");
+    end else begin
+      write_register(REG_FLAGS, FLAGS_ALL);
+      expect_flags(32'h0, FLAGS_ALL, {name, ", cleared"});
+    end
+  endtask
+
+  task automatic test_flags();
+    int status;
+    logic [31:0] value;
+    longint low;
+    longint high;
+
+    load_table(T_QUIET, S_QUIET, "quiet");
+    for (int k = 0; k < 4; k++)
+      load_table(T_SINGLE + k, S_SINGLE + k, $sformatf("single%0d", k));
+    expect_flags(32'h0, 32'hFFFF_FFFF, "FLAGS after reset");
+
+    // Quiet frames at FFT_SHIFT 0, every weight loaded, since saturation in any channel counts
+    next_frame_set(S_QUIET);
+    set_fft_shift(9'h000, -1, "quiet, bank 0 unknown");
+    load_weights("weights.hex", 1);
+    load_window("window.hex");
+    swap_bank(T_QUIET, "quiet");
+    stream.wait_valid_run(2, 20);
+    settle(1);
+    write_register(REG_FLAGS, FLAGS_ALL);
+
+    // Nothing saturates: FLAGS stays 0 through spectra and an integration with no shift
+    start_integration(settings[SET_COUNT_FLAGS], flags_shift[0], 0);
+    finish_integration(settings[SET_COUNT_FLAGS], settings[SET_COUNT_FLAGS] + 12, "quiet");
+    stream.wait_spectra(1);
+    expect_flags(flags_spectra[0] | flags_summed[0], FLAGS_ALL, "quiet frames at FFT_SHIFT 0");
+
+    for (int k = 0; k < 4; k++)
+      flags_saturating(k);
+
+    // One full-scale frame whose spectra an FFT_SHIFT write makes invalid sets nothing
+    stream.add_setting(-1, TAKES_ANYTIME, "quiet, crossbar of slice 2 alone");
+    write_register(REG_XBAR, flags_xbar[3]);
+    stream.wait_spectra(2);
+    expect_flags(32'h0, FLAGS_ALL, "quiet before one full-scale frame");
+    next_frame_set(S_SINGLE + 2);
+    write_invalidating(REG_FFT_SHIFT, 32'h0);
+    next_frame_set(S_QUIET);
+    stream.wait_valid_run(2, 16);
+    expect_flags(32'h0, FLAGS_ALL, "after a full-scale frame with invalid spectra only");
+
+    // A core reset clears every bit
+    next_frame_set(S_SINGLE + 1);
+    stream.add_setting(-1, TAKES_AFTER_INVALID, "single1");
+    write_invalidating(REG_FFT_SHIFT, 32'h0);
+    stream.wait_valid_run(2, 16);
+    expect_flags(flags_spectra[2], FLAGS_ALL, "full scale on stream 1 before a core reset");
+    stream.core_reset(40);
+    status = ST_ERROR;
+    for (int tries = 0; tries < 40 && status != ST_OK; tries++)
+      access_timed(CMD_READ, REG_FLAGS, 32'h0, status, value, low, high);
+    checks++;
+    if (status != ST_OK || value !== 32'h0)
+      fail($sformatf("FLAGS read right after a core reset answered %s %03h, expected OK 0", status_name(status), value));
+    stream.wait_spectra(1);
+  endtask
+
+  // The first spectra after a core reset in mid-stream, with FFT schedules whose bits differ stage by stage
+  task automatic test_restart();
+    longint released;
+
+    load_table(T_RESET, S_NORMAL, "reset");
+    load_table(T_RESTART_A, S_NORMAL, "restart_a");
+    load_table(T_RESTART_B, S_NORMAL, "restart_b");
+    check_only_pairs();
+
+    // The same weights in both banks, since a core reset makes bank 0 active again
+    load_weights("weights.hex", 0);
+    load_window("window.hex");
+    swap_bank(T_RESET, "weights in bank 1");
+    load_weights("weights.hex", 0);
+    set_fft_shift(settings[SET_RESTART_A], T_RESTART_A, "schedule A");
+    stream.wait_valid_run(2, 20);
+    settle(1);
+
+    // Reset in mid-frame, and schedule B written as soon as the core answers
+    stream.add_setting(T_RESET, TAKES_AFTER_INVALID, "FFT_SHIFT at reset");
+    reset_at(517, 30, released);
+    stream.settle();
+    stream.add_setting(T_RESTART_B, TAKES_AFTER_INVALID, "schedule B");
+    write_invalidating_when_ready(REG_FFT_SHIFT, settings[SET_RESTART_B]);
+    expect_first_valid(released, T_RESTART_B, 12, "schedule B written right after a reset in mid-frame");
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "after a reset in mid-frame");
+
+    // Reset two samples before a frame ends, kept at its reset schedule, then schedule A
+    stream.add_setting(T_RESET, TAKES_AFTER_INVALID, "FFT_SHIFT at reset");
+    reset_at(FRAME - 3, 200, released);
+    stream.settle();
+    expect_first_valid(released, T_RESET, 12, "reset schedule after a reset at the end of a frame");
+    stream.add_setting(T_RESTART_A, TAKES_AFTER_INVALID, "schedule A");
+    write_invalidating(REG_FFT_SHIFT, settings[SET_RESTART_A]);
+    released = cycle;
+    expect_first_valid(released, T_RESTART_A, 12, "schedule A written while streaming");
+
+    // Reset just after a frame starts; a write during the reset is refused, the next one lands
+    stream.add_setting(T_RESET, TAKES_AFTER_INVALID, "FFT_SHIFT at reset");
+    fork
+      reset_at(1, 300, released);
+      begin
+        wait (core_rst_n === 1'b0);
+        repeat (20) @(negedge core_clk);
+        expect_status(CMD_WRITE, REG_FFT_SHIFT, settings[SET_RESTART_A], ST_ERROR, "FFT_SHIFT write during a core reset");
+      end
+    join
+    stream.settle();
+    stream.add_setting(T_RESTART_B, TAKES_AFTER_INVALID, "schedule B");
+    write_invalidating_when_ready(REG_FFT_SHIFT, settings[SET_RESTART_B]);
+    expect_first_valid(released, T_RESTART_B, 12, "schedule B written right after a reset early in a frame");
+    expect_flags(32'h0, FLAGS_ALIGNMENT, "after three resets in mid-stream");
+    check_invalid_counts();
+  endtask
+
+  // Test mode: the ring and core logic take their resets straight from the ports
+  task automatic test_test_mode();
+    int id;
+    int status;
+    logic [31:0] data;
+    logic [7:0] none[$];
+
+    test_mode = 1;
+    repeat (4) @(negedge ring_clk);
+    expect_register(REG_VERSION, 32'hAED00100 | TAPS, 32'hFFFF_FFFF, "VERSION in test mode");
+    write_register(REG_XBAR, 32'h27);
+
+    // A whole request sent while ring_rst_n is low is ignored
+    ring.wait_quiet(4);
+    fork
+      ring.reset(16, none);
+      begin
+        wait (ring_rst_n === 1'b0);
+        ring.post_silent(CMD_WRITE, REG_XBAR, {24'h0, XBAR_SWAPPED});
+      end
+    join
+    ring.wait_quiet(20);
+    expect_register(REG_XBAR, 32'h27, 32'hFFFF_FFFF, "XBAR after a write sent during a ring reset in test mode");
+
+    // The reset ends at once: a request two idle cycles after the release is taken
+    ring.reset_then_request(6, 2, CMD_READ, REG_XBAR, 32'h0, id);
+    ring.wait_result(id, status, data);
+    checks++;
+    if (status != ST_OK || data !== 32'h27)
+      fail($sformatf("read two idle cycles after a ring reset in test mode answered %s %h, expected OK 27",
+                     status_name(status), data));
+
+    // Core reset from its port
+    write_register(REG_ACC_SHIFT, 32'h7);
+    stream.core_reset(8);
+    write_when_ready(REG_ACC_COUNT, 32'h3);
+    expect_register(REG_ACC_SHIFT, 32'h0, 32'hFFFF_FFFF, "ACC_SHIFT after a core reset in test mode");
+    expect_register(REG_XBAR, 32'hE4, 32'hFFFF_FFFF, "XBAR after a core reset in test mode");
+    expect_register(REG_ACC_COUNT, 32'h3, 32'hFFFF_FFFF, "ACC_COUNT written after a core reset in test mode");
+
+    // Functional mode again
+    test_mode = 0;
+    repeat (8) @(negedge ring_clk);
+    write_register(REG_XBAR, 32'hB1);
+    expect_register(REG_XBAR, 32'hB1, 32'hFFFF_FFFF, "XBAR back in functional mode");
+    stream.wait_spectra(2);
+  endtask
+
+  // BIST while streaming, with no core reset after the run: a stuck bit in the same macro of
+  // every slice, then in another
+  task automatic bist_every_slice(string path, int macro, string what);
+    logic [63:0] result;
+    logic [63:0] expected;
+    dbe_mem_fault_pkg::fault_path = path;
+    dbe_mem_fault_pkg::fault_addr = 77;
+    dbe_mem_fault_pkg::fault_bit = 13;
+    dbe_mem_fault_pkg::fault_value = 1'b1;
+    run_bist(what, result);
+    dbe_mem_fault_pkg::fault_path = "";
+    expected = '0;
+    for (int k = 0; k < 4; k++)
+      expected[5 + TOP_MACROS + 6 * k + macro] = 1'b1;
+    checks++;
+    if (result[BIST_BITS - 1:5] !== expected[BIST_BITS - 1:5])
+      fail($sformatf("%s: MBIST_STATUS fail bits %h, expected %h", what, result[BIST_BITS - 1:5],
+                     expected[BIST_BITS - 1:5]));
+  endtask
+
+  task automatic test_bist_stream();
+    // The first run starts before any spectrum is valid and leaves every memory at zero, so no
+    // later spectrum can saturate
+    bist_every_slice(FAULT_STAGE2_PATH, FAULT_STAGE2_MACRO, "BIST with a stuck bit in FFT stage 2 of every slice");
+    note_invalid_count();
+    stream.wait_valid_run(2, 16);
+    note_invalid_count();
+
+    // The alignment check stays off after a run, though the slices dropped frames
+    expect_flags(32'h0, FLAGS_ALL, "streaming after a BIST run, no core reset");
+    stream.wait_spectra(2);
+    bist_every_slice(FAULT_DELAY1_PATH, FAULT_DELAY1_MACRO, "BIST with a stuck bit in tap delay 1 of every slice");
+    note_invalid_count();
+    stream.wait_valid_run(2, 16);
+    note_invalid_count();
+    expect_flags(32'h0, FLAGS_ALL, "streaming after a second BIST run");
+
+    stream.core_reset(64);
+    note_invalid_count();
+    stream.wait_valid_run(2, 16);
+    expect_flags(32'h0, FLAGS_ALL, "after the core reset that follows BIST");
+    check_invalid_counts();
+  endtask
+
   // Run
   initial begin
     string test;
@@ -1155,6 +1629,10 @@ module dbe_top_tb;
       "review": limit_us = 600.0;
       "bist": limit_us = 400.0;
       "ring": limit_us = 60.0;
+      "flags": limit_us = 600.0;
+      "restart": limit_us = 250.0;
+      "bist_stream": limit_us = 200.0;
+      "test_mode": limit_us = 20.0;
       default: limit_us = 300.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -1183,6 +1661,10 @@ module dbe_top_tb;
       "review": test_review();
       "crossbar": test_crossbar();
       "bist": test_bist();
+      "flags": test_flags();
+      "restart": test_restart();
+      "test_mode": test_test_mode();
+      "bist_stream": test_bist_stream();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_bench(test);

@@ -31,6 +31,7 @@ package dbe_top_tb_pkg;
   localparam logic [15:0] REG_ACC_STATUS = 16'h0006;
   localparam logic [15:0] REG_BANK = 16'h0007;
   localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_FLAGS = 16'h0009;
   localparam logic [15:0] WINDOW_BASE = 16'h1000;
   localparam logic [15:0] WEIGHT_BASE = 16'h2000;
   localparam logic [15:0] ACCUM_BASE = 16'h4000;
@@ -53,6 +54,10 @@ package dbe_top_tb_pkg;
   localparam logic [31:0] IDCODE = 32'h1AED0001;
   localparam int TOP_MACROS = 8 + TAPS;
   localparam int BIST_BITS = 5 + TOP_MACROS + 4 * 6;
+
+  // FLAGS: every bit, and the alignment bits of slices 0 to 3
+  localparam logic [31:0] FLAGS_ALL = 32'h0000_0FFF;
+  localparam logic [31:0] FLAGS_ALIGNMENT = 32'h0000_0F00;
 
   // How a new setting takes effect on the sidebands
   localparam int TAKES_ANYTIME = 0;

@@ -46,6 +46,8 @@ module dbe_top_tb_ring
 
   int     reset_left = 4;
   logic [7:0] after_release[$];
+  int     after_release_idle = 0;
+  int     after_release_id = -1;
   int     next_id = 0;
   int     outstanding_limit = 1;
   longint ring_cycle = 0;
@@ -75,9 +77,15 @@ module dbe_top_tb_ring
       ring_rst_n <= 1;
       for (int i = after_release.size() - 1; i >= 0; i--) begin
         transmit.push_front({1'b1, after_release[i]});
+        transmit_id.push_front(i == 0 ? after_release_id : -1);
+      end
+      repeat (after_release_idle) begin
+        transmit.push_front(9'h000);
         transmit_id.push_front(-1);
       end
       after_release.delete();
+      after_release_idle = 0;
+      after_release_id = -1;
     end
     if (transmit.size() > 0) begin
       logic [8:0] entry;
@@ -351,6 +359,32 @@ module dbe_top_tb_ring
     reset_left = cycles;
     after_release = first_bytes;
     note_reset();
+    while (reset_left > 0 || ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+  endtask
+
+  // Ring reset, then a request for this node a few idle cycles after the release
+  task automatic reset_then_request(input int cycles, input int idle, input logic [7:0] command,
+                                    input logic [15:0] address, input logic [31:0] data, output int id);
+    request_t request;
+    logic [63:0] value;
+    @(negedge ring_clk);
+    reset_left = cycles;
+    note_reset();
+    id = next_id++;
+    request.id = id;
+    request.command = command;
+    request.address = address;
+    request.data = data;
+    request.sent_ring = -1;
+    request.sent_core = -1;
+    pending.push_back(request);
+    value = message(command, 8'h00, address, data);
+    after_release.delete();
+    for (int i = 7; i >= 0; i--)
+      after_release.push_back(value[8 * i +: 8]);
+    after_release_idle = idle;
+    after_release_id = id;
     while (reset_left > 0 || ring_rst_n !== 1'b1)
       @(negedge ring_clk);
   endtask

@@ -22,9 +22,9 @@ module dbe_top_tb_stream
   input  logic [1:0]  flag_noise_out
 );
 
-  localparam int STIMULUS_SETS = 2;
+  localparam int STIMULUS_SETS = 7;
   localparam int MAX_FRAMES = 8;
-  localparam int TABLES = 12;
+  localparam int TABLES = 16;
   localparam int TABLE_WORDS = MAX_FRAMES * CHANNELS;
 
   // Cycles from the reset port's release to the core logic's, and from a register or memory
@@ -61,6 +61,12 @@ module dbe_top_tb_stream
     int    kind;
     string name;
   } setting_t;
+
+  typedef struct {
+    int     frame;
+    longint start;
+    int     table_id;
+  } valid_t;
 
   // Stimulus and expected sidebands
   logic [31:0]  stimulus [STIMULUS_SETS * MAX_FRAMES * FRAME];
@@ -121,6 +127,9 @@ module dbe_top_tb_stream
   longint first_valid_out = -1;
   longint last_valid_out = -1;
   int     spectra_out = 0;
+  valid_t valid_log[$];
+  int     matched_table;
+  longint last_channel_valid[$];
 
   initial begin
     core_rst_n = 0;
@@ -326,6 +335,7 @@ module dbe_top_tb_stream
       end
       count = mismatches(t, f, 0, CHANNELS - 1);
       if (count == 0) begin
+        matched_table = t;
         compared_spectra++;
         checks++;
         setting_floor = s;
@@ -337,6 +347,7 @@ module dbe_top_tb_stream
         for (int split = 1; split < CHANNELS; split++)
           if (mismatches(settings[s - 1].table_id, f, 0, split - 1) == 0
               && mismatches(t, f, split, CHANNELS - 1) == 0) begin
+            matched_table = t;
             compared_spectra++;
             checks++;
             setting_floor = s;
@@ -387,10 +398,12 @@ module dbe_top_tb_stream
                        spectrum_tag, f, spectrum_start, tag));
     end
     if (spectrum_valid) begin
+      matched_table = -1;
       if (spectrum_count != CHANNELS && spectrum_cut_slot == CHANNELS)
         fail($sformatf("valid spectrum of frame %0d ended after %0d channels", f, spectrum_count));
       else
         check_data(f);
+      valid_log.push_back('{frame: f, start: spectrum_start, table_id: matched_table});
     end
   endfunction
 
@@ -459,6 +472,8 @@ module dbe_top_tb_stream
           spectrum_count++;
           if (sb_chan !== 9'(slot_channel(slot)))
             fail($sformatf("sb_chan %0d at cycle %0d, expected %0d", sb_chan, now, slot_channel(slot)));
+          if (slot == CHANNELS - 1 && sb_valid === 1'b1)
+            last_channel_valid.push_back(now);
           if (sb_valid !== spectrum_valid_now) begin
             if (spectrum_valid_now && sb_valid === 1'b0 && cut_allowed(now)) begin
               spectrum_valid_now = 0;
@@ -671,6 +686,14 @@ module dbe_top_tb_stream
       count += invalid;
     end
     return count > 15 ? 15 : count;
+  endfunction
+
+  // First valid spectrum that began to leave after a cycle
+  function automatic int first_valid_after(longint when);
+    foreach (valid_log[i])
+      if (valid_log[i].start > when)
+        return i;
+    return -1;
   endfunction
 
   function automatic void summary();
