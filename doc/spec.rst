@@ -377,10 +377,13 @@ Status flags
   expects ``chan_first`` exactly there, ``chan_valid`` on every other cycle
   of a spectrum that the slices emit, ``chan_index`` giving the channel of
   each such cycle in the order above, and ``chan_ovf`` only with channel
-  257. A slice whose frame counter or pipeline has slipped against the
+  257. A frame that the slices lose at a realignment of 33 samples or fewer
+  (see *Real-to-complex split*) is predicted lost as well, so it sets
+  nothing. A slice whose frame counter or pipeline has slipped against the
   others, through a glitch on its frame or reset input, sets its bit with
-  its next spectrum. The check starts with the first spectrum after a core
-  reset and stops when a BIST run starts, until the next core reset: a run
+  its next spectrum. The check starts with the first spectrum that the top
+  predicts after a core reset, that is the spectrum of the first frame that
+  begins after the reset, and stops when a BIST run starts, until the next core reset: a run
   drops frames in the slices' FFT in a way the top does not predict, and
   the core is reset before streaming again in any case (see *TAP and memory
   BIST*). Both the slices' outputs and the prediction are registered once
