@@ -272,3 +272,141 @@ the speed of the BIST paths in ``mbist``. No capture cycle was simulated and
 no ATPG pattern was generated or run, so stuck-at coverage is unknown. The
 BIST runs inject one stuck bit in one memory at a time, in two of the 35
 memories, and no coupling or address fault.
+
+Testbench checks
+----------------
+
+Both testbenches compare every channel of every valid spectrum with the
+reference model. The checks below were added after the first full pass,
+for the FLAGS register and where the sign-off run's mutant draw left
+survivors.
+
+Slice testbench
+~~~~~~~~~~~~~~~
+
+Split rounding (run ``rounding``)
+  The split subtracts its twiddle product from 2^14 A and rounds by 15
+  bits, so a product bit below bit 14 shows only in a channel whose sum lies
+  within that bit's weight of a rounding step. Random spectra reach such a
+  channel for a given bit in about one channel in 32,768, which is why a
+  lost bit 6 of the imaginary product went unseen. The run now begins with
+  eight frames aimed at these products. Six carry one sample pair at
+  positions 0 and 1, with coefficient 2048 and schedule 0, so every FFT bin
+  takes that pair's value and each product is wr or abs(wi) times twice its
+  imaginary part. The generator chooses the samples so that, for every bit
+  j from 1 to 13 of the real and of the imaginary product, some channel's
+  product has j as its only bit below bit 14 and lies exactly 2^j below a
+  step, and so that one channel sits exactly on a step. Two frames found by
+  a random search over the model do the same for bit 0. The run fails on
+  each of the 68 copies of the RTL with one of bits 0 to 16 of either
+  product held at 0 or at 1. The earlier cases caught 56 of them.
+
+``chan_ovf`` in every cycle (all runs)
+  The specification allows ``chan_ovf`` only with channel 257. The bench
+  also requires ``chan_ovf`` = 0 in reset, on the cycles between channels
+  and between spectra, and ``chan_valid`` = 0 between spectra. Each part
+  was seen to fail on a copy of the RTL with a fault added for it.
+
+Top testbench
+~~~~~~~~~~~~~
+
+``flags``
+  The streams carry a quiet frame at FFT_SHIFT 0 with every window and
+  weight word loaded. Then each stream in turn is driven at full scale
+  while the other three stay quiet. After each change, FLAGS must read
+  exactly the word that the reference model gives for the spectra that
+  leave valid. That word holds the slice's own bit and the combiner bit of
+  the polarization the crossbar sends the slice to. After an integration of
+  two spectra the accumulator bits are added. The crossbar settings and
+  ACC_SHIFT of the four cases were picked with the model so that each
+  combiner bit and each accumulator bit is set without its partner in some
+  case, and slice 1 saturates while the crossbar selects only slices 0 and
+  3. The quiet frames leave FLAGS at 0 through an integration with
+  ACC_SHIFT 0. The run then writes 0, ones in the unused bits and single
+  bits, and checks that exactly the bits written with 1 clear. While slice
+  0 keeps saturating, it clears the slice bit whenever a read shows it, and
+  each read is checked against the cycles at which channel 257 left with
+  ``sb_valid`` = 1. One full-scale frame whose spectra an FFT_SHIFT write
+  makes invalid must set nothing, and a core reset must clear every bit.
+
+``restart``
+  The core is reset three times while samples stream: in mid-frame, two
+  samples before a frame ends, and just after a frame starts. The first
+  valid spectrum after each reset must match the model bit for bit, with
+  schedules that shift in different stages (0x152, the reset value 0x1FF,
+  and 0x0AD written while streaming). A write during a reset must be
+  answered ERROR, and the alignment bits must stay 0.
+
+``test_mode``
+  With ``test_mode`` = 1, a request sent whole while ``ring_rst_n`` is low
+  must be ignored, and a request that starts two idle cycles after
+  ``ring_rst_n`` rises must be answered, which the synchronizer's delay
+  would not allow in functional mode. A core reset in test mode must return
+  the registers to their reset values.
+
+``bist_stream``
+  BIST runs twice while samples stream, and the core is not reset after
+  either run. Each run has a stuck bit in the same memory of all four
+  slices (FFT stage 2, then tap delay 1), and exactly those four fail bits
+  must be set. The spectra after each run must be invalid, and STATUS must
+  count them. FLAGS must stay 0 although the slices have dropped frames,
+  because the alignment check is off until the next core reset.
+
+The ``ring`` run also reads FLAGS at reset and after writing ones, and uses
+0x000A and 0x000F as unmapped addresses. ``workload`` clears FLAGS once its
+calibration weights are active and expects 0 at its end. ``crossbar``
+expects the alignment bits to stay 0 after a missing frame pulse, a frame
+of 5 samples and one of 1,000 samples.
+
+Seven faulty copies of the FLAGS logic were run through the ``flags`` run:
+a write that clears every bit, slice bits swapped, accumulator bits
+swapped, bits set by invalid spectra, combiner bits set off channel cycles
+and no reset of FLAGS all failed it. The seventh, a clear that wins over an
+event in the same cycle, passes the testbench, since that cycle cannot be
+aimed at from the ports; it rests on the RTL's assertion. The accumulator
+bit is reached only through a saturated sum, never through a product
+saturated after its shift.
+
+No run of the sign-off testbench makes a single slice fall out of step,
+because the four slices share their reset and frame inputs and the
+testbench does not force signals inside the design.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_split.out_last`` inverted (slice, control mutant 98)
+  The inverted output also feeds the register's hold path, so between loads
+  the register toggles every cycle. ``out_last`` is loaded three cycles
+  after ``pair_valid`` and read only four cycles later, with the pair's
+  second channel. The three toggles and the inverted read give back the
+  loaded value. A difference would need two ``pair_valid`` pulses less than
+  four cycles apart, and the reorder never makes them: it reads a pair only
+  when its count is 1 mod 4, and a restart drops the read in flight. A
+  k-induction proof of the reorder and split, with the memories' read data
+  and every FFT output as free inputs and the mutant's register beside the
+  original, shows ``chan_ovf`` equal in every cycle after reset. The same
+  proof fails when ``pair_valid`` comes from a free input, or when only the
+  read is inverted.
+
+``g_position[5].position[6]`` stuck at 1 in the schedule load (slice, mutant 27)
+  FFT stage 5 then also takes its scaling bits from stage 4 at position
+  447, 64 slots before its own load at 511. Stage 4 loads 35 slots before
+  stage 5 does, so at that moment it still holds the schedule that stage 5
+  already took, and the extra load writes the same value. They can differ
+  only in the 64 slots before stage 5's first load after its counter is
+  reloaded, at a realignment or at the first frame after reset. Stage 5
+  then holds words that entered before that frame start, and the FFT emits
+  nothing until the new frame's first word leaves. The original and the
+  mutated slice were run side by side, with every output compared in every
+  cycle, from registers at 0, with the schedule changed with every frame
+  and at random times within frames, a realignment after each of the 1,023
+  positions of a frame and 400 double realignments at random offsets. No
+  output differed, while stage 5's schedule bits did in thousands of
+  cycles. This sweep is not exhaustive over all inputs, and it holds no
+  BIST run.
+
+``make equivalent-mutants`` repeats the proof and the sweeps in about a
+minute, with controls that must fail (the proof with ``pair_valid`` free or
+only the read inverted, and the same schedule bit stuck at 0), and fails
+when any run, control included, does not give its expected result. CI runs
+it.
