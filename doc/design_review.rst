@@ -200,3 +200,81 @@ Second review
        including one cut short by a realignment.
      - top bench, resync and reset runs (``sb_valid`` checked on every
        channel)
+
+Review of the first full pass
+-----------------------------
+
+Both levels were reviewed again after their first whole sign-off run, from
+the reports, the RTL and the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A slice's FFT or split saturates, or a combiner or accumulator
+       clips, and nothing reaches the host: ``chan_ovf`` has no load at the
+       top, so a science integration can hold clipped data with no mark.
+     - serious
+     - FLAGS (0x0009) holds a sticky saturation bit per slice, per
+       combiner and per accumulator, set only by data that leaves valid or
+       is accumulated, and cleared by writing 1; an event in the cycle of a
+       clear keeps the bit (*Aoede-DBE specification*, Status flags).
+     - model tests; top bench ``flags`` run (each stream at full scale in
+       turn, the exact FLAGS word against the model, clears, a quiet run
+       that sets nothing); RTL assertion for an event meeting a clear
+   * - P2
+     - ``chan_valid``, ``chan_first`` and ``chan_index`` have no load at
+       the top, so the slice logic behind them serves only simulation
+       assertions, and a slice out of step is invisible in silicon.
+     - moderate
+     - Kept and used: the top registers them with its own prediction and
+       sets a per-slice alignment bit in FLAGS where they disagree, from
+       the first predicted spectrum after a core reset until a BIST run.
+     - top bench ``crossbar``, ``restart`` and ``bist_stream`` runs (no
+       bit set without a fault); ``make align-glitch`` (one slice's frame
+       or reset input forced for a cycle sets exactly its bit)
+   * - P3
+     - ``make signoff`` runs the sign-off command, the threshold-voltage
+       count and the floorplan checks only, so the scan, BIST, four-state
+       and flat-timing results are not part of sign-off.
+     - moderate
+     - ``make signoff`` runs every own check after the command's whole run
+       of each level, one line per check, and fails on any miss; a new
+       check holds the slices' register clock arrival to 5% of the period
+       from the top's.
+     - ``make signoff-self-test``; the release run in the README
+   * - P4
+     - The README's picture of the top shows outlines only.
+     - minor
+     - Both pictures are drawn from the merged GDS with placed cells,
+       memories, keep-out, upper grid and bumps.
+     - ``make readme-picture``
+   * - P5
+     - ``.ci/run`` ignores a failed package install.
+     - moderate
+     - Each install step stops the run with the installer's output.
+     - runs of a copy with a missing system package and a missing Python
+       package, which stopped as they must
+   * - P6
+     - Synthesis gives 27.9k cells for the slice against a planned 24k, and
+       27.2k for the top against 16k, with no account of the difference.
+     - minor
+     - The specification gives the cells by unit of both levels from a
+       synthesis with every module kept, and the planned sizes.
+     - ``make -f Makefile -f tools/unit_cells.mk unit-cells``
+   * - P7
+     - Surviving mutants: a twiddle product bit, a schedule position bit
+       and ``u_split.out_last`` in the slice; an FFT phase condition, the
+       ring reset's test-mode bypass, a BIST read enable and a datapath
+       reset term at the top.
+     - moderate
+     - New runs and checks in both testbenches; the mutants that change no
+       output are shown so in *Aoede-DBE test*.
+     - slice ``rounding`` run; top ``test_mode``, ``bist_stream`` and
+       ``restart`` runs; ``make equivalent-mutants``
