@@ -275,6 +275,6 @@ the reports, the RTL and the project's scripts.
        reset term at the top.
      - moderate
      - New runs and checks in both testbenches; the mutants that change no
-       output are shown so in *Aoede-DBE test*.
+       output are shown so in *Test*, Mutants that change no output.
      - slice ``rounding`` run; top ``test_mode``, ``bist_stream`` and
        ``restart`` runs; ``make equivalent-mutants``
