@@ -36,9 +36,11 @@ stitch_scan_chains $scan_chains scan_in scan_out $lockup_master $scan_port_buffe
 # Timing-driven placement from there, then repair
 global_placement -timing_driven -skip_initial_place -density $place_density
 
-# Every input that meets logic or a register straight from the port, as the
-# resets, the TAP inputs and the samples do, gets a buffer of its own, which
-# repair must keep. Clock ports are left to their trees.
+# Every input gets a buffer of its own at the port, which repair must keep:
+# the resets, the TAP inputs and the samples meet logic or registers there.
+# Clock ports are left to their trees. A buffer that placement's own
+# buffering put on a port net does not count, since repair may take it out
+# again and leave the port on logic, as it did to core_rst_n.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
@@ -48,7 +50,8 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
     set buffered 1
     foreach load [$net getITerms] {
-        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || ![$inst isDoNotTouch]} {
             set buffered 0
         }
     }
