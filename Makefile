@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tests/mutants/mutants.mk
+include tests/align/align.mk
 
 LEVELS := dbe_slice dbe_top
 
@@ -316,6 +317,7 @@ ci-flow: dbe_slice-place dbe_slice-checks dbe_slice-equiv
 CI_STEPS = \
 	"$(PYTHON) -m pytest -q model" \
 	"$(MAKE) --no-print-directory equivalent-mutants" \
+	"$(MAKE) --no-print-directory align-glitch" \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory dbe_top-synth" \
 	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \

@@ -369,7 +369,18 @@ saturated after its shift.
 
 No run of the sign-off testbench makes a single slice fall out of step,
 because the four slices share their reset and frame inputs and the
-testbench does not force signals inside the design.
+testbench does not force signals inside the design. ``make align-glitch``
+(``tests/align``) does that in a testbench of its own: it puts one slice out
+of step by forcing that slice's ``samp_frame`` or ``rst_n`` input for one
+cycle, with only the RTL's prediction assertions switched off, and reads
+FLAGS over the ring. For each slice and both kinds of glitch, FLAGS holds
+exactly that slice's alignment bit and no saturation bit beyond the control
+run's. A write of 1 clears the bit and it stays clear, and a glitch after a
+BIST run sets nothing until the next core reset. The ten cases run in about
+11 s on four threads, and they failed on copies of the RTL whose alignment
+bits never set, were swapped between slices 0 and 1, were not stopped by
+BIST, or ignored a write of 1. Each slice is glitched at one position only,
+and the cases run on the RTL, not on a netlist.
 
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
