@@ -231,6 +231,8 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 SIGNOFF_CHECK_DIR ?= $(BUILD)/signoff-checks
 SIGNOFF_ONLY ?=
+# --record writes the figures of a deciding run to runs/signoff.csv
+SIGNOFF_ARGS ?=
 sub_make = $(MAKE) --no-print-directory
 
 # The floorplan checks read the placed layout, where the specification puts
@@ -255,7 +257,7 @@ signoff_checks = $(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_CHECK_D
 
 signoff: dbe_slice-finish dbe_top-finish
 	@runs=; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml; runs="$$runs --signoff $$level $$?"; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
 	$(signoff_checks) $$runs $(SIGNOFF_CHECKS)
 
 signoff-checks:
