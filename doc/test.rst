@@ -416,8 +416,80 @@ Mutants that change no output
   cycles. This sweep is not exhaustive over all inputs, and it holds no
   BIST run.
 
-``make equivalent-mutants`` repeats the proof and the sweeps in about a
-minute, with controls that must fail (the proof with ``pair_valid`` free or
-only the read inverted, and the same schedule bit stuck at 0), and fails
+``g_position[3]`` steps while ``phase`` is low (top, mutant 0, ``u_slice3``)
+  Stages 2 to 9 load their position counters a cycle after the frame
+  start, which clears ``phase``, so every load falls in a cycle with
+  ``phase`` low and is followed by one with ``phase`` high, after which
+  ``phase`` alternates until the next load. The original counter steps
+  after each cycle with ``phase`` high and the mutant's after each with
+  ``phase`` low, so the two hold the same value whenever ``phase`` is high.
+  Stage 3's counter is read only then: bit 6 by the flop stage on the
+  half-rate clock, whose edges end the cycles with ``phase`` high, and the
+  whole counter by the schedule load, which is gated by ``phase``. Before
+  the first load after a reset the mutant is one step ahead, but the filter
+  bank starts a frame as the reset ends and the load follows within three
+  cycles with ``phase`` high, while both counters are below 4. The sweep
+  described for mutant 27, run on this mutant, gave no differing output in
+  12.2 million cycles, while stage 3's counter differed in 6.1 million
+  (4,269 of them with ``phase`` high, all just after a reset). The same
+  change to stage 1's counter, which loads in the frame start's own cycle,
+  differs at once. This holds with ``scan_en`` = 0. In shift the half-rate
+  clock runs every cycle, and a capture cycle on the netlist would see the
+  change, but the RTL has no scan chains.
+
+Bit 5 of ``g_position[6]``'s next value inverted outside reset (top, control mutant 100, ``u_slice2``)
+  The change is on the reset multiplexer's other input, not on the reset
+  value, so the load, the step and the hold all come out with bit 5
+  inverted. While ``phase`` is high the counter then reads 32 more than the
+  original's, and stage 6 takes its scaling bits from stage 5 32 slots
+  early, 15 slots before stage 5 takes the new frame's. Stages 6 to 9 then
+  scale each frame with the schedule of the frame before. At the slice's
+  ports this is a real fault, and the slice testbench's ``schedule``,
+  ``arith`` and ``rounding`` runs fail on a copy with the change. At the
+  top the slices' schedule changes only at a write to FFT_SHIFT or at a
+  core reset. Both are invalidating events, and the one frame scaled with
+  the old schedule is the frame in progress at the event or the next one,
+  so its spectrum is invalid. A realignment that drops a frame in between
+  is an event itself. The mutant thus changes ``sb_*`` data only while
+  ``sb_valid`` = 0, which the specification leaves free, and no test of the
+  top can catch it. A sweep of the slice under the top's rule (24-frame
+  scenarios with schedule changes and realignments at random, and spectra
+  marked invalid as the top marks them) found no difference in 2,805 valid
+  spectra over 10.6 million cycles, while the mutant changed 1.36 million
+  cycles outside them. A copy in which stage 6 never takes a schedule
+  differed in valid spectra.
+
+``bist_q`` held in reset (top, mutant 25, ``u_datapath.u_frame_ctrl``)
+  The original keeps ``invalidate`` high until the second cycle after the
+  top engine's ``active`` falls, and the mutant only until the first. The
+  frame records differ only when a frame starts in exactly that second
+  cycle. The original then counts the end of the run in the new frame and
+  the mutant in the frame that has just ended, so the mutant leaves the
+  spectrum of the ``TAPS`` + 1st frame after the new one valid, and STATUS
+  shows one invalid spectrum fewer to come. For every alignment the
+  mutant's ``invalidate`` is the original's for a run one cycle shorter. No
+  port fixes that cycle. MBIST_RUN starts a run at Update-IR, and the start
+  crosses from ``tck`` into ``core_clk`` through a synchronizer between
+  asynchronous clocks, so a run's first and last cycles move by a cycle
+  against ``flag_frame_in`` from run to run. The specification gives no
+  latency from Update-IR to the engines. The mutant's invalid spectra are
+  those the specification gives for a run that ended one cycle earlier,
+  which the ports cannot tell apart, and the top testbench accepts both
+  because it places the end of a run between its last STATUS read showing
+  BIST running and the first showing none. The procedure also resets the
+  core after a run, which clears the difference. A testbench of the frame
+  and spectrum control, original and mutant side by side, ended a run at
+  each of the 1,024 positions of the frame counter. What reaches the top's
+  ports (``sb_valid``, ``sb_chan``, ``flag_frame_out``, ``flag_noise_out``
+  and the invalid count of STATUS) differed only for the run that ended at
+  position 1,022, by one valid spectrum, and never when the original's run
+  was one cycle shorter.
+
+``make equivalent-mutants`` (``tests/mutants``) repeats the proof, the
+sweeps and the frame control check in about a minute on four threads (56 s
+at commit 2776e6e). Its controls must fail: the proof with ``pair_valid``
+free or only the read inverted, schedule bit 6 of stage 5 stuck at 0, stage
+1's counter stepping while ``phase`` is low, stage 6 never taking a
+schedule, and the frame control's run of the same length. The target fails
 when any run, control included, does not give its expected result. CI runs
 it.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the mutated copies of the slice RTL that the equivalent-mutant runs read."""
+"""Write the mutated copies of the RTL that the equivalent-mutant runs read."""
 
 import argparse
 import json
@@ -84,11 +84,61 @@ def out_last_mutant(source):
                              "  assign out_last = ~out_last_q;\n", where)
 
 
+# Top mutant 0 (rtl/dbe_fft.sv:130): the position counter of FFT stage 3
+# steps while phase is low instead of high. The control does the same to the
+# counter of stage 1, which loads in the frame start's own cycle and is read
+# while phase is high.
+POSITION_STEP = "      else if (phase)\n        position <= position + 9'd1;\n"
+
+
+def step_mutant(source, stage):
+    new = "      else if (stage == %d ? !phase : phase)\n        position <= position + 9'd1;\n" % stage
+    return replace_once(source, POSITION_STEP, new, "dbe_fft.sv")
+
+
+# Top mutant 100 (rtl/dbe_fft.sv:126): bit 5 of the value that the reset
+# multiplexer passes outside reset inverted, for the position counter of FFT
+# stage 6. The load, the step and the hold all come out with bit 5 inverted.
+POSITION_NEXT = ("      else if (load)\n"
+                 "        position <= 9'(-arrival(stage));\n"
+                 "      else if (phase)\n"
+                 "        position <= position + 9'd1;\n")
+
+
+def position_bit5_mutant(source):
+    flip = "(stage == 6 ? 9'h020 : 9'h000)"
+    new = ("      else if (load)\n"
+           "        position <= 9'(-arrival(stage)) ^ %s;\n"
+           "      else if (phase)\n"
+           "        position <= (position + 9'd1) ^ %s;\n"
+           "      else\n"
+           "        position <= position ^ %s;\n" % (flip, flip, flip))
+    return replace_once(source, POSITION_NEXT, new, "dbe_fft.sv")
+
+
+# Control of mutant 100: stage 6 never takes a schedule
+def schedule_never_mutant(source):
+    new = "if (phase && stage != 6 && g_position[stage].position == '1)"
+    return replace_once(source, SCHEDULE_COMPARE, new, "dbe_fft.sv")
+
+
 SWEEP_MUTANTS = {
     "m27": ("dbe_fft.sv", lambda text: schedule_mutant(text, 1)),
     "m27-stuck0": ("dbe_fft.sv", lambda text: schedule_mutant(text, 0)),
     "m98": ("dbe_split.sv", out_last_mutant),
+    "top0": ("dbe_fft.sv", lambda text: step_mutant(text, 3)),
+    "top0-stage1": ("dbe_fft.sv", lambda text: step_mutant(text, 1)),
+    "top100": ("dbe_fft.sv", position_bit5_mutant),
+    "top100-never": ("dbe_fft.sv", schedule_never_mutant),
 }
+
+
+# Top mutant 25 (rtl/dbe_frame_ctrl.sv:115): the reset term of bist_q held
+# asserted, so bist_q stays 0. The copy is renamed to stand beside the original.
+def frame_mutant(source):
+    where = "dbe_frame_ctrl.sv"
+    text = replace_once(source, "module dbe_frame_ctrl", "module mutant_dbe_frame_ctrl", where)
+    return replace_once(text, "      bist_q     <= bist_active;\n", "      bist_q     <= 1'b0;\n", where)
 
 
 # A whole slice under other module names, so that it can stand beside the
@@ -114,7 +164,7 @@ def renamed_slice(root, design, mutant, out_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["split", "slice"])
+    parser.add_argument("kind", choices=["split", "slice", "frame"])
     parser.add_argument("--root", type=Path, default=Path("."))
     parser.add_argument("--design", default="designs/dbe_slice.json")
     parser.add_argument("--mutant", choices=sorted(SWEEP_MUTANTS))
@@ -127,6 +177,10 @@ def main():
             args.out.mkdir(parents=True, exist_ok=True)
             (args.out / "split_pair.sv").write_text(split_pair(source, direct=False))
             (args.out / "split_direct.sv").write_text(split_pair(source, direct=True))
+        elif args.kind == "frame":
+            source = (args.root / "rtl/dbe_frame_ctrl.sv").read_text()
+            args.out.mkdir(parents=True, exist_ok=True)
+            (args.out / "mutant_dbe_frame_ctrl.sv").write_text(frame_mutant(source))
         else:
             if not args.mutant:
                 parser.error("slice needs --mutant")

@@ -1,4 +1,4 @@
-# Proof and simulation sweep behind the slice's equivalent mutants 98 and 27
+# Proof, sweeps and checks behind the equivalent mutants
 
 include tools/mutants.mk
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the proof and the sweep behind the slice's equivalent mutants, one PASS or FAIL line a run."""
+"""Runs the proof, the sweeps and the checks behind the equivalent mutants, one PASS or FAIL line a run."""
 
 import argparse
 import json
@@ -21,15 +21,57 @@ FORMAL_OWN = ["miter.sv", "memory_stubs.sv", "split98.sby"]
 FORMAL_SECONDS = 600
 
 # Realignment offsets of one sweep, in quarters run side by side, each with
-# 100 double realignments of its own seed
+# 100 double realignments of its own seed. A sweep under the top's rule runs
+# 100 scenarios of its own in each quarter instead.
 QUARTERS = [(1, 256), (257, 512), (513, 768), (769, 1023)]
 DOUBLES = 100
+TOP_SCENARIOS = 100
 SWEEP_SECONDS = 600
 MEMORY_MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_128x64.sv"]
 SWEEP_LINE = re.compile(
-    r"SWEEP offsets (\d+)\.\.(\d+) seed (\d+), (\d+) double realignments, (\d+) cycles, (\d+) chan_first, "
-    r"(\d+) chan_valid, (\d+) chan_ovf, (\d+) differing cycles, (\d+) unknown; internal: stage 5 schedule apart "
-    r"(\d+) cycles, out_last apart (\d+) cycles")
+    r"SWEEP offsets (?P<first>\d+)\.\.(?P<last>\d+) seed (?P<seed>\d+), (?P<doubles>\d+) double realignments, "
+    r"(?P<top>\d+) top scenarios, (?P<cycles>\d+) cycles, (?P<firsts>\d+) chan_first, (?P<valids>\d+) chan_valid, "
+    r"(?P<overflows>\d+) chan_ovf, (?P<differing>\d+) differing cycles, (?P<unknown>\d+) unknown; "
+    r"top rule: (?P<valid_spectra>\d+) valid spectra, (?P<valid_differing>\d+) differing cycles in them, "
+    r"(?P<misplaced>\d+) misplaced; internal: stage 5 schedule apart (?P<schedule5>\d+) cycles, "
+    r"stage 6 schedule apart (?P<schedule6>\d+) cycles, stage 3 position apart (?P<position3>\d+) cycles "
+    r"\((?P<position3_high>\d+) with phase high\), out_last apart (?P<out_last>\d+) cycles")
+
+# Sweeps: line, mutant, kind. An equivalent mutant must differ nowhere, a
+# control somewhere. Under the top's rule a mutant must differ only outside
+# the spectra that the top takes as valid, and its control inside them.
+SWEEPS = [
+    ("sweep 27", "m27", "equivalent"),
+    ("sweep 98", "m98", "equivalent"),
+    ("control 27 stuck at 0", "m27-stuck0", "control"),
+    ("sweep top 0", "top0", "equivalent"),
+    ("control top 0 stage 1", "top0-stage1", "control"),
+    ("sweep top 100", "top100", "top rule"),
+    ("control top 100 never", "top100-never", "top rule control"),
+]
+
+# Frame control check of top mutant 25, with the original's run as long as
+# the mutant's and one cycle shorter
+FRAME_RTL = ["rtl/dbe_pkg.sv", "rtl/dbe_frame_ctrl.sv", "rtl/dbe_spectrum_ctrl.sv"]
+FRAME_SECONDS = 600
+FRAME_LINE = re.compile(
+    r"FRAME25 positions (?P<first>\d+)\.\.(?P<last>\d+), (?P<mode>same run|original one cycle shorter), "
+    r"(?P<cycles>\d+) cycles, (?P<unknown>\d+) unknown; invalidate apart in (?P<invalidate>\d+) runs, outputs apart "
+    r"in (?P<apart>\d+), the last at position (?P<position>-?\d+) with (?P<original>\d+) valid spectra against "
+    r"(?P<mutant>\d+)")
+FRAME_CHECKS = [("check top 25 same run", 0), ("check top 25 shorter", 1)]
+
+# The mutated signal of each, which must differ from the original somewhere.
+# The control of top mutant 0 changes another counter, so none is shown.
+INTERNAL = {
+    "m27": ("schedule5", "stage 5 schedule"),
+    "m27-stuck0": ("schedule5", "stage 5 schedule"),
+    "m98": ("out_last", "out_last"),
+    "top0": ("position3", "stage 3 position"),
+    "top0-stage1": None,
+    "top100": ("schedule6", "stage 6 schedule"),
+    "top100-never": ("schedule6", "stage 6 schedule"),
+}
 
 
 class Slots:
@@ -127,7 +169,7 @@ def formal_task(sources, task, expected, slots):
     return False, f"prover says {status} (exit {code}), a control needs a counterexample", seconds
 
 
-# Sweep of mutants 27 and 98
+# Sweeps
 
 def prepare_sweep(root, folder, mutant, design):
     rtl = folder / mutant
@@ -150,43 +192,105 @@ def prepare_sweep(root, folder, mutant, design):
     return listing, ""
 
 
-def sweep_quarter(root, folder, mutant, listing, template, quarter, slots):
+def sweep_quarter(root, folder, mutant, top_rule, listing, template, quarter, slots):
     first, last = QUARTERS[quarter]
     seed = quarter + 1
     command = shlex.split(template.format(files=listing, top="sweep_tb", seed=seed))
-    command += [f"+first={first}", f"+last={last}", f"+doubles={DOUBLES}", f"+seed={seed}"]
+    if top_rule:
+        command += ["+first=1", "+last=0", "+doubles=0", f"+top={TOP_SCENARIOS}", f"+seed={seed}"]
+    else:
+        command += [f"+first={first}", f"+last={last}", f"+doubles={DOUBLES}", f"+seed={seed}"]
     log = folder / f"{mutant}.{quarter + 1}.log"
     code, seconds = run(command, root, log, SWEEP_SECONDS, slots, 1)
     if code is None:
         return None, f"quarter {quarter + 1} timed out after {SWEEP_SECONDS} s"
-    found = SWEEP_LINE.findall(log.read_text(errors="replace"))
+    found = list(SWEEP_LINE.finditer(log.read_text(errors="replace")))
     if code != 0 or len(found) != 1:
         return None, f"quarter {quarter + 1} gave exit {code} and {len(found)} result lines, see {log.name}"
-    return [int(value) for value in found[0]], ""
+    return {name: int(value) for name, value in found[0].groupdict().items()}, ""
 
 
-def judge_sweep(mutant, quarters, errors):
+def judge_sweep(mutant, kind, quarters, errors):
     if errors:
         return False, "; ".join(error for _, error in sorted(errors))
-    cycles = sum(counts[4] for counts in quarters)
-    firsts = sum(counts[5] for counts in quarters)
-    overflows = sum(counts[7] for counts in quarters)
-    differing = sum(counts[8] for counts in quarters)
-    unknown = sum(counts[9] for counts in quarters)
-    apart = sum(counts[10] if mutant.startswith("m27") else counts[11] for counts in quarters)
-    where = "stage 5 schedule" if mutant.startswith("m27") else "out_last"
-    figures = (f"{differing:,} differing cycles in {cycles:,}, {firsts:,} spectra, {overflows} chan_ovf, "
-               f"{where} apart in {apart:,} cycles, offsets {QUARTERS[0][0]}..{QUARTERS[-1][1]} and "
-               f"{DOUBLES * len(QUARTERS)} double realignments")
-    if unknown:
-        return False, figures + f"; outputs unknown in {unknown:,} cycles, where a difference could hide"
-    if mutant.endswith("stuck0"):
-        return differing > 0, figures + ("" if differing > 0 else "; the control must differ")
-    if differing == 0 and apart == 0:
+    total = {name: sum(counts[name] for counts in quarters) for name in quarters[0]}
+    key, where = INTERNAL[mutant] or (None, None)
+    apart = total[key] if key else None
+    internal = f", {where} apart in {apart:,} cycles" if key else ""
+    if kind.startswith("top rule"):
+        outside = total["differing"] - total["valid_differing"]
+        figures = (f"{total['valid_differing']:,} differing cycles in {total['valid_spectra']:,} spectra valid at the "
+                   f"top, {outside:,} outside them, in {total['cycles']:,} cycles{internal}, {total['top']} scenarios")
+    else:
+        figures = (f"{total['differing']:,} differing cycles in {total['cycles']:,}, {total['firsts']:,} spectra, "
+                   f"{total['overflows']} chan_ovf{internal}")
+        if mutant == "top0":
+            figures += f" ({total['position3_high']:,} with phase high)"
+        figures += (f", offsets {QUARTERS[0][0]}..{QUARTERS[-1][1]} and {DOUBLES * len(QUARTERS)} double "
+                    f"realignments")
+    if total["unknown"]:
+        return False, figures + f"; outputs unknown in {total['unknown']:,} cycles, where a difference could hide"
+    if total["misplaced"]:
+        return False, figures + f"; {total['misplaced']} valid spectra without chan_first where the rule puts them"
+
+    if kind == "control":
+        return total["differing"] > 0, figures + ("" if total["differing"] > 0 else "; the control must differ")
+    if kind == "top rule control":
+        passed = total["valid_differing"] > 0
+        return passed, figures + ("" if passed else "; the control must differ in valid spectra")
+    if key and apart == 0:
         return False, figures + "; the mutant never changed its own signal"
-    if differing == 0 and firsts == 0:
+    if total["firsts"] == 0:
         return False, figures + "; no spectrum left the slice"
-    return differing == 0, figures
+    if kind == "top rule":
+        if total["valid_spectra"] == 0:
+            return False, figures + "; no spectrum was valid at the top"
+        if total["differing"] == 0:
+            return False, figures + "; the mutant changed no output, so the rule was never put to the test"
+        return total["valid_differing"] == 0, figures
+    return total["differing"] == 0, figures
+
+
+# Frame control check of top mutant 25
+
+def frame_check(root, folder, template, shorter, slots):
+    folder.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([sys.executable, str(HERE / "make_mutants.py"), "frame", "--root", str(root),
+                             "--out", str(folder)], capture_output=True, text=True)
+    if result.returncode != 0:
+        return False, f"mutated copy not made: {result.stderr.strip()}"
+    files = [root / name for name in FRAME_RTL] + [folder / "mutant_dbe_frame_ctrl.sv", HERE / "frame25_tb.sv"]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        return False, "missing " + ", ".join(missing)
+    listing = folder / "frame25.f"
+    listing.write_text("".join(f"{path}\n" for path in files))
+
+    command = shlex.split(template.format(files=listing, top="frame25_tb", seed=1)) + [f"+shorter={shorter}"]
+    log = folder / "frame25.log"
+    code, _ = run(command, root, log, FRAME_SECONDS, slots, 1)
+    if code is None:
+        return False, f"timed out after {FRAME_SECONDS} s"
+    found = list(FRAME_LINE.finditer(log.read_text(errors="replace")))
+    if code != 0 or len(found) != 1:
+        return False, f"exit {code} and {len(found)} result lines, see {log.name}"
+    counts = found[0].groupdict()
+    first, last, position = int(counts["first"]), int(counts["last"]), int(counts["position"])
+    positions = last - first + 1
+    apart, invalidate, unknown = int(counts["apart"]), int(counts["invalidate"]), int(counts["unknown"])
+    original, mutant = int(counts["original"]), int(counts["mutant"])
+    if unknown:
+        return False, f"outputs unknown in {unknown:,} cycles"
+
+    if shorter:
+        figures = f"outputs apart at {apart} of {positions:,} positions of the run's last cycle"
+        return apart == 0, figures + ("" if apart == 0 else "; the mutant must equal the original's shorter run")
+    figures = (f"outputs apart at {apart} of {positions:,} positions of the run's last cycle, at position {position} "
+               f"with {mutant} valid spectra against the original's {original}, invalidate apart in "
+               f"{invalidate:,} runs")
+    passed = (apart == 1 and position == positions - 2 and mutant == original + 1 and invalidate == positions)
+    return passed, figures + ("" if passed else "; expected one more valid spectrum at position "
+                              f"{positions - 2} alone, and invalidate apart in every run")
 
 
 def main():
@@ -229,9 +333,7 @@ def main():
     # Sweeps
     sweep = out / "sweep"
     sweep.mkdir(parents=True, exist_ok=True)
-    sweeps = [("sweep 27", "m27"), ("sweep 98", "m98"), ("control 27 stuck at 0", "m27-stuck0")]
-
-    def sweep_job(name, mutant):
+    def sweep_job(name, mutant, kind):
         started = time.monotonic()
         if "{files}" not in args.simulator:
             results[name] = (False, "no simulator command with {files}", 0.0)
@@ -244,7 +346,8 @@ def main():
         errors = []
 
         def quarter_job(index):
-            counts, error = sweep_quarter(root, sweep, mutant, listing, args.simulator, index, slots)
+            counts, error = sweep_quarter(root, sweep, mutant, kind.startswith("top rule"), listing, args.simulator,
+                                          index, slots)
             quarters[index] = counts
             if error:
                 errors.append((index, error))
@@ -254,17 +357,30 @@ def main():
             runner.start()
         for runner in runners:
             runner.join()
-        passed, detail = judge_sweep(mutant, quarters, errors)
+        passed, detail = judge_sweep(mutant, kind, quarters, errors)
         results[name] = (passed, detail, time.monotonic() - started)
 
-    for name, mutant in sweeps:
-        spawn(sweep_job, name, mutant)
+    for name, mutant, kind in SWEEPS:
+        spawn(sweep_job, name, mutant, kind)
+
+    # Frame control
+    def frame_job(name, shorter):
+        started = time.monotonic()
+        if "{files}" not in args.simulator:
+            results[name] = (False, "no simulator command with {files}", 0.0)
+            return
+        folder = out / "frame25" / ("shorter" if shorter else "same")
+        passed, detail = frame_check(root, folder, args.simulator, shorter, slots)
+        results[name] = (passed, detail, time.monotonic() - started)
+
+    for name, shorter in FRAME_CHECKS:
+        spawn(frame_job, name, shorter)
 
     for worker in workers:
         worker.join()
 
     # Verdicts
-    names = [name for name, _, _ in tasks] + [name for name, _ in sweeps]
+    names = [name for name, _, _ in tasks] + [name for name, _, _ in SWEEPS] + [name for name, _ in FRAME_CHECKS]
     failed = 0
     for name in names:
         passed, detail, seconds = results.get(name, (False, "did not run", 0.0))
