@@ -274,7 +274,7 @@ the reports, the RTL and the project's scripts.
        ring reset's test-mode bypass, a BIST read enable and a datapath
        reset term at the top.
      - moderate
-     - New runs and checks in both testbenches; the mutants that change no
-       output are shown so in *Test*, Mutants that change no output.
+     - New runs and checks in both testbenches; the mutants that no test
+       through the ports can catch are argued in *Test*, Surviving mutants.
      - slice ``rounding`` run; top ``test_mode``, ``bist_stream`` and
        ``restart`` runs; ``make equivalent-mutants``

@@ -382,8 +382,15 @@ bits never set, were swapped between slices 0 and 1, were not stopped by
 BIST, or ignored a write of 1. Each slice is glitched at one position only,
 and the cases run on the RTL, not on a netlist.
 
-Mutants that change no output
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Five mutants survive the sign-off runs' draws. Three change no output in
+functional mode (98 and 27 of the slice, 0 of the top). Two change outputs
+only where the specification leaves them free at the top (100, which only
+invalid spectra show and the slice testbench catches, and 25, a BIST end
+one cycle earlier).
+
 
 ``u_split.out_last`` inverted (slice, control mutant 98)
   The inverted output also feeds the register's hold path, so between loads
