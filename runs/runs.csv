@@ -23,3 +23,4 @@ slice-ir-2,dbe_slice,route and eco,11.97,0.00,6.46,0,0,8081,slice-ir-1.rst
 top-route-10,dbe_top,route and eco,0.00,0.00,11.07,0,0,81021,top-ir-1.rst
 top-route-11,dbe_top,route and eco,0.00,0.00,11.07,0,0,81022,top-ir-1.rst
 top-route-12,dbe_top,route and eco,0.00,0.00,11.79,0,0,81163,top-route-12.rst
+top-route-13,dbe_top,route and eco,0.00,0.00,7.90,0,0,81028,top-route-13.rst
