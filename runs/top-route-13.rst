@@ -9,7 +9,7 @@ folder of its own.
 ========================= =============== ================
 Figure                    top-route-12    top-route-13
 ========================= =============== ================
-Port buffers placed       45              47
+Port buffers placed       45              98 (every input)
 Cell area at eco (um2)    81,163          81,028
 Setup after eco, flow     0.00 ps         0.00 ps
 Hold after eco, flow      +11.79 ps       +7.90 ps
