@@ -1,28 +1,28 @@
 name,figure,value
 dbe_slice,bench_cycles_per_spectrum,1024
-dbe_slice,cell_area_um2,5191.57
+dbe_slice,cell_area_um2,5187.39
 dbe_slice,core_area_um2,14501
 dbe_slice,die_area_um2,15560.1
 dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
-dbe_slice,hold_slack_ns,0.006217
+dbe_slice,hold_slack_ns,0.006897
 dbe_slice,period_ns,0.8888
-dbe_slice,power_mw,47.1959
-dbe_slice,setup_slack_ns,0.023814
+dbe_slice,power_mw,47.2026
+dbe_slice,setup_slack_ns,0.016982
 dbe_slice,synth_cells,27942
 dbe_slice,timed_endpoints,69603
-dbe_slice,wire_length_um,138996
+dbe_slice,wire_length_um,139413
 dbe_top,bench_cycles_per_spectrum,1024
-dbe_top,cell_area_um2,4989.64
+dbe_top,cell_area_um2,5134.45
 dbe_top,core_area_um2,113872
 dbe_top,die_area_um2,116848
-dbe_top,excepted_endpoints,3864
+dbe_top,excepted_endpoints,4064
 dbe_top,exceptions,19
-dbe_top,hold_slack_ns,0.002278
+dbe_top,hold_slack_ns,0.004609
 dbe_top,max_delays_ns,35.8888
 dbe_top,period_ns,0.8888
-dbe_top,power_mw,267.896
+dbe_top,power_mw,268.985
 dbe_top,setup_slack_ns,0
-dbe_top,synth_cells,27226
-dbe_top,timed_endpoints,52458
-dbe_top,wire_length_um,527838
+dbe_top,synth_cells,27560
+dbe_top,timed_endpoints,53520
+dbe_top,wire_length_um,551341
