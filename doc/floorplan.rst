@@ -9,7 +9,7 @@ region under the PLL keep-out, and the ring, TAP and scan ports in a south
 strip. This page derives the sizes and margins from the netlists, so that a
 new netlist is laid out by the same rules. The scripts that apply them are
 in ``flow/``, and ``scripts/check_floorplan.py`` holds each placed level to
-them. The figures come from runs ``slice-ir-2`` and ``top-route-11`` (see
+them. The figures come from runs ``slice-ir-2`` and ``top-route-14`` (see
 ``runs/``), with ``TAPS`` = 3, unless a section names another run.
 
 Slice
@@ -249,17 +249,15 @@ latency inside it, which its timing views give (260 to 290 ps at the slow
 corner), so the tree balances the top's registers against the slices' own.
 In scan capture ``scan_en`` is timed, which makes every core_clk register of
 the top a port register, so the whole tree must stay within 5% of the period
-(44 ps) of its mean arrival. In run ``top-route-10`` the top's registers
-lay within 10 ps of their mean of 443 ps at the slow corner. The slices'
-pins were reached at 219 ps (230 ps in the path reports, which carry the 5%
-late derate), and a slice's own sign-off puts its registers 249 ps behind
-its pin, so they are clocked about 24 ps after the top's (23 ps at the
-typical corner, 22 ps at the fast one); in ``top-route-9`` the gap was 1 to
-6 ps. The tree is balanced on the placement's estimate, which puts the long
-paths to the top's registers later than extraction does and the short path
-to the slices about right, so the top's registers end up early by a margin
-that varies from run to run. The gap costs the paths from a slice into the
-top: the worst of them had +1.6 ps of setup in ``top-route-10``.
+(44 ps) of its mean arrival. In run ``top-route-14`` the top's registers
+lay within 21 ps of their mean of 438 ps at the slow corner (sign-off's
+clocks check in capture). Read flat, with each slice's own tree, the
+slices' registers lie at most 33.1 ps from the top's mean, and the whole
+core_clk tree has 45.5 ps of skew, 44.7 ps of it across the slice boundary
+(release run, ``runs/release-1.rst``). The tree is balanced on the
+placement's estimate, which puts the long paths to the top's registers
+later than extraction does and the short path to the slices about right,
+so the gap between the two varies from run to run.
 
 In shift ``core_clk`` and ``ring_clk`` come from one tester clock, in phase,
 so the ring node must be clocked with the core. Its own tree reaches a small
@@ -267,10 +265,10 @@ area and comes out about 200 ps shorter. The route stage puts BUFx4 buffers
 at the root of ring_clk, one at a time on global routes, until the mean
 arrivals of the two clocks' registers meet. Global routes put the long
 core_clk tree some 65 ps later than extraction does, so the eco stage takes
-buffers out again, or adds some, on extracted wires. In ``top-route-10`` the
-route stage set six buffers and the eco stage took one out, which left the
-ring_clk registers 8 ps after the core_clk registers by sign-off's reckoning
-(452 and 443 ps). The last repairs then mend hold in ``shift`` as well as in
+buffers out again, or adds some, on extracted wires. In ``top-route-14`` the
+route stage set eleven buffers and the eco stage took two out, which left
+the ring_clk registers 8 ps before the core_clk registers by the eco
+stage's own extraction (457 and 465 ps). The last repairs then mend hold in ``shift`` as well as in
 the flow's own mode, since the flow's mode takes the paths between the two
 clocks as crossings. ``tck`` keeps a tree of its own, since it is
 asynchronous in every mode.
@@ -281,7 +279,7 @@ Scan
 Each of the 48 top chains is one slice chain followed by a run of the top's
 scan flops: chain *k* continues chain *k* mod 12 of slice *k* / 12. The
 top's runs are cut so that every chain, slice part included, is as long as
-the others to one flop (734 or 735). A lockup latch starts every run, where
+the others to one flop (736 in ``top-route-14``). A lockup latch starts every run, where
 the chain leaves the slice's clock tree, and another sits where a run passes
 from ``core_clk`` to ``ring_clk`` flops (49 in all). The TAP's flops, which
 ``tck`` clocks, and the reset synchronizers stay plain (14 flops), and no
@@ -290,11 +288,9 @@ run ends on a synchronizer's first stage.
 What was run
 ------------
 
-Both levels have been through every stage to GDS, the slice also through its
-hand-off views. The slice of ``slice-ir-2`` passed a whole sign-off run. The
-top of ``top-route-11`` passed sign-off's slack, electrical and clock checks
-in all four modes and at every corner, its grid, routing and DRC checks (the
-deck on 238 of 1,189 windows), and its IR check at 1.46% on VDD and 1.55% on
-VSS (run ``top-ir-1``). The top's LVS has not run on its present grid. The
-drop in scan shift has not been computed, since shift is the lighter load
-(run ``scan-power-1``).
+Both levels have been through every stage to GDS and through a whole
+sign-off run each, in the release run of ``runs/release-1.rst``: the slice
+of ``slice-ir-2`` and the top of ``top-route-14`` gave SIGNOFF PASS, the
+top with 1.47% of drop on VDD and 1.54% on VSS, the deck on 238 of its
+1,189 windows, and LVS clean on the M8/M9 grid. The drop in scan shift has
+not been computed, since shift is the lighter load (run ``scan-power-1``).
