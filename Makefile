@@ -482,7 +482,9 @@ scan-power: $(foreach level,$(LEVELS),$(call flat_inputs,$(level)))
 
 # Each script on a bad input of its own making, which it must fail: the
 # slice's parasitics given as the top's, Liberty without the sequential
-# cells, and a sign-off report without the streaming power
+# cells, every cell taken for a memory, so that the top has no register to
+# count its port budgets from, and a sign-off report without the streaming
+# power
 FLAT_SELF_TEST := $(FLAT_DIR)/self-test
 flat_must_fail = if $(1) > $(2) 2>&1; then echo "$(3): passed a bad input"; exit 1; fi; \
 	grep -q '$(4)' $(2) || { echo "$(3): failed for another reason"; tail -3 $(2); exit 1; }; echo "$(3): failed as it must"
@@ -495,6 +497,8 @@ flat-self-test: $(call flat_inputs,dbe_top)
 	@$(call flat_must_fail,$(call flat_env,dbe_top,slow,func) OUT_DIR=$(FLAT_SELF_TEST)/clocks \
 		LIBERTY='$(foreach lib,$(call cell_libs,$(FLAT_LIB_slow),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),,$(lib))) $(foreach macro,$(sort $(MACROS_dbe_slice) $(MACROS_dbe_top)),$(LIB_DIR)/$(macro).lib)' \
 		$(flat_sta) scripts/clock_report.tcl,$(FLAT_SELF_TEST)/clocks.log,clock_report,has no Liberty view)
+	@$(call flat_must_fail,$(call flat_env,dbe_top,fast,func) MEMORY_CELLS='*' OUT_DIR=$(FLAT_SELF_TEST)/reference \
+		$(flat_sta) scripts/flat_timing.tcl,$(FLAT_SELF_TEST)/reference.log,port reference,no register of the top is clocked by)
 	@$(call flat_must_fail,$(call flat_env,dbe_slice,typical,shift) OUT_DIR=$(FLAT_SELF_TEST)/power LAYOUT_DEF=$(FLAT_DIR)/dbe_slice/layout.def \
 		SCAN_CELLS='$(FLAT_SCAN_CELLS)' SCAN_INPUTS='scan_in*' STREAMING_REPORT=$(FLAT_SELF_TEST)/report.json LIMITS=signoff/dbe_slice.limits.toml \
 		$(flat_sta) scripts/scan_power.tcl,$(FLAT_SELF_TEST)/power.log,scan_power,has no power_mw)

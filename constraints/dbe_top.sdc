@@ -59,11 +59,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ring_
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
 set_load 4 [all_outputs]
 
-# Port budgets against the mean clock arrival at the port registers
+# Port budgets against the mean clock arrival at the top's own registers.
+# With the slices read as timing views and the memories left out, that is
+# what at_mean_arrival sees. A flat reading of the top also has the slices'
+# registers in view, so it names in ::port_reference_proc a procedure of its
+# own that picks among the top's registers.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
-set tck_outside [at_mean_arrival tck]
+if {[info exists ::port_reference_proc]} {
+  set core_outside [$::port_reference_proc core_clk]
+  set ring_outside [$::port_reference_proc ring_clk]
+  set tck_outside [$::port_reference_proc tck]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set ring_outside [at_mean_arrival ring_clk]
+  set tck_outside [at_mean_arrival tck]
+}
 
 # Samples and flags
 if {$mode ne "shift"} {

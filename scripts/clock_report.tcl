@@ -8,31 +8,6 @@ set out_dir [setting OUT_DIR]
 set memory_cells [setting MEMORY_CELLS]
 file mkdir $out_dir
 
-# Latency of a clock pin: midway between its early and late arrival, as the
-# port budgets count it. Of the two transitions at the pin, the one that the
-# clock's rising edge causes arrives first and the falling edge's arrives
-# half a period later, whatever the inversions on the way, so a register of
-# the rising edge takes the earlier and one of the falling edge the later.
-proc latency {pin edge period} {
-    set times {}
-    foreach side {min max} {
-        set arrivals {}
-        foreach transition {rise fall} {
-            set arrival [get_property $pin arrival_${side}_$transition]
-            if {![string is double -strict $arrival]} {
-                error "no clock arrival at [get_full_name $pin]"
-            }
-            lappend arrivals $arrival
-        }
-        if {$edge eq "rise"} {
-            lappend times [tcl::mathfunc::min {*}$arrivals]
-        } else {
-            lappend times [expr {[tcl::mathfunc::max {*}$arrivals] - $period / 2.0}]
-        }
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
 proc level_of {name prefixes} {
     foreach prefix $prefixes {
         if {[string equal -length [string length $prefix] $prefix $name]} {

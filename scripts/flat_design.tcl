@@ -142,6 +142,94 @@ proc boundary_pins {copy} {
     return $found
 }
 
+# Latency of a clock pin: midway between its early and late arrival, as the
+# port budgets count it. Of the two transitions at the pin, the one that the
+# clock's rising edge causes arrives first and the falling edge's arrives
+# half a period later, whatever the inversions on the way, so a register of
+# the rising edge takes the earlier and one of the falling edge the later.
+proc latency {pin edge period} {
+    set times {}
+    foreach side {min max} {
+        set arrivals {}
+        foreach transition {rise fall} {
+            set arrival [get_property $pin arrival_${side}_$transition]
+            if {![string is double -strict $arrival]} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            lappend arrivals $arrival
+        }
+        if {$edge eq "rise"} {
+            lappend times [tcl::mathfunc::min {*}$arrivals]
+        } else {
+            lappend times [expr {[tcl::mathfunc::max {*}$arrivals] - $period / 2.0}]
+        }
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# Reference register of a clock's port budgets in the flat reading. The
+# budgets count from the register nearest the mean clock arrival of the top's
+# own registers, which is what sign-off sees with the slices as timing views.
+# Read flat, the constraints' own choice would also weigh every slice
+# register, so the constraints take this procedure's choice instead
+# (::port_reference_proc). Counted: edge-triggered registers of the clock
+# outside the slice copies, neither a memory nor a register that drives a
+# clock; ties go to the first name. The mean counts the registers of either
+# edge; the reference is one of the rising edge, since the budgets count
+# from the rising edge at its pin.
+set ::flat_prefixes [lmap copy $blocks {string cat [get_full_name $copy] /}]
+set ::flat_memories [setting MEMORY_CELLS]
+proc flat_port_reference {clock_name} {
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+    set clock [get_clocks $clock_name]
+    set period [get_property $clock period]
+    set registers {}
+    foreach edge {rise fall} {
+        foreach pin [all_registers -clock_pins -${edge}_clock $clock_name -edge_triggered] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            set inside 0
+            foreach prefix $::flat_prefixes {
+                if {[string equal -length [string length $prefix] $prefix $name]} {
+                    set inside 1
+                }
+            }
+            foreach pattern $::flat_memories {
+                if {[string match $pattern [get_property $cell ref_name]]} {
+                    set inside 1
+                }
+            }
+            foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $out]} {
+                    set inside 1
+                }
+            }
+            if {$inside} continue
+            lappend registers [list [get_full_name $pin] $pin [latency $pin $edge $period] $edge]
+        }
+    }
+    if {![llength $registers]} {
+        error "no register of the top is clocked by $clock_name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 2}]] / [llength $registers]}]
+    set ranked {}
+    foreach entry $registers {
+        lassign $entry name pin time edge
+        if {$edge eq "rise"} {
+            lappend ranked [list [expr {abs($time - $mean)}] $name $pin]
+        }
+    }
+    if {![llength $ranked]} {
+        error "no register of the top takes the rising edge of $clock_name"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+    set ::flat_reference($clock_name) [list $name [llength $registers] $mean]
+    return [list -clock $clock_name -reference_pin $pin]
+}
+set ::port_reference_proc flat_port_reference
+
 # Constraints in one mode, clocks propagated through the built trees
 set mode [setting MODE]
 set ::SIGNOFF_MODE $mode

@@ -182,16 +182,20 @@ report_checks -through $into_slices -path_delay min -format full_clock_expanded 
 report_checks -through $out_of_slices -path_delay min -format full_clock_expanded -digits 2 >> $report
 require_report $report
 
-# Registers that the port budgets count from. In the flat view the slices'
-# registers join the mean clock arrival, so this reference can differ from
-# the one that sign-off picks with the slices as Liberty views.
+# Registers that the port budgets count from, chosen among the top's own
+# registers (flat_port_reference), with the number counted and their mean
 set reference_file $out_dir/references.txt
 set stream [open $reference_file w]
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts $stream [string map {, " "} $key]
+puts $stream [format "%-9s %9s %10s  %s" clock registers mean_ps reference]
+foreach clock [lsort [array names ::flat_reference]] {
+    lassign $::flat_reference($clock) name count mean
+    puts $stream [format "%-9s %9d %10.2f  %s" $clock $count $mean $name]
 }
 close $stream
 require_report $reference_file
+if {[array size ::flat_reference] != 3} {
+    error "port references chosen for [array size ::flat_reference] clocks, not 3"
+}
 
 # One row for the summary table, written last, so that it exists only when
 # every report above was written
