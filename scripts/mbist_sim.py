@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Memory BIST through the TAP on the top's netlist, without and with a memory fault."""
+"""Memory BIST through the TAP on the top's netlist, without faults and with stuck bits in sets of macros."""
 
 import argparse
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import netlist_sim
@@ -15,27 +17,111 @@ IR_CAPTURE = "0101"
 POLL_TCK = 100
 LIMIT_US = 120
 
-SLICE_MACROS = ["tap delay 0", "tap delay 1", "FFT stage 1", "FFT stage 2", "reorder bank 0", "reorder bank 1"]
+# Macros in fail-bit order: name, a part of the instance path that the RTL
+# and any netlist both contain, words, and the bits that the BIST compares.
+# FFT stage 2 sits in a 128x64 macro of which only bits 35:0 are used.
+TOP_MACROS = [
+    ("weights A bank 0", "u_combiner_a.g_bank[0].", 256, 128),
+    ("weights A bank 1", "u_combiner_a.g_bank[1].", 256, 128),
+    ("weights B bank 0", "u_combiner_b.g_bank[0].", 256, 128),
+    ("weights B bank 1", "u_combiner_b.g_bank[1].", 256, 128),
+    ("accumulations USB first", "u_accumulator_usb.g_macro[0].", 256, 128),
+    ("accumulations USB second", "u_accumulator_usb.g_macro[1].", 256, 128),
+    ("accumulations LSB first", "u_accumulator_lsb.g_macro[0].", 256, 128),
+    ("accumulations LSB second", "u_accumulator_lsb.g_macro[1].", 256, 128),
+]
+SLICE_MACROS = [
+    ("tap delay 0", "u_pfb.g_delay[0].", 256, 64),
+    ("tap delay 1", "u_pfb.g_delay[1].", 256, 64),
+    ("FFT stage 1", "u_fft.u_stage1.", 256, 32),
+    ("FFT stage 2", "u_fft.u_stage2.", 128, 36),
+    ("reorder bank 0", "u_reorder.g_bank[0].", 256, 32),
+    ("reorder bank 1", "u_reorder.g_bank[1].", 256, 32),
+]
+
+POSITIONS = ("first", "middle", "last")
+
+
+def macros(taps):
+    """Macro of every fail bit of MBIST_STATUS, from bit 5 up, as (name, path, words, bits)."""
+    found = [(f"window tap {tap}", f"u_window.g_tap[{tap}].", 256, 64) for tap in range(taps)]
+    found += TOP_MACROS
+    for slice_number in range(4):
+        found += [(f"slice {slice_number} {name}", f"u_slice{slice_number}.{path}", words, bits)
+                  for name, path, words, bits in SLICE_MACROS]
+    return found
 
 
 def macro_names(taps):
-    """Macro of every fail bit of MBIST_STATUS, from bit 5 up."""
-    names = [f"window tap {tap}" for tap in range(taps)]
-    names += ["weights A bank 0", "weights A bank 1", "weights B bank 0", "weights B bank 1",
-              "accumulations USB first", "accumulations USB second",
-              "accumulations LSB first", "accumulations LSB second"]
-    for slice_number in range(4):
-        names += [f"slice {slice_number} {name}" for name in SLICE_MACROS]
-    return names
+    return [name for name, _, _, _ in macros(taps)]
 
 
-# Faults: a part of the macro's instance path that the RTL and any netlist
-# both contain, the macro's name as above, address, bit and stuck value
-FAULTS = {
-    "none": None,
-    "slice": ("u_slice2.u_fft.u_stage2.", "slice 2 FFT stage 2", 77, 5, 1),
-    "top": ("u_combiner_b.g_bank[1].", "weights B bank 1", 200, 100, 0),
-}
+def position_of(address, words):
+    return "first" if address == 0 else "last" if address == words - 1 else "middle"
+
+
+def plan(table):
+    """Runs by name, each a list of faults (macro index, address, bit, stuck value).
+
+    Besides the clean run and one fault in a slice and one at the top, each
+    set run k plants a fault in every macro whose number (index + 1) has bit
+    k set. Every macro is then faulty in some set runs and clean in others,
+    and no two macros share a pattern. Faults are counted in run order, for
+    each macro size apart, and the count picks the word (first, middle,
+    last), then the stuck value, so that every size meets all six. The bits
+    follow a count over all faults, to spread them over the word.
+    """
+    index = {name: number for number, (name, _, _, _) in enumerate(table)}
+    runs = {
+        "none": [],
+        "slice": [(index["slice 2 FFT stage 2"], 77, 5, 1)],
+        "top": [(index["weights B bank 1"], 200, 100, 0)],
+    }
+    count = 0
+    by_size = {}
+    for code_bit in range((len(table) + 1).bit_length()):
+        faults = []
+        for number, (_, _, words, bits) in enumerate(table):
+            if (number + 1) >> code_bit & 1:
+                size = by_size.get((words, bits), 0)
+                address = (0, words // 2, words - 1)[size % 3]
+                faults.append((number, address, (5 + 11 * count) % bits, size // 3 % 2))
+                by_size[(words, bits)] = size + 1
+                count += 1
+        runs[f"set{code_bit + 1}"] = faults
+    return runs
+
+
+def plan_problems(runs, table):
+    """What the set runs fail to cover: every macro faulty and clean, patterns
+    unique, and every word position with both stuck values."""
+    set_runs = [name for name in runs if name.startswith("set")]
+    patterns = {}
+    problems = []
+    for number, (name, _, _, _) in enumerate(table):
+        pattern = tuple(any(fault[0] == number for fault in runs[run]) for run in set_runs)
+        if all(pattern) or not any(pattern):
+            problems.append(f"{name} is {'faulty' if any(pattern) else 'clean'} in every set run")
+        patterns.setdefault(pattern, []).append(name)
+    problems += [f"same runs for {', '.join(names)}" for names in patterns.values() if len(names) > 1]
+    seen = {(position_of(address, table[number][2]), value)
+            for run in set_runs for number, address, _, value in runs[run]}
+    problems += [f"no set run has a stuck-at-{value} at the {position} word"
+                 for position in POSITIONS for value in (0, 1) if (position, value) not in seen]
+    return problems
+
+
+def coverage(runs, table):
+    set_runs = [name for name in runs if name.startswith("set")]
+    faulty = [sum(any(fault[0] == number for fault in runs[run]) for run in set_runs) for number in range(len(table))]
+    combinations = []
+    for value in (0, 1):
+        counts = [sum(1 for run in set_runs for number, address, _, stuck in runs[run]
+                      if stuck == value and position_of(address, table[number][2]) == position)
+                  for position in POSITIONS]
+        combinations.append(f"stuck-at-{value} {'/'.join(str(count) for count in counts)}")
+    return (f"{len(set_runs)} set runs: each of {len(table)} macros faulty in {min(faulty)} to {max(faulty)} "
+            f"of them and clean in the others, no two alike; faults at first/middle/last word: {', '.join(combinations)}")
 
 
 def testbench(status_bits):
@@ -52,8 +138,6 @@ module mbist_tb;
   wire tdo;
   wire tdo_en;
   int result;
-  string fault_path;
-  int fault_number;
 
   always #{CORE_HALF_NS} core_clk = ~core_clk;
   always #{RING_HALF_NS} ring_clk = ~ring_clk;
@@ -103,15 +187,28 @@ module mbist_tb;
     logic [63:0] captured;
     logic [63:0] status;
     realtime started;
+    string fault_file;
+    string fault_path;
+    int fault_list;
+    int fault_addr;
+    int fault_bit;
+    int fault_value;
+    int planted;
 
-    if ($value$plusargs("fault_path=%s", fault_path)) begin
-      dbe_mem_fault_pkg::fault_path = fault_path;
-      void'($value$plusargs("fault_addr=%d", dbe_mem_fault_pkg::fault_addr));
-      void'($value$plusargs("fault_bit=%d", dbe_mem_fault_pkg::fault_bit));
-      if ($value$plusargs("fault_value=%d", fault_number))
-        dbe_mem_fault_pkg::fault_value = fault_number[0];
-    end
+    // Faults, one line each: instance path part, address, bit, stuck value
     result = $fopen("mbist_result.txt", "w");
+    planted = 0;
+    if ($value$plusargs("faults=%s", fault_file)) begin
+      fault_list = $fopen(fault_file, "r");
+      if (fault_list == 0)
+        $fatal(1, "cannot read the fault list %s", fault_file);
+      while ($fscanf(fault_list, "%s %d %d %d", fault_path, fault_addr, fault_bit, fault_value) == 4) begin
+        dbe_mem_fault_pkg::add_fault(fault_path, fault_addr, fault_bit, fault_value[0]);
+        planted++;
+      end
+      $fclose(fault_list);
+    end
+    $fwrite(result, "faults_planted %0d\\n", planted);
 
     // Resets
     repeat (4) @(negedge tck);
@@ -156,8 +253,13 @@ endmodule
 """
 
 
-def check(lines, fault, names, status_bits):
-    """Problems found in the testbench's record of one run, and the figures."""
+def status_hex(value, status_bits):
+    return f"0x{value:0{(status_bits + 3) // 4}X}"
+
+
+def check(lines, expected, names, status_bits, planted):
+    """Problems found in the testbench's record of one run, and the figures.
+    expected holds the fail-bit indices that must read 1, every other must read 0."""
     problems = []
     record = {}
     polls = []
@@ -172,18 +274,22 @@ def check(lines, fault, names, status_bits):
                 record[words[0]] = [float(words[1]), words[2]]
             elif words[0] == "started" and len(words) == 2:
                 record[words[0]] = [float(words[1])]
+            elif words[0] == "faults_planted" and len(words) == 2:
+                record[words[0]] = [int(words[1])]
             elif len(words) == 2:
                 record[words[0]] = words[1:]
             else:
                 raise ValueError
         except ValueError:
             problems.append(f"unparsed record line: {line}")
-    for key in ("idcode_after_reset", "ir_capture", "idcode", "status_before", "started", "status_final"):
+    for key in ("faults_planted", "idcode_after_reset", "ir_capture", "idcode", "status_before", "started", "status_final"):
         if key not in record:
             problems.append(f"record has no {key}")
     if problems:
         return problems, {}
 
+    if record["faults_planted"][0] != planted:
+        problems.append(f"the testbench planted {record['faults_planted'][0]} faults, the list holds {planted}")
     expected_idcode = format(IDCODE, "032b")
     for key in ("idcode_after_reset", "idcode"):
         if record[key][0] != expected_idcode:
@@ -201,23 +307,81 @@ def check(lines, fault, names, status_bits):
         return problems, {}
     value = final[::-1]
     done = value[0:5]
-    failing = [names[index] for index in range(len(names)) if value[5 + index] == "1"]
+    failing = [index for index in range(len(names)) if value[5 + index] == "1"]
     unknown = [names[index] for index in range(len(names)) if value[5 + index] not in "01"]
+    unexpected = [index for index in failing if index not in expected]
+    missing = [index for index in sorted(expected) if index not in failing and value[5 + index] == "0"]
     if done != "11111":
         problems.append(f"done bits {done[::-1]} (slice 3 to top), expected 11111")
-    expected = [] if fault is None else [fault[1]]
-    if failing != expected:
-        problems.append(f"fail bits set for {failing or 'no macro'}, expected {expected or 'none'}")
+    if unexpected:
+        problems.append("fail bits read 1, expected 0: "
+                        + ", ".join(f"{names[index]} (bit {5 + index})" for index in unexpected))
+    if missing:
+        problems.append("fail bits read 0, expected 1: "
+                        + ", ".join(f"{names[index]} (bit {5 + index})" for index in missing))
     if unknown:
         problems.append(f"unknown fail bits: {unknown}")
+    wanted = 0x1F | sum(1 << (5 + index) for index in expected)
     started = record["started"][0]
     finished = next((time for time, text in polls if text[::-1][0:5] == "11111"), None)
     figures = {
-        "failing": failing,
+        "failing": [names[index] for index in failing],
+        "unexpected": unexpected,
+        "missing": missing,
         "done_by_ns": None if finished is None else finished - started,
         "final": final,
+        "expected_hex": status_hex(wanted, status_bits),
+        "read_hex": status_hex(int(final, 2), status_bits) if set(final) <= {"0", "1"} else final,
     }
     return problems, figures
+
+
+def simulate(run, faults, table, sources, work, timeout):
+    """One run of the testbench with its faults planted; the simulator's
+    exit status, its log, the record's lines or None, and the seconds taken."""
+    folder = work / run
+    folder.mkdir(exist_ok=True)
+    (folder / "mbist_result.txt").unlink(missing_ok=True)
+    fault_list = folder / "faults.txt"
+    fault_list.write_text("".join(f"{table[number][1]} {address} {bit} {value}\n"
+                                  for number, address, bit, value in faults))
+    start = time.monotonic()
+    status, log = netlist_sim.run_simulator(sources, "mbist_tb", folder, timeout=timeout,
+                                            plusargs=[f"+faults={fault_list.resolve()}"])
+    result = folder / "mbist_result.txt"
+    lines = result.read_text().splitlines() if result.is_file() else None
+    return status, log, lines, time.monotonic() - start
+
+
+def judge(run, outcome, faults, expected, table, status_bits, note=""):
+    """Report lines and problems of one run."""
+    status, log, record, seconds = outcome
+    names = [name for name, _, _, _ in table]
+    if status:
+        problems, figures = [f"simulator exit status {status}, see {log}"], {}
+    elif record is None:
+        problems, figures = [f"simulation wrote no result, see {log}"], {}
+    else:
+        problems, figures = check(record, expected, names, status_bits, len(faults))
+    count = len(faults)
+    label = "no fault" if not faults else f"{count} faulty macro{'s' if count > 1 else ''}"
+    lines = [f"run {run}: {label}{note} ({seconds:.0f} s)"]
+    for number, address, bit, value in faults:
+        name, path, words, _ = table[number]
+        lines.append(f"  fault: {name} ({path}) word {address} ({position_of(address, words)}), bit {bit}, stuck-at-{value}")
+    if figures:
+        done = figures["done_by_ns"]
+        lines.append(f"  MBIST_STATUS {figures['final']} (bit {status_bits - 1} first)")
+        lines.append(f"  expected {figures['expected_hex']}, read {figures['read_hex']}")
+        if done is not None:
+            lines.append(f"  every done bit set within {done / 1000:.1f} us of the start "
+                         f"(about {done / (2 * CORE_HALF_NS):.0f} core cycles, polled every {POLL_TCK} tck and a shift)")
+        lines.append(f"  fail bits: {', '.join(figures['failing']) or 'none'}")
+    if problems:
+        lines += [f"  FAIL: {problem}" for problem in problems]
+    else:
+        lines.append("  pass")
+    return lines, problems, figures
 
 
 def main():
@@ -225,8 +389,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="the top's netlist")
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--faults", default="none,slice,top", help="runs to make, of: " + ", ".join(FAULTS))
-    parser.add_argument("--self-test", action="store_true", help="judge a run with a fault as if it had none, and expect a failure")
+    parser.add_argument("--faults", help="runs to make, comma-separated, of: none, slice, top, set1 and up (default all)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge a faulty run as fault-free and a set run against a set one macro larger, and expect both to fail")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -236,12 +402,28 @@ def main():
     failed = False
     try:
         taps = netlist_sim.package_value("TAPS")
-        names = macro_names(taps)
-        status_bits = 5 + len(names)
-        runs = ["slice"] if args.self_test else args.faults.split(",")
-        for run in runs:
-            if run not in FAULTS:
-                raise netlist_sim.SimulationError(f"unknown fault case {run}")
+        table = macros(taps)
+        status_bits = 5 + len(table)
+        runs = plan(table)
+        problems = plan_problems(runs, table)
+        if problems:
+            raise netlist_sim.SimulationError("fault plan does not cover the macros: " + "; ".join(problems))
+
+        # Runs and the fail bits each is judged against; a self-test case
+        # also names the bits that must differ, read 1 and read 0
+        cases = []
+        if args.self_test:
+            faulty = runs["slice"][0][0]
+            planted = [fault[0] for fault in runs["set1"]]
+            added = next(number for number in range(len(table)) if number not in planted)
+            cases.append(("slice", [], " judged as if fault-free", ([faulty], [])))
+            cases.append(("set1", planted + [added], f" judged with {table[added][0]} added to its set", ([], [added])))
+        else:
+            selected = args.faults.split(",") if args.faults else list(runs)
+            for run in selected:
+                if run not in runs:
+                    raise netlist_sim.SimulationError(f"unknown run {run}, of: {', '.join(runs)}")
+                cases.append((run, [fault[0] for fault in runs[run]], "", None))
 
         origins = [netlist_sim.provenance(args.netlist), netlist_sim.provenance(args.slice_netlist)]
         netlist_sim.check_block_views(origins[0], args.slice_netlist)
@@ -255,47 +437,34 @@ def main():
         lines.append(f"core_clk period {2000 * CORE_HALF_NS:.2f} ps, tck {1000 / (2 * TCK_HALF_NS):.0f} MHz, "
                      f"MBIST_STATUS {status_bits} bits")
 
-        for run in runs:
-            fault = FAULTS[run]
-            folder = work / run
-            folder.mkdir(exist_ok=True)
-            (folder / "mbist_result.txt").unlink(missing_ok=True)
-            plusargs = []
-            if fault:
-                path, _, address, bit, stuck = fault
-                plusargs = [f"+fault_path={path}", f"+fault_addr={address}", f"+fault_bit={bit}", f"+fault_value={stuck}"]
-            status, log = netlist_sim.run_simulator(sources, "mbist_tb", folder, timeout=args.timeout, plusargs=plusargs)
-            result = folder / "mbist_result.txt"
-            if status:
-                problems = [f"simulator exit status {status}, see {log}"]
-                figures = {}
-            elif not result.is_file():
-                problems = [f"simulation wrote no result, see {log}"]
-                figures = {}
-            else:
-                expected = None if args.self_test else fault
-                problems, figures = check(result.read_text().splitlines(), expected, names, status_bits)
-            label = "no fault" if fault is None else f"stuck-at-{fault[4]} in {fault[1]} ({fault[0]}, address {fault[2]}, bit {fault[3]})"
-            lines.append(f"run {run}: {label}")
-            if figures:
-                done = figures["done_by_ns"]
-                lines.append(f"  MBIST_STATUS {figures['final']} (bit {status_bits - 1} first)")
-                if done is not None:
-                    lines.append(f"  every done bit set within {done / 1000:.1f} us of the start "
-                                 f"(about {done / (2 * CORE_HALF_NS):.0f} core cycles, polled every {POLL_TCK} tck and a shift)")
-                lines.append(f"  fail bits: {', '.join(figures['failing']) or 'none'}")
-            if problems:
-                failed = True
-                lines += [f"  FAIL: {problem}" for problem in problems]
-            else:
-                lines.append("  pass")
+        jobs = max(1, args.jobs)
+        start = time.monotonic()
+        with ThreadPoolExecutor(max_workers=jobs) as pool:
+            pending = [pool.submit(simulate, run, runs[run], table, sources, work, args.timeout) for run, _, _, _ in cases]
+            outcomes = [job.result() for job in pending]
+        lines.append(f"{len(cases)} runs in {time.monotonic() - start:.0f} s, at most {jobs} at once")
+
+        caught = []
+        for (run, expected, note, difference), outcome in zip(cases, outcomes):
+            run_lines, problems, figures = judge(run, outcome, runs[run], expected, table, status_bits, note)
+            lines += run_lines
+            failed = failed or bool(problems)
+            if difference:
+                # The run must fail on the deliberate difference and on nothing else
+                exact = len(problems) == 1 and bool(figures) and (figures["unexpected"], figures["missing"]) == difference
+                caught.append(exact)
+                lines.append(f"  self-test: {'failed on the deliberate difference alone' if exact else 'did not fail as it must'}")
+        if not args.self_test and not args.faults:
+            lines.append(coverage(runs, table))
     except netlist_sim.SimulationError as error:
         print(f"mbist: {error}", file=sys.stderr)
         return 1
 
     if args.self_test:
-        lines.append("self-test " + ("PASS: a faulty macro judged as fault-free fails" if failed else "FAIL: the faulty run passed"))
-        status = 0 if failed else 1
+        passed = all(caught)
+        lines.append("self-test " + ("PASS: a faulty run judged as fault-free and a set run judged against one macro more both fail"
+                                     if passed else "FAIL: a bad expectation was not caught on its own difference"))
+        status = 0 if passed else 1
     else:
         lines.append("mbist " + ("FAIL" if failed else "PASS"))
         status = 1 if failed else 0

@@ -114,7 +114,12 @@ def read_mbist_sim(name, text, settings):
     if missing:
         raise Unreadable(f"no run {', '.join(missing)} in its output")
     figure = ", ".join(f"{label} {runs[run][1]}{'' if runs[run][0] else ' (FAIL)'}" for run, label in MBIST_RUNS.items())
-    passed = verdict[1] == "PASS" and all(runs[run][0] for run in MBIST_RUNS)
+    sets = [run for run in runs if re.fullmatch(r"set[0-9]+", run)]
+    if not sets:
+        raise Unreadable("no fault-set run in its output")
+    failed_sets = [run for run in sets if not runs[run][0]]
+    figure += f", {len(sets) - len(failed_sets)} of {len(sets)} fault-set runs read exactly their sets"
+    passed = verdict[1] == "PASS" and all(runs[run][0] for run in MBIST_RUNS) and not failed_sets
     return [(name, passed, figure)]
 
 

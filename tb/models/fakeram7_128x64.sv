@@ -17,8 +17,8 @@ module fakeram7_128x64 (
     logic [63:0] word;
 
     word = memory[addr];
-    if (dbe_mem_fault_pkg::fault_here(instance_name, int'(addr), 64))
-      word[dbe_mem_fault_pkg::fault_bit] = dbe_mem_fault_pkg::fault_value;
+    if (dbe_mem_fault_pkg::any_fault())
+      word = 64'(dbe_mem_fault_pkg::faulty_word(instance_name, int'(addr), 64, 128'(word)));
     return word;
   endfunction
 

@@ -17,8 +17,8 @@ module fakeram7_256x32 (
     logic [31:0] word;
 
     word = memory[addr];
-    if (dbe_mem_fault_pkg::fault_here(instance_name, int'(addr), 32))
-      word[dbe_mem_fault_pkg::fault_bit] = dbe_mem_fault_pkg::fault_value;
+    if (dbe_mem_fault_pkg::any_fault())
+      word = 32'(dbe_mem_fault_pkg::faulty_word(instance_name, int'(addr), 32, 128'(word)));
     return word;
   endfunction
 
