@@ -282,8 +282,9 @@ top's runs are cut so that every chain, slice part included, is as long as
 the others to one flop (736 in ``top-route-14``). A lockup latch starts every run, where
 the chain leaves the slice's clock tree, and another sits where a run passes
 from ``core_clk`` to ``ring_clk`` flops (49 in all). The TAP's flops, which
-``tck`` clocks, and the reset synchronizers stay plain (14 flops), and no
-run ends on a synchronizer's first stage.
+``tck`` clocks, and the reset synchronizers stay plain (75 flops in
+``release-1``: 67 on ``tck`` and 8 in two reset synchronizers, all at the
+top), and no run ends on a synchronizer's first stage.
 
 What was run
 ------------

@@ -2,91 +2,458 @@ Integration notes
 =================
 
 Aoede-DBE is delivered as one hard block, ``dbe_top``, with four copies of
-the hardened slice ``dbe_slice`` inside it. This page is for the chip team
-that places it. Port behaviour is in the interface document
-(*Aoede-DBE interface*), the floorplan's derivation in *Floorplan*, and the
-test procedures in *Test*.
+the hardened slice ``dbe_slice`` inside it. The chip places it as a macro
+with its PLL in the block's north-east corner, feeds it from bumps on its own
+M9 straps, and joins its TAP to the chip's IEEE 1149.1 chain. Port behaviour
+is specified in *Aoede-DBE interface*, the floorplan is derived in
+*Floorplan*, and the test procedures are in *Test*.
+
+Every figure on this page comes from run release-1, the signed-off build of
+commit 1f6ee28 (sign-off reports, flat clock report, final DEF and abstract
+LEF of both levels), unless a table names another source.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 404.46 x 288.90 um with its origin at the
+south-west corner. The outline was fixed at RTL freeze and is larger than
+the plan's 370 x 265 um because the slice came out larger (see *Floorplan*).
+It has 301 signal pins on its edges, each one track wide (0.024 um) and
+0.084 um deep, on M4 along the west and east edges and on M5 along the south
+and north edges. The abstract LEF and the final DEF give the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 56 20
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span along the edge
+   * - West
+     - M4
+     - 34
+     - ``adc0_data`` to ``adc3_data`` (y 132.7 to 175.5), ``flag_frame_in``
+       (y 157.3), ``flag_noise_in`` (y 111.5)
+     - y 111.5 to 175.5 um
+   * - East
+     - M4
+     - 141
+     - ``sb_a_usb`` and ``sb_b_usb`` (y 65.9 to 73.8), ``sb_a_lsb`` and
+       ``sb_b_lsb`` (y 108.6 to 163.5), ``sb_valid``, ``sb_chan``,
+       ``flag_frame_out`` and ``flag_noise_out`` (y 161.4 to 164.1)
+     - y 65.9 to 164.1 um
+   * - South
+     - M5
+     - 125
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en`` and ``scan_in`` (x 155.6 to
+       168.0), ``tck`` (x 188.5), ``trst_n`` (x 193.0), ``test_mode`` (x
+       232.0), ``core_rst_n`` (x 292.9), the ring ports with ``ring_clk``
+       and ``ring_rst_n`` (x 311.6 to 321.5), ``scan_en`` (x 334.4),
+       ``scan_out`` (x 392.3 to 396.8)
+     - x 155.6 to 396.8 um
+   * - North
+     - M5
+     - 1
+     - ``core_clk`` at x 361.98, 2.48 um west of the keep-out
+     - 
+
+The abstract obstructs every layer from M1 to M9, and the Pad layer, over
+the whole outline, so the chip routes around the block and reaches it only
+at these pins and at the supply pins below.
+
+Keep-out
+--------
+
+The PLL keep-out is the 40 x 40 um square from x 364.46 to 404.46 um and y
+248.90 to 288.90 um. The block places no cell, macro, wire or bump there,
+and its DEF carries routing blockages over the square on M1 to M9 and Pad.
+Release-1's final DEF has no cell, pin or wire inside it, and the floorplan
+check of that run found no cell, pin, supply strap or bump there in the
+placed layout.
+``core_clk`` enters just west of it, so the PLL's output runs only a few
+microns to the pin. Note that the abstract does not yet leave the square
+open (see *Open items*).
+
+Bumps and supplies
+------------------
+
+The block has one supply, VDD, and its ground, VSS, at a nominal 0.7 V. It
+is fed from 39 bumps on a 50 um grid centred on the die, VDD and VSS
+alternating like a checkerboard, so each rail's nearest bumps are 71 um
+apart. The grid has 8 columns and 5 rows. The site at x 377.23, y 244.45 is
+left out, because a 16 um pad there would reach into the keep-out, which
+leaves 20 VDD and 19 VSS bumps. Bump centres in um:
+
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+y, x (um)   27.23   77.23   127.23  177.23  227.23  277.23  327.23  377.23
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+244.45      VDD     VSS     VDD     VSS     VDD     VSS     VDD     none
+194.45      VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+144.45      VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+94.45       VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+44.45       VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+
+Each bump feeds the 2 um M9 strap of its own net under its 16 um pad. These
+strap pieces, three under each pad and 16 um long, are the VDD and VSS pins
+of the abstract and the DEF (60 VDD and 57 VSS shapes). The block draws no
+pad opening or bump itself. The chip places a bump centred on every position
+above and must keep all of them, since sign-off's IR analysis took exactly
+these strap pieces as the feed points.
+
+Clocks
+------
+
+======== ============ ============ ============ ================================
+Mode     ``core_clk`` ``ring_clk`` ``tck``      Relation
+======== ============ ============ ============ ================================
+func     888.8 ps     5 ns         20 ns        mutually asynchronous
+mbist    888.8 ps     5 ns         20 ns        mutually asynchronous
+shift    10 ns        10 ns        20 ns        ``core_clk`` and ``ring_clk``
+                                                from one tester clock, in phase
+capture  888.8 ps     5 ns         20 ns        mutually asynchronous, at-speed
+                                                pulses from the chip's clock
+                                                controller
+======== ============ ============ ============ ================================
+
+Every path between asynchronous clocks is bounded by
+``set_max_delay -ignore_clock_latency`` of one period of the destination
+clock, with its hold check removed, and every such crossing ends in a
+two-stage synchronizer or is qualified by one. The clocks carry 27 ps of
+setup and 8 ps of hold uncertainty in every mode, and the chip's clock,
+PLL jitter included, must not need more.
+
+Latency at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port budget counts from the mean clock arrival at the top's own port
+registers, not from the clock pin. In release-1 those means lie the
+following distance after the pin, with the pin driven by a BUFx4 as in the
+constraints. The last column is the register that sign-off took as the
+reference, the one nearest the mean.
+
+========== ======== ========= ================ ===============================================
+Clock      Corner   Mean (ps) Largest offset   Reference register
+                              of a port
+                              register (ps)
+========== ======== ========= ================ ===============================================
+core_clk   slow     438.1     17.1 (20.9)      ``u_datapath.u_accumulator_usb.u_square_0.high_q[6]``
+core_clk   typical  320.1     12.4 (19.5)      ``u_datapath.u_accumulator_usb.power_term[24]``
+core_clk   fast     252.4     11.8 (18.5)      ``u_datapath.u_accumulator_lsb.wdata_q[10]``
+ring_clk   slow     428.8     4.7              ``u_ring_node.queue_tail[27]``
+ring_clk   typical  299.8     4.9              ``u_ring_node.queue_tail[0]``
+ring_clk   fast     225.8     5.2              ``u_ring_node.queue_tail[16]``
+tck        slow     320.4     2.5              ``u_tap.dr_shift[25]``
+tck        typical  230.2     4.9              ``u_tap.dr_shift[25]``
+tck        fast     179.6     5.1              ``u_tap.dr_shift[38]``
+========== ======== ========= ================ ===============================================
+
+The offsets are those of sign-off's clocks check, over the 218 ``core_clk``
+port registers in ``func`` and, in parentheses, over all 4,727 of the top's
+``core_clk`` registers in ``capture``, where the timed ``scan_en`` makes
+every one of them a port register. The limit inside the block is 44.4 ps.
+Read flat, the slices' registers lie later than the top's (458.8 to
+471.1 ps at the slow corner, 265.7 to 280.9 ps at the fast one), but no port
+budget counts from them. The top's Liberty views carry the latency of each
+clock as minimum and maximum clock tree paths against input slew, so a chip
+that times the block by its views sees these figures.
+
+What the chip must deliver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets hold as stated when the chip's register at the other end of a
+port path is clocked at the reference, that is, the mean latency above after
+the edge reaches the block's pin. The chip therefore balances its tree as if
+the pin were a sink with that insertion delay (438.1 ps at the slow corner,
+252.4 ps at the fast one for ``core_clk``). A chip register clocked *d* ps
+after the reference moves its side of the budget by *d*:
+
+============================= ================================== ==============================
+Chip register                 Setup                              Hold
+============================= ================================== ==============================
+launches into a block input   its delay to the pin at most       its delay to the pin at least
+                              budget - *d*                       -*d*
+captures a block output       wire and setup at most             wire at least its hold + *d*
+                              budget + *d*
+============================= ================================== ==============================
+
+For example, an ADC register clocked 20 ps after the reference must bring
+``adc0_data`` to the pin within 380 ps, and one clocked 20 ps before it must
+have at least 20 ps of delay to the pin. The offsets of the block's own port
+registers from the mean are already counted inside the block.
+
+In ``shift`` the two scanned clocks must reach their pins in phase, because
+the ring node's flip-flops then exchange data with the core's at the same
+edge. The worst hold slack of release-1 in ``shift`` is 4.6 ps at the fast
+corner, from ``u_ring_node.host_wdata[31]`` on ``ring_clk`` to
+``u_host_bridge.access_wdata[31]`` on ``core_clk``, and no hold path that
+ends on a ``ring_clk`` register has less than 15.3 ps. So ``ring_clk`` may
+reach its pin at most 4.6 ps before ``core_clk`` reaches its own, and at most
+15.3 ps after it. ``tck`` is asynchronous to both in every mode.
+
+Port budgets
+------------
+
+Each budget is an external delay against the reference of the clock named,
+with ``-min`` 0 on every port. An input may change from the reference edge
+on and must be settled by the budget after it. An output holds until the
+reference edge and is valid from the budget before the next one.
+Every input is driven by a BUFx4 and every output loads 4 fF in the
+constraints, and every switching port has a buffer of its own inside the
+block.
+
+============================================ ========== ======================= ===================
+Ports                                        Clock      func, mbist, capture    shift
+============================================ ========== ======================= ===================
+``adc0_data`` to ``adc3_data``               core_clk   input 400 ps            input 5 ns
+``flag_frame_in``, ``flag_noise_in``         core_clk   input 445 ps            input 5 ns
+``sb_*`` (sidebands, valid, channel)         core_clk   output 355 ps           output 5 ns
+``flag_frame_out``, ``flag_noise_out``       core_clk   output 445 ps           output 5 ns
+``ring_in_valid``, ``ring_in_data``          ring_clk   input 2.5 ns            input 5 ns
+``ring_out_valid``, ``ring_out_data``        ring_clk   output 2.5 ns           output 5 ns
+``tms``, ``tdi``                             tck rise   input 10 ns             input 10 ns
+``tdo``, ``tdo_en``                          tck fall   output 10 ns            output 10 ns
+``scan_in``                                  core_clk   input 444.4 ps          input 5 ns
+``scan_out``                                 core_clk   output 444.4 ps         output 5 ns
+``scan_en``                                  core_clk   0 in func and mbist,    1
+                                                        input 100 ps in capture
+``test_mode``                                           0 in func and mbist,    1
+                                                        1 in capture
+``core_rst_n``, ``ring_rst_n``, ``trst_n``              asynchronous            asynchronous
+============================================ ========== ======================= ===================
+
+The ring and TAP budgets are half their clock's period and the scan budgets
+half the shift period, as the specification sets them. Outside ``shift`` the
+scan ports get half the core period, and in ``shift`` the sample, flag and
+sideband ports get half the shift period, since there they only feed capture
+paths. The three resets have no budget at the pin. Inside the block each is
+bounded by one period of the clock it reaches (888.8 ps for ``core_rst_n``,
+5 ns for ``ring_rst_n``, 10 ns for both in ``shift``, 20 ns for
+``trst_n``).
+
+The committed constraints set the mode from ``SIGNOFF_MODE`` and compute
+the references with a procedure of the sign-off command when they are read.
+The chip should instead read the stand-alone constraints of the hand-off,
+which have the references written in. A flat reading of the block must take
+its reference among the top's own port registers, as those files do. A
+reference taken among all ``core_clk`` registers lands in a slice, 59 ps
+later, and moves every ``core_clk`` budget by as much (see *Open items*).
+
+Resets
+------
+
+Each domain has an active-low reset of its own that may be asserted at any
+time. The core and ring resets pass a synchronizer that asserts
+asynchronously into two flip-flops and then through two plain ones, so the
+domain's logic, which uses synchronous reset, sees the reset two clock edges
+after the pin falls and leaves it four edges after the pin rises. Its clock
+must therefore run while the reset is low.
+
+============== ========================= ============================================
+Reset          Domain                    The chip must
+============== ========================= ============================================
+``core_rst_n`` ``core_clk`` (datapath,   hold it low for at least two ``ring_clk``
+               registers, BIST engines,  periods (10 ns), with ``core_clk`` and
+               slices)                   ``ring_clk`` running, so that the ring node
+                                         sees it
+``ring_rst_n`` ``ring_clk`` (register    hold it low for at least two ``ring_clk``
+               ring node)                periods with ``ring_clk`` running
+``trst_n``     ``tck`` (TAP, BIST start  release it while ``tms`` is high, so that
+               and status)               the TAP stays in Test-Logic-Reset
+============== ========================= ============================================
+
+No order is required. The specification gives the outcome of each reset
+alone, a reset on either side of a ring request in flight included
+(*Aoede-DBE specification*, section "Reset of one domain alone"). At power-up
+the chip holds all three low with ``core_clk`` and ``ring_clk`` running and
+releases them in any order. While the core is in reset the ring node answers
+every request with ERROR, so the host polls until a read succeeds. After its
+own reset the node takes a message only after an idle cycle on
+``ring_in_valid``. After the core reset ends the frame counter starts at 0,
+and the first ``TAPS`` + 2 spectra are invalid. The chip should drive
+``flag_frame_in`` from its sample framing, because a pulse that disagrees
+with the counter realigns it.
+
+Keep ``core_clk`` running whenever ``ring_rst_n`` may be asserted while a
+request is in flight. If ``core_clk`` stops while a ring reset drops a
+request that the core is still executing, and a new request follows before
+the clock returns, the old answer can be taken for the new request.
+
+In ``test_mode`` = 1 the synchronizers are bypassed and each reset port
+drives its logic directly, so the tester treats ``core_rst_n`` and
+``ring_rst_n`` as data: high through shift, and within one period of its
+clock in capture. After a memory BIST run the host reloads the window
+memories and both weight banks and then resets the core before streaming
+(see *Test*).
+
+TAP in the chip's chain
+-----------------------
+
+The block's TAP is an IEEE 1149.1 controller with a 4-bit instruction
+register and the data registers below. It has no boundary register and no
+SAMPLE/PRELOAD or EXTEST, so it cannot be the chip's own TAP. The chip puts
+it in series with its own TAP or other TAPs (``tdi`` from the previous
+device's TDO, ``tdo`` to the next device's TDI, ``tck``, ``tms`` and
+``trst_n`` shared), where it shows as one more device, or reaches it through
+a TAP selection scheme of its own.
+
+============== ====== ============= ================================================
+Instruction    Code   Data register Capture-DR
+============== ====== ============= ================================================
+IDCODE         0001   32 bits       0x1AED0001
+MBIST_RUN      0010   1 bit         0, and Update-IR starts every BIST engine
+MBIST_STATUS   0011   40 bits       done and fail bits (see *Test*)
+BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
+                                    also selects it
+============== ====== ============= ================================================
+
+The instruction register captures 0101, and Test-Logic-Reset selects
+IDCODE. IDCODE reads version 1, part number 0xAED0 and manufacturer field 0.
+The manufacturer field is not a JEDEC code, and setting it takes a change of
+the TAP's IDCODE constant in the RTL and a new build.
+
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` and
+``tdo_en`` are launched on the falling edge and timed from it, so they are
+valid within half a period of that edge. In release-1's slow Liberty view
+``tdo`` follows the falling edge at the pin by about 0.39 to 0.40 ns, at the
+view's smallest slew and load. ``tdo_en`` is 1 only in Shift-IR and
+Shift-DR, and the chip uses it to enable its TDO driver or to select this
+TAP's ``tdo`` when the block is last in the chain. ``tdo`` itself is not
+driven to a high-impedance state.
+
+``trst_n`` resets the TAP asynchronously and leaves a BIST run that has
+started running. If the chip has no TRST, ``trst_n`` should come from its
+power-on reset, since without it the TAP reaches Test-Logic-Reset only after
+five ``tck`` cycles with ``tms`` high. The instruction register is loaded on
+the rising edge that leaves Update-IR, half a period after the falling edge
+that IEEE 1149.1 names. Nothing reads it in between, so the difference does
+not show at the pins.
+
+Power and IR drop
+-----------------
+
+Power comes from sign-off's power check of release-1 at the typical corner,
+in ``func``, with the activity of the top testbench's workload run, which
+streams through the host's calibration sequence (2,497 us of simulated
+time). Each slice counts with the 47.2 mW
+of its own streaming run. The memories have abstract views with typical
+timing and power only, and every memory counts 1.5 mW (2.5 mW for a
+256x128) on top of its view, as the specification sets. Every figure that
+includes a memory is therefore an estimate. The activity comes from a run
+without cell delays, so glitch power is left out everywhere.
+
+========================================== ============ =====================
+Load                                       Power        Basis
+========================================== ============ =====================
+Streaming workload, whole block            269.0 mW     estimate
+The four slices                            188.8 mW     estimate, 28.1 mW of
+                                                        each slice's 47.2 in
+                                                        its six memories
+The top's eleven memories                  59.4 mW      estimate, 24.5 mW of
+                                                        it the specification's
+                                                        addition
+The top's own clock tree                   4.0 mW       Liberty
+The top's own flip-flops                   8.7 mW       Liberty
+The top's own other logic                  8.1 mW       Liberty
+Scan shift at 100 MHz, whole block         101.8 mW     estimate, run
+                                                        ``scan-power`` of
+                                                        release-1
+IR load, 1.25 times the heavier load       336.2 mW     estimate
+========================================== ============ =====================
+
+At 0.7 V the streaming load draws 384 mA, about 19 mA on each VDD bump.
+
+The specification's limit is 3% per rail at 1.25 times the heavier of the
+streaming and shift loads, which is 2.4% at the streaming load itself.
+Because the drops of the two levels add, it is shared as 0.3% inside the
+slice, counted from its M6 supply pins, and 2.1% at the top, counted from
+the bumps to the slices' pins and the top's own cells. Sign-off's static
+analysis took every bump's strap pieces as ideal supplies.
+
+============================== ======= ============================= =============================
+Level                          Share   VDD                           VSS
+============================== ======= ============================= =============================
+Top                            2.1%    1.47% (10.3 mV, at            1.54% (10.8 mV, at a clock
+                                       ``u_slice1``)                 buffer at x 395.3, y 246.2)
+Slice                          0.3%    0.263% (1.84 mV)              0.217% (1.52 mV)
+Both, adding the worsts        2.4%    1.73%                         1.76%
+Both at 1.25 times the load    3%      2.16%                         2.20%
+============================== ======= ============================= =============================
+
+The top's worst VSS point lies just south of the keep-out, where the bump
+site is left out. The sums add each level's worst point, which is an upper
+bound, since the worst points lie in different places. The block thus uses
+at most 2.20% of the 3%. Its analysis ends at the bumps, so the drop in the bumps, the
+package and the board is not in these figures. If the chip holds the whole
+path from its supply to the cells to 3%, the block leaves 0.80 points at
+1.25 times the load for what lies outside its M9, which is 0.64% or 4.5 mV
+at the streaming load. The drop in scan shift was not computed, because
+shift is the lighter load.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels into ``build/handoff/``.
-The block is delivered with the views below; none of them is committed,
-because every one is rebuilt from the repository by ``make``.
+None of them is committed, because every one is rebuilt from the repository.
+The target reads each view back once with an open tool and fails if one
+does not read.
 
-================= ===================================================
-View              Content
-================= ===================================================
-GDS               ``dbe_top.gds`` with the slice's layout merged in
-LEF               abstract of ``dbe_top`` (pins on its south, west,
-                  east and north edges, obstructions over the core)
-Liberty           slow, typical and fast timing views of ``dbe_top``
-Netlist           ``dbe_top.v`` and ``dbe_slice.v``, with scan
-SPEF              extracted parasitics of each level at each corner
-SDC               ``constraints/dbe_top.sdc``, one file for all modes
-================= ===================================================
+============================ =============================== ===========================
+View                         ``dbe_top``                     ``dbe_slice``
+============================ =============================== ===========================
+GDS                          with the slice's layout merged  the slice alone
+                             in
+Abstract LEF                 pins and supply pins as above,  pins on its north and east
+                             obstructions over the outline   edges, M6 supply pins
+DEF                          final layout                    final layout
+Verilog netlist              final, scan stitched, slices    final, scan stitched
+                             as instances of ``dbe_slice``
+SPEF                         the kit's one extraction        the kit's one extraction
+                             corner                          corner
+Liberty                      slow, typical and fast          slow, typical and fast
+SDC                          one stand-alone file for each   one stand-alone file for
+                             of ``func``, ``mbist``,         each mode
+                             ``shift``, ``capture``
+Bump and supply pin list     the M9 supply pin shapes under  none
+                             every bump, with their net
+============================ =============================== ===========================
 
-Constraints and modes
----------------------
+The kit has one set of RC rules, so one SPEF serves the slow, typical and
+fast timing alike. Each Liberty view is written in a session of its own, so
+that one corner's clock-to-output does not reach another's view. Each SDC
+stands alone, without the sign-off command's procedures. The port budgets'
+reference registers are written into it, and a header names its mode and
+the commit at which it was written.
 
-One SDC per level sets its mode from ``SIGNOFF_MODE`` (``func``,
-``mbist``, ``shift`` or ``capture``). Without it the SDC takes the flow's own
-mode, which has the functional clocks with ``scan_en`` and ``test_mode``
-free, so that timing repair sees the functional, capture and reset-bypass
-paths at once. The chip's own constraints should read ours in the mode at
-hand.
+Open items
+----------
 
-============= ============ ============ ============ ====================
-Mode          core_clk     ring_clk     tck          Held by the SDC
-============= ============ ============ ============ ====================
-func          888.8 ps     5 ns         20 ns        scan_en 0, test_mode 0
-mbist         888.8 ps     5 ns         20 ns        scan_en 0, test_mode 0
-shift         10 ns        10 ns        20 ns        scan_en 1, test_mode 1
-capture       888.8 ps     5 ns         20 ns        test_mode 1
-============= ============ ============ ============ ====================
-
-The three clocks are mutually asynchronous, except in ``shift``, where both
-scanned clocks come from one tester clock in phase. Every path between
-asynchronous clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
-one period of the destination clock, with its hold check removed, and every
-such crossing ends in a two-stage synchronizer or is qualified by one. The
-reset ports are bounded the same way.
-
-Port budgets count from the mean clock arrival at the port registers:
-samples 400 ps, sideband outputs 355 ps, noise and frame flags 445 ps, ring
-and TAP ports half their clock's period, with ``tdo`` and ``tdo_en`` timed
-from the falling edge of ``tck``, and scan ports half the shift period.
-
-Clocks and resets
------------------
-
-``core_clk`` enters on the north edge beside the keep-out, where the chip's
-PLL sits. ``ring_clk`` and ``tck`` enter on the south edge. Each reset is
-asynchronous at the port and is synchronized inside the block, so the chip
-may assert it at any time; it must stay low for at least two periods of its
-clock (two ``ring_clk`` periods for ``core_rst_n``, so that the ring node
-sees it). After ``core_rst_n`` the first sample at the ports is position 0
-of frame 0.
-
-Power
------
-
-The block is fed by bumps on M9 on a 50 um checkerboard, VDD and VSS
-alternating, with none over the PLL keep-out. The chip's bump map must keep
-these positions (see *Floorplan*). The IR budget of 3% at 1.25 times the
-heavier load is shared as 0.3% in the slice and 2.1% at the top.
-
-Keep-out
---------
-
-The 40 x 40 um area at the north-east corner has no cell, macro, wire or
-bump of the block. The chip may route its PLL there.
-
-Known limits
-------------
-
-These are listed in the README with their status. Two concern
-integration: the memories are the kit's abstract SRAM views with typical
-timing only, so every path that touches them carries a 10% derate and their
-power is an estimate; and the slice is larger than planned (28,000 cells),
-which made the top 404 x 289 um instead of about 370 x 265 um.
+* ``make handoff`` has not been run on release-1's layouts, so no view of
+  the list above has yet been built or read back from them. The Liberty
+  views that release-1 used were written by the levels' finish stages.
+* In release-1, flat timing across the hierarchy failed on one path in
+  ``func``, ``mbist`` and ``capture`` at the slow corner, ``flag_noise_in``
+  into ``u_datapath.u_frame_ctrl.noise_q`` at -20.75 ps. The flat script
+  took the budgets' reference among all ``core_clk`` registers, which put
+  it in a slice 59 ps after the top's port registers that sign-off uses.
+  Every path across the slice boundary passed flat, and sign-off passed the
+  port. The script now takes its reference among the top's own registers
+  (commit b52db4a, whose message reports ``func`` at the slow corner
+  passing on release-1's layouts), but the whole check, in every mode at
+  both corners, has not been run again.
+* The abstract obstructs every layer, Pad included, over the whole outline
+  and so also over the keep-out and the bump sites. A chip flow that checks
+  its PLL or bumps against the abstract will see them overlap the block,
+  although the layout leaves the keep-out empty and draws no pad.
+* The IDCODE manufacturer field is 0, which is not a JEDEC code.
+* The memories are the kit's abstract SRAM views with typical timing only,
+  so every path through them carries a 10% derate instead of corner data,
+  and their power is an estimate. DRC and LVS take them as their LEF pins.
+* DRC ran on sampled windows, 238 of the top's 1,189 and 36 of the slice's
+  169. LVS traced metal and vias to the cells' pins, since the kit has no
+  LVS deck, and extracted no device.
+* The shift hold margin between ``ring_clk`` and ``core_clk`` is 4.6 ps, so
+  the chip's clock tree must bring the two pins into phase in ``shift``
+  within the limits above.

@@ -1,84 +1,191 @@
 Test
 ====
 
-Aoede-DBE is tested through two structures. Full scan covers every flip-flop
-of the ``core_clk`` and ``ring_clk`` domains in 48 chains at the top, and an
-IEEE 1149.1 TAP starts a march C- test of all 35 memories at core speed and
-reads back one pass or fail bit per memory. This page gives the test
-engineer what the tester needs (chains, ports, modes, TAP instructions and
-the BIST procedure) and what the netlist simulations of both have shown.
+Aoede-DBE is tested through two structures. Full scan covers every
+flip-flop of the ``core_clk`` and ``ring_clk`` domains but the two reset
+synchronizers, in 48 chains at the top, and an IEEE 1149.1 TAP starts a
+march C- test of all 35 memories at core speed and reads back one pass or
+fail bit per memory. No ATPG pattern set exists for the design, so there is
+no fault coverage figure (see *Patterns and coverage* below).
+
+The chain figures, cell counts and simulation results on this page come
+from run release-1, whose netlists the flow built from commit 1f6ee28 (the
+slice's ``final.v`` with sha256 8957745fbca2f5b4 and the top's with
+36c8eb19c9a858a6), unless a table names another source.
 
 Scan chains
 -----------
 
 The slice is hardened once and placed four times, so its 12 chains are the
-same in every copy. Each of the 48 top chains starts inside a slice and ends
-in the top's own logic. Top chain *k* enters on ``scan_in[k]``, runs through
-chain *k* mod 12 of slice ``u_slice``\ *k*/12 (integer division), passes a
-lockup latch and continues through a run of about 104 of the top's own scan
-flip-flops to ``scan_out[k]``. For example, top chain 29 is chain 5 of
-``u_slice2`` followed by the top's run of chain 29.
+same in every copy. Each of the 48 top chains is one slice chain followed
+by a lockup latch and a run of the top's own scan flip-flops. The top's runs
+are cut so that every top chain holds exactly 736 flops.
 
-========== ======== ======================= ==============================
-Level      Chains   Flops a chain           Flops in all
-========== ======== ======================= ==============================
-dbe_slice  12       630 (chains 10, 11) or  7,570
-                    631 (chains 0 to 9)
-dbe_top    48       734 (chains 20 to 47)   35,252 (4 x 7,570 in the
-                    or 735 (chains 0 to 19) slices, 4,972 of the top)
-========== ======== ======================= ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
 
-The longest and shortest top chains differ by one flop, which is 0.14% of
-the longest. Chains are ordered by placement, so a chain wanders through
-whatever logic lies along its band of the die and the order has no
-functional meaning.
+   * - Level
+     - Chains
+     - Flops a chain
+     - Flops in all
+   * - ``dbe_slice``
+     - 12
+     - 631 (chains 0 to 9) or 630 (chains 10 and 11)
+     - 7,570
+   * - ``dbe_top``
+     - 48
+     - 736, which is 631 in the slice and 105 of the top where *k* mod 12
+       is 0 to 9, and 630 and 106 where it is 10 or 11
+     - 35,328 (30,280 in the four slices, 5,048 of the top)
+
+The slice's chains differ by one flop (0.16% of the longest), and the top's
+not at all. A full load or unload of the top takes 736 shift cycles.
+
+Scan port map
+~~~~~~~~~~~~~
+
+Top chain *k* enters on ``scan_in[k]``, runs through chain *k* mod 12 of
+slice ``u_slice``\ *k*/12 (integer division), passes its lockup latch and
+continues through its top run to ``scan_out[k]``. For example, top chain 29
+is chain 5 of ``u_slice2`` (631 flops) followed by a top run of 105 flops.
+Inside the slice, chain *j* runs from the slice's ``scan_in[j]`` to its
+``scan_out[j]``, and those ports are reached only through the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Top chains *k*
+     - Slice part
+     - Top run
+   * - 0 to 11
+     - ``u_slice0``, chain *k*
+     - ``core_clk`` flops
+   * - 12 to 23
+     - ``u_slice1``, chain *k* - 12
+     - ``core_clk`` flops
+   * - 24 to 35
+     - ``u_slice2``, chain *k* - 24
+     - ``core_clk`` flops
+   * - 36 to 43
+     - ``u_slice3``, chain *k* - 36
+     - ``core_clk`` flops
+   * - 44
+     - ``u_slice3``, chain 8
+     - 101 ``core_clk`` flops, then 4 ``ring_clk`` flops (positions 732 to
+       735)
+   * - 45 to 47
+     - ``u_slice3``, chains 9 to 11
+     - ``ring_clk`` flops only
+
+The ring node's 321 scan flops are thus the last four flops of chain 44 and
+the whole top runs of chains 45 to 47, so in ``shift`` both scanned clocks
+must come from one tester clock in phase.
+
+Polarity and loading
+~~~~~~~~~~~~~~~~~~~~
+
+Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
+input but has only an inverted output, so every flop inverts the chain. A
+chain of odd length therefore returns the complement of what went in. The
+slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not,
+and no top chain inverts, since all hold 736 flops. Lockup latches add no
+inversion and no shift cycle. Synthesis keeps every register's polarity, so
+the stored bit is the register's value. To load the value *v* into the flop
+at position *i*, the bit that enters the chain *i* + 1 shift cycles before
+the end must be *v* for even *i* and the complement of *v* for odd *i*. For
+example, the last bit shifted in lands unchanged in the flop at position 0.
+
+Chain order
+~~~~~~~~~~~
 
 The full order is in ``doc/scan_chains.csv``, which
 ``scripts/scan_chain_table.py`` writes from the stitching records and the
 netlists (``make scan-chains``). It has one row for each flop, with its
 level, chain, position counted from the chain's scan input, instance name,
-clock, and the lockup latch in front of it, if any. Slice rows are numbered within
-the slice chain. Top rows are numbered within the whole top chain, so the
-first top row of a chain follows the last row of its slice chain.
+clock, and the lockup latch in front of it, if any. Slice rows are numbered
+within the slice chain. Top rows are numbered within the whole top chain,
+so the first top row of a chain follows the last row of its slice chain.
+Its header names the netlists it was written from, by checksum, and the
+commit whose sources built them.
 
-Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
-input but has only an inverted output, so every flop inverts the chain. A
-chain of odd length therefore returns the complement of what went in, and
-the chains of 631 and 735 flops invert while those of 630 and 734 do not.
-Synthesis keeps every register's polarity, so the stored bit is the
-register's value. To load the value *v* into the flop at position *i*, the
-bit that enters the chain *i* + 1 shift cycles before the end must be *v*
-for even *i* and the complement of *v* for odd *i*. For example, the last
-bit shifted in lands unchanged in the flop at position 0.
+The table at this commit was written from earlier netlists (slice
+884221aeb95f801a and top 3262e2f130480cb7, from the sources of commit
+82b08d5). Its slice rows have release-1's lengths, but its top rows hold
+4,972 flops in chains of 734 and 735, so they do not describe release-1's
+top netlist. The table has not yet been written again from release-1's
+build, and until it is, the order for release-1 is what ``make
+scan-chains`` writes from that build.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seventy-five flip-flops of the top are not scanned. The TAP and the BIST
-start and status logic on ``tck`` (67 flops) must keep working while the
-chains are loaded, and the two reset synchronizers (8 flops) reset
-asynchronously. The slice has no flop outside its chains.
+Seventy-five flip-flops of the top are not scanned, and the slice has none
+(7,570 of its 7,570 flops are in chains). They are the only flops of
+release-1's top netlist that are not ``SDFH`` cells: 61 ``DFFASRHQNx1``,
+which have an asynchronous reset, and 14 ``DFFHQNx1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 48
+
+   * - Flops
+     - Count
+     - Why they stay out
+   * - TAP, ``u_tap``: ``state`` (4), ``ir_shift`` (4), ``instruction``
+       (4), ``dr_shift`` (40), ``tdo`` and ``tdo_en``
+     - 54
+     - They run on ``tck``, which must keep working while the chains are
+       loaded, and reset asynchronously on ``trst_n``.
+   * - BIST start on ``tck``, ``u_mbist_ctrl``: ``start_toggle`` and
+       ``tap_ready`` (2)
+     - 3
+     - They run on ``tck`` and reset asynchronously on ``trst_n``, as the
+       TAP does.
+   * - BIST done synchronizer into ``tck``,
+       ``u_mbist_ctrl.u_done_sync``: ``stage1`` and ``stage2`` (5 each)
+     - 10
+     - They run on ``tck``.
+   * - First stages of the reset synchronizers, ``u_core_reset`` and
+       ``u_ring_reset``: ``meta_n`` and ``sync_n``
+     - 4
+     - They reset asynchronously from the port, which no scan flop of
+       the kit can.
+   * - Last stages of the reset synchronizers: ``hold1_n`` and ``hold2_n``
+     - 4
+     - In test mode the bypass takes each reset from its port, so nothing
+       reads them there.
+
+The core side of the BIST start synchronizer is on ``core_clk`` and is
+scanned like the rest of that domain.
 
 Lockup latches
---------------
+~~~~~~~~~~~~~~
 
-A negative-level latch (``DLLx1`` or a larger drive chosen by the layout)
-sits wherever a chain passes from one clock tree to another. It is
-transparent while its clock is low and adds no shift cycle and no inversion.
-The slice has one clock tree and no latch. The top has 49:
+A negative-level latch sits wherever a chain passes from one clock tree to
+another. It is transparent while its clock is low, so the bit launched at a
+rising edge passes it in the second half of the period and reaches the next
+tree with half a period of hold margin. The slice has one clock tree and no
+latch. The top has 49, all clocked by leaves of the top's ``core_clk`` tree
+(``DLLx1``, ``DLLx2`` or ``DLLx3``, as the layout sized them):
 
-===================== ============ =================================================
-Where                 Latches      Clock of the latch
-===================== ============ =================================================
-Slice to top          48           ``core_clk`` at the slice's clock pin, in front of
-                                   the first flop of every top run (``scan_lockup_K_0``)
-Core to ring          1            ``core_clk``, in chain 44 between positions 723 and
-                                   724 (``scan_lockup_44_93``)
-===================== ============ =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
 
-Chain 44 is the only chain that holds ``ring_clk`` flops. Its last ten flops
-(positions 724 to 733) are clocked by ``ring_clk``, so in ``shift`` both
-scanned clocks must come from one tester clock in phase.
+   * - Where
+     - Latches
+     - Name and place
+   * - Slice part to top run
+     - 48
+     - ``scan_lockup_K_0`` in chain *K*, in front of the first flop of the
+       top run. In chains 45 to 47 it is also where the chain passes from
+       ``core_clk`` to ``ring_clk``.
+   * - ``core_clk`` to ``ring_clk`` within a top run
+     - 1
+     - ``scan_lockup_44_101`` in chain 44, between positions 731 and 732
+       (top run positions 100 and 101)
 
 Scan ports and modes
 --------------------
@@ -95,45 +202,63 @@ Port             Dir Width  Use
 ``scan_out``     out 48     chain outputs, each behind a buffer of its own
 ================ === ====== =====================================================
 
-============ ============ ========= ======================================================
-Mode         test_mode    scan_en   Clocks
-============ ============ ========= ======================================================
-shift        1            1         ``core_clk`` and ``ring_clk`` at 100 MHz from one
-                                    tester clock, in phase
-capture      1            timed     functional periods, at speed, from the chip's clock
-                                    controller
-============ ============ ========= ======================================================
+========= =========== =========== ===================================================
+Mode      test_mode   scan_en     Clocks
+========= =========== =========== ===================================================
+func      0           0           functional periods
+mbist     0           0           functional periods, BIST engines running
+shift     1           1           ``core_clk`` and ``ring_clk`` at 100 MHz from one
+                                  tester clock, in phase
+capture   1           timed       functional periods, at speed, from the chip's clock
+                                  controller
+========= =========== =========== ===================================================
 
-In ``shift`` the scan ports are timed to half the shift period. ``scan_in``
-must not change before a rising edge and must be settled 5 ns after it,
-and ``scan_out`` is valid from 5 ns after the rising edge that shifted it
-until the next rising edge. The tester therefore drives in the
-first half of the period and strobes in the second. ``tck`` keeps its 50 MHz
-in every mode, and the TAP, which is outside the chains, keeps working while
-they are loaded.
+``tck`` keeps its 50 MHz in every mode, and the TAP, which is outside the
+chains, keeps working while they are loaded. In ``shift`` the scan ports are
+timed to half the shift period. ``scan_in`` must not change before a rising
+edge and must be settled 5 ns after it, and ``scan_out`` is valid from 5 ns
+after the rising edge that shifted it until the next rising edge. The
+tester therefore drives in the first half of the period and strobes in the
+second. These times count from the clock at the top's registers, which
+follows the ``core_clk`` pin by 252 to 438 ps from the fast to the slow
+corner (*Integration notes*, Latency at the clock pins). In ``capture``,
+``scan_en`` is an input with a budget of 100 ps after that reference.
+``core_rst_n`` and ``ring_rst_n`` are data in both test modes and must be
+held high through shift.
+
+Patterns and coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+No ATPG has been run, so there is no pattern set for the tester and no
+stuck-at or transition fault coverage figure. The chains have been shown
+only by shifting them in simulation (see *Simulations*). Capture is timed
+by sign-off in ``capture`` mode, but no capture cycle has been simulated.
 
 TAP
 ---
 
 The TAP has a 4-bit instruction register, captures 0101 in Capture-IR, and
-selects IDCODE in Test-Logic-Reset (after ``trst_n`` or five ``tms`` ones).
-Data registers are shifted least significant bit first. ``tdo`` and
-``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is 1 only
+selects IDCODE in Test-Logic-Reset, which ``trst_n`` or five ``tck`` cycles
+with ``tms`` high reach. Instructions and data registers are shifted least
+significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge,
+and ``tdo`` and ``tdo_en`` change on the falling edge. ``tdo_en`` is 1 only
 in Shift-IR and Shift-DR.
 
 ============== ====== ================ ===================================================
 Instruction    Code   Data register    Capture-DR and Update
 ============== ====== ================ ===================================================
 IDCODE         0001   32 bits          captures 0x1AED0001
-MBIST_RUN      0010   1 bit            Update-IR starts every BIST engine; captures 0
+MBIST_RUN      0010   1 bit            captures 0, and Update-IR starts every BIST engine
 MBIST_STATUS   0011   40 bits          captures the done and fail bits
-BYPASS         1111   1 bit            captures 0; every code not listed selects it too
+BYPASS         1111   1 bit            captures 0, and every code not listed selects it too
 ============== ====== ================ ===================================================
 
-The layout of MBIST_STATUS (done bits 4:0 for the top engine and slices 0 to
-3, then one fail bit per memory) and the memory order are in the interface
-document (*Aoede-DBE interface*, section "TAP registers"). The register is 40
-bits long with ``TAPS`` = 3.
+IDCODE 0x1AED0001 is version 1, part number 0xAED0 and manufacturer field
+0, with bit 0 set as IEEE 1149.1 requires. Shifted out, it reads 1, fifteen
+0s, then 1011 0111 0101 1000. The layout of MBIST_STATUS (done bits 4:0 for
+the top engine and slices 0 to 3, then one fail bit per memory) is in
+*Aoede-DBE interface*, section "TAP registers", and the memory of every bit
+is in the table below. The register is 40 bits long with ``TAPS`` = 3.
 
 Memory BIST
 -----------
@@ -141,48 +266,154 @@ Memory BIST
 Each slice has a march C- engine for its six memories and the top has one
 for its eleven. All engines start together and test their memories one
 after another at core speed, with all-zero and all-one words. A memory of
-*N* words takes 10 *N* cycles, so a slice needs 14,080 core cycles (12.5 us
-at 1.125 GHz) and the top's engine, which decides the run, 28,160 (25.0 us).
+*N* words takes 10 *N* cycles. A slice engine therefore needs 14,080 core
+cycles and the top's engine, which decides the run, 28,160 (25.0 us at
+1.125 GHz). A fail bit is set when any read of its memory differs from the
+expected word, and it reads as 1 only once its engine's done bit is set, so
+a memory that has not been tested never reads as failed.
 
-To run it:
+Procedure
+~~~~~~~~~
 
-1. Run ``core_clk`` at speed with ``test_mode`` and ``scan_en`` at 0, and
-   release ``core_rst_n`` and ``trst_n``. A start given while the core is
-   in reset is dropped.
-2. Shift 0010 (MBIST_RUN) into the instruction register. The run starts at
-   Update-IR.
-3. Load MBIST_STATUS and read it until the five done bits are set, or wait
-   at least 25 us and read it once.
-4. Expect every fail bit to be 0. A fail bit is read only once its engine's
-   done bit is set, so a memory that has not been tested never reads as
-   failed.
-5. Reload the window memories and both weight banks over the register ring
-   and reset the core before streaming, because the memories now hold test
-   data.
+``core_clk`` runs at speed with ``test_mode`` and ``scan_en`` at 0, and
+``core_rst_n`` and ``trst_n`` are released, since a start given while the
+core is in reset is dropped. TCK counts are rising edges of ``tck``, and
+TMS, TDI and TDO list the values at those edges in order.
 
-The specification (*Aoede-DBE specification*, section "TAP and memory
-BIST") gives what a second start or a reset does during a run.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 18 22
 
-============================== ========================= =================
-Case                           MBIST_STATUS (40 bits)    Set bits
-============================== ========================= =================
-After reset, before any run    0x0000000000              none
-Run passed                     0x000000001F              4:0
-Slice 2 FFT stage 2 failing    0x008000001F              4:0 and 31
-Weights B bank 1 failing       0x000000081F              4:0 and 11
-============================== ========================= =================
+   * - Step
+     - Action
+     - TAP states
+     - TCK
+     - TMS
+     - TDI and TDO
+   * - 1
+     - Reset the TAP
+     - any state to Test-Logic-Reset, by ``trst_n`` low with ``tms``
+       high, or by TMS 1 on five edges
+     - 0 or 5
+     - 1
+     -
+   * - 2
+     - Go to idle
+     - Test-Logic-Reset to Run-Test/Idle
+     - 1
+     - 0
+     -
+   * - 3
+     - Load MBIST_RUN
+     - Run-Test/Idle, Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR
+       (four shifts), Exit1-IR, Update-IR, Run-Test/Idle
+     - 10
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - TDI 0 1 0 0 and TDO 1 0 1 0 on edges 5 to 8
+   * - 4
+     - Wait
+     - Run-Test/Idle
+     - 1,260 or more
+     - 0
+     -
+   * - 5
+     - Load MBIST_STATUS
+     - as in step 3
+     - 10
+     - as in step 3
+     - TDI 1 1 0 0 and TDO 1 0 1 0 on edges 5 to 8
+   * - 6
+     - Read MBIST_STATUS
+     - Run-Test/Idle, Select-DR-Scan, Capture-DR, Shift-DR (40 shifts),
+       Exit1-DR, Update-DR, Run-Test/Idle
+     - 45
+     - 1 0 0, 0 on 39 edges, 1, 1 0
+     - TDO bits 0 to 39 on edges 4 to 43, TDI free
+
+The run starts at the 10th edge of step 3, the rising edge that leaves
+Update-IR. Capture-DR takes the status at the 3rd edge of step 6. From step
+2 to the end the procedure takes 1,326 TCK cycles, 26.5 us at 50 MHz. To
+poll instead of waiting, repeat step 6 until bits 4:0 read 11111. Then, for
+a pass, every fail bit must be 0. Afterwards the host reloads the window
+memories and both weight banks over the register ring and resets the core
+before streaming, because the memories hold test data. The specification
+(*Aoede-DBE specification*, section "TAP and memory BIST") gives what a
+second start or a reset does during a run.
+
+The wait follows from the RTL. The start toggle crosses into ``core_clk``
+through two synchronizer stages and two more registers, and the top engine
+begins its first access within five core cycles of the edge that leaves
+Update-IR. It issues 28,160 accesses without a gap and sets its done bit
+two cycles after the last one, at most 28,167 core cycles after that edge.
+The done bit then takes two ``tck`` edges through its synchronizer, so
+Capture-DR must come at least 28,170 core cycles and three TCK cycles after
+the start. At 1.125 GHz and 50 MHz the 1,260 TCK cycles of step 4 cover
+this with about 20 TCK cycles to spare, and at another core frequency the
+wait is still 28,170 core cycles and three TCK cycles. The slices finish
+first, 14,088 core cycles after the start, after which the status reads
+0x000000001E.
+
+Expected status
+~~~~~~~~~~~~~~~
+
+A run that passes reads 0x000000001F, which leaves ``tdo`` as five 1s and
+then 35 0s. Before any run after a reset it reads 0x0000000000. When one
+memory alone fails, its bit below is set as well, and bit *b* is the
+(*b* + 1)th bit out of ``tdo`` in step 6. The last column gives the value
+read, written with bit 39 first. Every instance path continues with
+``.u_sram.g_SIZE.u_macro``, where ``SIZE`` is the memory's size.
+
+=== ================================= ======= =========================================== ============
+Bit Memory                            Size    Instance                                    MBIST_STATUS
+=== ================================= ======= =========================================== ============
+5   Window tap 0                      256x64  ``u_datapath.u_window.g_tap[0]``            0x000000003F
+6   Window tap 1                      256x64  ``u_datapath.u_window.g_tap[1]``            0x000000005F
+7   Window tap 2                      256x64  ``u_datapath.u_window.g_tap[2]``            0x000000009F
+8   Weights A, bank 0                 256x128 ``u_datapath.u_combiner_a.g_bank[0]``       0x000000011F
+9   Weights A, bank 1                 256x128 ``u_datapath.u_combiner_a.g_bank[1]``       0x000000021F
+10  Weights B, bank 0                 256x128 ``u_datapath.u_combiner_b.g_bank[0]``       0x000000041F
+11  Weights B, bank 1                 256x128 ``u_datapath.u_combiner_b.g_bank[1]``       0x000000081F
+12  Accumulations USB, first channel  256x128 ``u_datapath.u_accumulator_usb.g_macro[0]`` 0x000000101F
+13  Accumulations USB, second channel 256x128 ``u_datapath.u_accumulator_usb.g_macro[1]`` 0x000000201F
+14  Accumulations LSB, first channel  256x128 ``u_datapath.u_accumulator_lsb.g_macro[0]`` 0x000000401F
+15  Accumulations LSB, second channel 256x128 ``u_datapath.u_accumulator_lsb.g_macro[1]`` 0x000000801F
+16  Slice 0 tap delay 0               256x64  ``u_slice0.u_pfb.g_delay[0]``               0x000001001F
+17  Slice 0 tap delay 1               256x64  ``u_slice0.u_pfb.g_delay[1]``               0x000002001F
+18  Slice 0 FFT stage 1               256x32  ``u_slice0.u_fft.u_stage1``                 0x000004001F
+19  Slice 0 FFT stage 2               128x64  ``u_slice0.u_fft.u_stage2``                 0x000008001F
+20  Slice 0 reorder bank 0            256x32  ``u_slice0.u_reorder.g_bank[0]``            0x000010001F
+21  Slice 0 reorder bank 1            256x32  ``u_slice0.u_reorder.g_bank[1]``            0x000020001F
+22  Slice 1 tap delay 0               256x64  ``u_slice1.u_pfb.g_delay[0]``               0x000040001F
+23  Slice 1 tap delay 1               256x64  ``u_slice1.u_pfb.g_delay[1]``               0x000080001F
+24  Slice 1 FFT stage 1               256x32  ``u_slice1.u_fft.u_stage1``                 0x000100001F
+25  Slice 1 FFT stage 2               128x64  ``u_slice1.u_fft.u_stage2``                 0x000200001F
+26  Slice 1 reorder bank 0            256x32  ``u_slice1.u_reorder.g_bank[0]``            0x000400001F
+27  Slice 1 reorder bank 1            256x32  ``u_slice1.u_reorder.g_bank[1]``            0x000800001F
+28  Slice 2 tap delay 0               256x64  ``u_slice2.u_pfb.g_delay[0]``               0x001000001F
+29  Slice 2 tap delay 1               256x64  ``u_slice2.u_pfb.g_delay[1]``               0x002000001F
+30  Slice 2 FFT stage 1               256x32  ``u_slice2.u_fft.u_stage1``                 0x004000001F
+31  Slice 2 FFT stage 2               128x64  ``u_slice2.u_fft.u_stage2``                 0x008000001F
+32  Slice 2 reorder bank 0            256x32  ``u_slice2.u_reorder.g_bank[0]``            0x010000001F
+33  Slice 2 reorder bank 1            256x32  ``u_slice2.u_reorder.g_bank[1]``            0x020000001F
+34  Slice 3 tap delay 0               256x64  ``u_slice3.u_pfb.g_delay[0]``               0x040000001F
+35  Slice 3 tap delay 1               256x64  ``u_slice3.u_pfb.g_delay[1]``               0x080000001F
+36  Slice 3 FFT stage 1               256x32  ``u_slice3.u_fft.u_stage1``                 0x100000001F
+37  Slice 3 FFT stage 2               128x64  ``u_slice3.u_fft.u_stage2``                 0x200000001F
+38  Slice 3 reorder bank 0            256x32  ``u_slice3.u_reorder.g_bank[0]``            0x400000001F
+39  Slice 3 reorder bank 1            256x32  ``u_slice3.u_reorder.g_bank[1]``            0x800000001F
+=== ================================= ======= =========================================== ============
 
 Simulations
 -----------
 
-Three simulations are run on the layout netlists, with the kit's cell
+Three kinds of simulation run on the layout netlists, with the kit's cell
 models (without their timing), the project's memory models, and every
 register and memory starting unknown. The kit has models of its RVT cells
 only, so the LVT and SLVT cells, which have the same function, are
 simulated on them. They cover what sign-off does not: the chains are traced
 by shifting, the BIST is run through the TAP, and the control outputs are
-checked for unknowns after reset. Each reports the
-netlist it read, with its checksum and the commit whose sources built it.
+checked for unknowns after reset. Each reports the netlist it read, with
+its checksum and the commit whose sources built it.
 
 ================================ ===============================================================
 Command                          What it does
@@ -193,10 +424,8 @@ Command                          What it does
                                  return its own input after exactly its recorded length with
                                  the polarity of its flop count, and every flop must then hold
                                  the bit that the recorded order puts there.
-``make mbist-sim``               Runs the procedure above on the top at 888.9 ps and 50 MHz
-                                 ``tck``: once without a fault, once with a stuck bit in
-                                 slice 2's FFT stage 2 and once in weights B bank 1, the faults
-                                 set through the memory models' fault package.
+``make mbist-sim``               Runs the procedure above through the TAP of the top's
+                                 netlist (see *Memory BIST runs* below).
 ``make four-state LEVEL=L``      Holds every reset for 100 ns, then streams known samples for
                                  one spectrum more than reach the output, and checks that no
                                  control output is unknown after the reset (``sb_valid``,
@@ -220,47 +449,91 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-All runs below read the final netlists of both levels, which the flow
-built from commit 33d78a2 in a build folder of its own: the slice's
-``final.v`` (sha256 884221aeb95f801a) and the top's ``final.v`` (sha256
-3262e2f130480cb7). Commit 82b08d5 changed only the testbench, so the
-scripts report these netlists as built from its sources, and
-``doc/scan_chains.csv`` was written from the same pair. Commit 5d932e0
-changed the datapath, so the netlists of later commits have not been run
-yet.
+In release-1 ``make signoff`` ran the scan, BIST and four-state simulations
+on the final netlists of both levels, and every one passed.
 
 =============================== ========================================================
 Run                             Result
 =============================== ========================================================
-scan-sim, slice                 pass: 12 chains, lengths 630 and 631 as recorded, no
-                                flop out of order, 2,039 shift cycles
-scan-sim, top                   pass: 48 chains, lengths 734 and 735 as recorded, no
-                                flop out of order, 2,351 shift cycles, and 49 lockup
-                                latches found by name in the netlist where the records
-                                need them
-mbist-sim, no fault             pass: IDCODE 0x1AED0001 after reset and after loading it,
-                                IR capture 0101, status 0x0000000000 before the run and
-                                0x000000001F after, done bits all set when read 26.3 us
-                                after the start (reads about every 3 us)
-mbist-sim, slice fault          pass: status 0x008000001F, slice 2 FFT stage 2 alone
-                                failing (address 77, bit 5 stuck at 1)
-mbist-sim, top fault            pass: status 0x000000081F, weights B bank 1 alone failing
-                                (address 200, bit 100 stuck at 0)
-four-state, slice               pass: 3,022 cycles, all three outputs known after the
-                                second rising edge in reset, ``chan_first`` seen
-four-state, top                 pass: 8,151 cycles, the core outputs known after the
-                                third rising edge in reset, ``ring_out_valid`` after the
-                                third ``ring_clk`` edge and ``tdo_en`` at once,
-                                ``sb_valid`` first set 6.9 us into the run, one ring
-                                response of 8 bytes
-dft-self-test                   pass: the three faulty chains failed and no other, the
-                                faulty BIST run failed, and without a reset the slice's
-                                outputs stayed unknown for 1.4 us (``bist_done``
-                                throughout)
+scan-sim, slice                 pass in 4 s: 12 chains, 631 flops in chains 0 to 9
+                                (inverting) and 630 in chains 10 and 11, as recorded,
+                                no flop out of order, 2,039 shift cycles
+scan-sim, top                   pass in 15 s: 48 chains of 736, none inverting, as
+                                recorded, no flop out of order, 2,352 shift cycles, and
+                                49 lockup latches found by name where the records need
+                                them (two in chain 44)
+four-state, slice               pass in 2 s: 3,022 core cycles, ``chan_valid``,
+                                ``chan_first`` and ``bist_done`` known from 1.8 ns
+four-state, top                 pass in 7 s: 8,151 core cycles, ``tdo_en`` known from
+                                0.9 ns, ``sb_valid``, ``flag_frame_out`` and
+                                ``flag_noise_out`` from 2.7 ns, ``ring_out_valid``
+                                from 13.3 ns, one ring response of 8 bytes
+dft-self-test                   not run in release-1. Its last run read the netlists
+                                built from commit 33d78a2 and passed: the three faulty
+                                chains failed and no other, the faulty BIST run failed,
+                                and without a reset the slice's outputs stayed unknown
 =============================== ========================================================
 
-Each run took under a minute. The reports are in ``dft/`` under the build
-folder.
+The reports are in ``dft/`` under the build folder.
+
+Memory BIST runs
+~~~~~~~~~~~~~~~~
+
+``make mbist-sim`` runs the procedure on the top's netlist, with the
+slice's netlist inside, at a ``core_clk`` period of 888.88 ps and TCK at
+50 MHz. Each run reads IDCODE after reset, the instruction register's
+capture and IDCODE again, and MBIST_STATUS before the start, then starts
+the BIST and reads MBIST_STATUS after every 100 TCK cycles in
+Run-Test/Idle, about every 2.9 us. Faults are stuck bits on the read side
+of the memory models, planted through their fault package. There are nine
+runs, at most four at a time:
+
+* ``none`` has no fault and must end with every done bit set and no fail
+  bit (0x000000001F).
+* ``slice`` and ``top`` each hold one stuck bit, bit 5 of word 77 of slice
+  2's FFT stage 2 stuck at 1 and bit 100 of word 200 of weights B bank 1
+  stuck at 0.
+* ``set1`` to ``set6`` each plant one stuck bit in every memory of a set.
+  Set run *k* takes the memories whose position in MBIST_STATUS, counted
+  from 1, has bit *k* set, so each of the 35 memories is faulty in one to
+  five set runs and clean in the others, and no two memories fail in the
+  same runs. Each fault sits at the first word, the middle word (half the
+  depth) or the last word, stuck at 0 or at 1, and every memory size meets
+  all six combinations. Only bits that the BIST compares are used (bits
+  35:0 of FFT stage 2).
+
+A run passes when MBIST_STATUS reads exactly the five done bits and the
+fail bits of its set. The script checks its own plan before it simulates
+(every memory faulty in one set run and clean in another, no two alike,
+every position and polarity present), and the report lists each run's
+faults with the expected and read status.
+
+====== ======== =============== ==============
+Run    Memories Expected        Read
+====== ======== =============== ==============
+none   0        0x000000001F    0x000000001F
+slice  1        0x008000001F    0x008000001F
+top    1        0x000000081F    0x000000081F
+set1   18       0xAAAAAAAABF    0xAAAAAAAABF
+set2   18       0xCCCCCCCCDF    0xCCCCCCCCDF
+set3   16       0x0F0F0F0F1F    0x0F0F0F0F1F
+set4   16       0x0FF00FF01F    0x0FF00FF01F
+set5   16       0x0FFFF0001F    0x0FFFF0001F
+set6   4        0xF00000001F    0xF00000001F
+====== ======== =============== ==============
+
+These figures are from the script run by hand on release-1's final
+netlists, all nine passing in 43 s. Over the set runs, stuck-at-0 falls on
+the first, middle and last word 17, 15 and 15 times and stuck-at-1 15, 13
+and 13 times. In release-1's own three runs the slices' done bits were
+first set at the read 14.7 us after the start, and the top's at the read
+26.3 us after it, not yet at 23.4 us.
+
+The self-test judges the ``slice`` run as if it had no fault and ``set1``
+as if window tap 1 were also faulty, and passes only when both fail on
+exactly that bit. The faults are single stuck bits in one word. Coupling,
+address-decoder and write-side faults are not tried, and no fault is put in
+bits that the BIST does not compare.
 
 What these runs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,10 +541,8 @@ What these runs do not show
 The simulations have no delays, so they show the chains' connection, order
 and polarity but not shift timing. Hold through the lockup latches and
 across the slice boundary is left to sign-off's ``shift`` mode, and so is
-the speed of the BIST paths in ``mbist``. No capture cycle was simulated and
-no ATPG pattern was generated or run, so stuck-at coverage is unknown. The
-BIST runs inject one stuck bit in one memory at a time, in two of the 35
-memories, and no coupling or address fault.
+the speed of the BIST paths in ``mbist``. No capture cycle was simulated
+and no ATPG pattern was generated or run.
 
 Testbench checks
 ----------------
