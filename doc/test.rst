@@ -110,13 +110,9 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-The table at this commit was written from earlier netlists (slice
-884221aeb95f801a and top 3262e2f130480cb7, from the sources of commit
-82b08d5). Its slice rows have release-1's lengths, but its top rows hold
-4,972 flops in chains of 734 and 735, so they do not describe release-1's
-top netlist. The table has not yet been written again from release-1's
-build, and until it is, the order for release-1 is what ``make
-scan-chains`` writes from that build.
+The table was written from the final netlists of the release run started
+at commit b52db4a (slice 8957745fbca2f5b4, top 36c8eb19c9a858a6): 12,618
+flops and 49 lockup latches, with 48 top chains of 736.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
