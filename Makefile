@@ -178,21 +178,63 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
-# Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner,
-# netlist, extracted SPEF and the constraints
+# Hand-off views of both levels for chip integration: GDS (the top's with the
+# slice merged in), abstract LEF, DEF, netlist, Liberty at each corner, SPEF,
+# the constraints of every mode and the top's bump pins. The kit's extraction
+# rules have one corner, so each level gets one SPEF (LEVEL_nominal.spef) that
+# serves every timing corner. Each mode's SDC is written out by OpenROAD from
+# the level's constraints on the routed layout, with the port budgets'
+# reference registers in place of the sign-off helper. Every view is read
+# back once and the target fails if a read fails. The extraction is made by
+# a second make, since FLAT_DIR is set further down and the top's final DEF
+# may not exist yet when this file is read.
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_MODES := func mbist shift capture
 
-handoff: dbe_slice-finish dbe_top-finish $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds && \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v && \
-	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF_DIR)/$$level.lef && \
-	  for corner in $(VIEW_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF_DIR)/ || exit 1; done && \
-	  cp $(FLAT_DIR)/$$level/layout.spef $(HANDOFF_DIR)/$$level.spef && \
-	  cp constraints/$$level.sdc $(HANDOFF_DIR)/ || exit 1; \
+# $(1) hand-off folder
+handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR) --out $(1) \
+	--levels '$(LEVELS)' --modes '$(HANDOFF_MODES)' --threads $(NUM_CORES) --openroad $(OPENROAD) --sta $(STA) \
+	--kit-lefs '$(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
+	$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)='$(strip $(call cell_libs,$(FLAT_LIB_$(corner)),$(LAYOUT_VT)))') \
+	$(foreach level,$(LEVELS),--sdc $(level)=$(SDC_$(level)) \
+		--macro-lefs $(level)='$(foreach macro,$(MACROS_$(level)),$(LEF_DIR)/$(macro).lef)' \
+		--macro-libs $(level)='$(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib)' \
+		$(if $(BLOCKS_$(level)),--blocks $(level)='$(BLOCKS_$(level))')) \
+	--bumps dbe_top=M9 --physical-cells '$(FLAT_PHYSICAL)'
+
+handoff: dbe_slice-finish dbe_top-finish
+	@$(sub_make) $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
+	@$(call handoff_views,$(HANDOFF_DIR))
+	@ls -l $(HANDOFF_DIR)
+
+# The read-back on bad copies of the slice's views, which it must fail: an
+# SDC with a port that the netlist lacks, one that sources a file, one that
+# names a machine path, and a truncated Liberty file. The other views of the
+# slice must still be read. It reads what make handoff left in HANDOFF_DIR.
+.PHONY: handoff-self-test
+HANDOFF_SELF_TEST ?= $(BUILD)/handoff-self-test
+HANDOFF_SLICE_VIEWS := dbe_slice.v dbe_slice_nominal.spef $(foreach corner,$(VIEW_CORNERS),dbe_slice_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),dbe_slice_$(mode).sdc)
+
+handoff-self-test:
+	@for view in $(HANDOFF_SLICE_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff-self-test: no $$view in $(HANDOFF_DIR), make handoff first"; exit 1; }; \
 	done
-	@ls $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_SELF_TEST) && mkdir -p $(HANDOFF_SELF_TEST)
+	@for view in $(HANDOFF_SLICE_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_SELF_TEST)/$$view; done
+	@cd $(HANDOFF_SELF_TEST) && rm dbe_slice_func.sdc dbe_slice_shift.sdc dbe_slice_capture.sdc dbe_slice_slow.lib
+	@{ cat $(HANDOFF_DIR)/dbe_slice_func.sdc; echo 'set_input_delay 100 -clock core_clk [get_ports samp_valid]'; } > $(HANDOFF_SELF_TEST)/dbe_slice_func.sdc
+	@{ echo 'source sdc.tcl'; cat $(HANDOFF_DIR)/dbe_slice_shift.sdc; } > $(HANDOFF_SELF_TEST)/dbe_slice_shift.sdc
+	@{ cat $(HANDOFF_DIR)/dbe_slice_capture.sdc; echo '# layout of $(abspath $(HANDOFF_DIR))/dbe_slice.def'; } > $(HANDOFF_SELF_TEST)/dbe_slice_capture.sdc
+	@head -c 100000 $(HANDOFF_DIR)/dbe_slice_slow.lib > $(HANDOFF_SELF_TEST)/dbe_slice_slow.lib
+	@if $(call handoff_views,$(HANDOFF_SELF_TEST)) --read-only --only-levels dbe_slice --kinds liberty,timing \
+		> $(HANDOFF_SELF_TEST)/read.log 2>&1; then echo "handoff: passed bad views"; exit 1; fi
+	@for reason in 'FAIL dbe_slice_func.sdc (OpenSTA): .*samp_valid.* not found' 'FAIL dbe_slice_shift.sdc (OpenSTA): line 1 holds .source.' \
+		'FAIL dbe_slice_capture.sdc (OpenSTA): line [0-9]* holds an absolute path' \
+		'FAIL dbe_slice_slow.lib (OpenSTA): Error: .*dbe_slice_slow.lib line [0-9]*,' 'read dbe_slice_mbist.sdc' 'read dbe_slice_typical.lib' \
+		'read dbe_slice_nominal.spef' 'handoff: FAIL, 5 of 9 views read'; do \
+	  grep -q "^$$reason" $(HANDOFF_SELF_TEST)/read.log || { echo "handoff: no line '$$reason'"; cat $(HANDOFF_SELF_TEST)/read.log; exit 1; }; \
+	done; echo "handoff: each bad view failed for its own reason"
 
 # The documents' pictures of both finished levels, drawn from their merged
 # GDS, small; they draw what the build holds
@@ -358,6 +400,8 @@ scan_sim_args = --level $(1) --netlist $(call test_netlist,$(1)) --record $(BUIL
 scan-sim:
 	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,$(test_level)) --work $(BUILD)/dft/scan-$(LEVEL)
 
+# Four runs at a time, one simulator thread each
+mbist-sim: SIM_THREADS = 1
 mbist-sim:
 	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/mbist
 
