@@ -237,9 +237,10 @@ The committed constraints set the mode from ``SIGNOFF_MODE`` and compute
 the references with a procedure of the sign-off command when they are read.
 The chip should instead read the stand-alone constraints of the hand-off,
 which have the references written in. A flat reading of the block must take
-its reference among the top's own port registers, as those files do. A
-reference taken among all ``core_clk`` registers lands in a slice, 59 ps
-later, and moves every ``core_clk`` budget by as much (see *Open items*).
+its reference among the top's own registers, as those files and the
+project's flat timing do. A reference taken among all ``core_clk``
+registers, slices included, lands in a slice 59 ps later and moves every
+``core_clk`` budget by as much (``runs/flat-timing-2.rst``).
 
 Resets
 ------
@@ -430,19 +431,9 @@ the commit at which it was written.
 Open items
 ----------
 
-* ``make handoff`` has not been run on release-1's layouts, so no view of
-  the list above has yet been built or read back from them. The Liberty
-  views that release-1 used were written by the levels' finish stages.
-* In release-1, flat timing across the hierarchy failed on one path in
-  ``func``, ``mbist`` and ``capture`` at the slow corner, ``flag_noise_in``
-  into ``u_datapath.u_frame_ctrl.noise_q`` at -20.75 ps. The flat script
-  took the budgets' reference among all ``core_clk`` registers, which put
-  it in a slice 59 ps after the top's port registers that sign-off uses.
-  Every path across the slice boundary passed flat, and sign-off passed the
-  port. The script now takes its reference among the top's own registers
-  (commit b52db4a, whose message reports ``func`` at the slow corner
-  passing on release-1's layouts), but the whole check, in every mode at
-  both corners, has not been run again.
+* The hand-off views have been built and read back from release-1's
+  layouts (25 of 25 views read, by the script of ``make handoff``), but
+  not yet from a release build by ``make handoff`` itself.
 * The abstract obstructs every layer, Pad included, over the whole outline
   and so also over the keep-out and the bump sites. A chip flow that checks
   its PLL or bumps against the abstract will see them overlap the block,
