@@ -10,7 +10,11 @@ is specified in *Aoede-DBE interface*, the floorplan is derived in
 
 Every figure on this page comes from run release-1, the signed-off build of
 commit 1f6ee28 (sign-off reports, flat clock report, final DEF and abstract
-LEF of both levels), unless a table names another source.
+LEF of both levels), unless a table names another source. The release run
+release-3 of commit 843e849 rebuilt both levels from an empty build folder
+with the same final netlists (sha256 8957745fbca2f5b4 for the slice and
+36c8eb19c9a858a6 for the top), and its sign-off under the release bars
+found the same figures as those that release-1 recorded.
 
 Outline and pins
 ----------------
@@ -431,9 +435,10 @@ the commit at which it was written.
 Open items
 ----------
 
-* The hand-off views have been built and read back from release-1's
-  layouts (25 of 25 views read, by the script of ``make handoff``), but
-  not yet from a release build by ``make handoff`` itself.
+* ``make handoff`` built the views from release-3's signed-off databases
+  and read 25 of 25 back. The SDC files were read against the netlist with
+  the slow Liberty views only, and the Liberty views were read by OpenSTA
+  but not compared against sign-off's own timing of the block.
 * The abstract obstructs every layer, Pad included, over the whole outline
   and so also over the keep-out and the bump sites. A chip flow that checks
   its PLL or bumps against the abstract will see them overlap the block,

@@ -9,9 +9,11 @@ fail bit per memory. No ATPG pattern set exists for the design, so there is
 no fault coverage figure (see *Patterns and coverage* below).
 
 The chain figures, cell counts and simulation results on this page come
-from run release-1, whose netlists the flow built from commit 1f6ee28 (the
-slice's ``final.v`` with sha256 8957745fbca2f5b4 and the top's with
-36c8eb19c9a858a6), unless a table names another source.
+from the release run release-3, whose netlists the flow built from commit
+843e849 in an empty build folder (the slice's ``final.v`` with sha256
+8957745fbca2f5b4 and the top's with 36c8eb19c9a858a6, the same netlists as
+those of the earlier runs release-1 and release-2), unless a table names
+another source.
 
 Scan chains
 -----------
@@ -119,7 +121,7 @@ Flops outside the chains
 
 Seventy-five flip-flops of the top are not scanned, and the slice has none
 (7,570 of its 7,570 flops are in chains). They are the only flops of
-release-1's top netlist that are not ``SDFH`` cells: 61 ``DFFASRHQNx1``,
+the top netlist that are not ``SDFH`` cells: 61 ``DFFASRHQNx1``,
 which have an asynchronous reset, and 14 ``DFFHQNx1``.
 
 .. list-table::
@@ -445,29 +447,34 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-In release-1 ``make signoff`` ran the scan, BIST and four-state simulations
-on the final netlists of both levels, and every one passed.
+In release-3 ``make signoff`` ran the scan, BIST and four-state simulations
+on the final netlists of both levels, and every one passed. ``make
+dft-self-test`` ran on the same netlists after it.
 
 =============================== ========================================================
 Run                             Result
 =============================== ========================================================
-scan-sim, slice                 pass in 4 s: 12 chains, 631 flops in chains 0 to 9
+scan-sim, slice                 pass in 3 s: 12 chains, 631 flops in chains 0 to 9
                                 (inverting) and 630 in chains 10 and 11, as recorded,
                                 no flop out of order, 2,039 shift cycles
-scan-sim, top                   pass in 15 s: 48 chains of 736, none inverting, as
+scan-sim, top                   pass in 14 s: 48 chains of 736, none inverting, as
                                 recorded, no flop out of order, 2,352 shift cycles, and
                                 49 lockup latches found by name where the records need
                                 them (two in chain 44)
 four-state, slice               pass in 2 s: 3,022 core cycles, ``chan_valid``,
                                 ``chan_first`` and ``bist_done`` known from 1.8 ns
-four-state, top                 pass in 7 s: 8,151 core cycles, ``tdo_en`` known from
+four-state, top                 pass in 6 s: 8,151 core cycles, ``tdo_en`` known from
                                 0.9 ns, ``sb_valid``, ``flag_frame_out`` and
                                 ``flag_noise_out`` from 2.7 ns, ``ring_out_valid``
                                 from 13.3 ns, one ring response of 8 bytes
-dft-self-test                   not run in release-1. Its last run read the netlists
-                                built from commit 33d78a2 and passed: the three faulty
-                                chains failed and no other, the faulty BIST run failed,
-                                and without a reset the slice's outputs stayed unknown
+dft-self-test                   pass: in the slice's netlist a broken chain (1), two
+                                flops swapped (chain 6) and an extra inversion (chain
+                                10) were caught and no other chain failed; the ``slice``
+                                BIST run judged as fault-free and ``set1`` judged
+                                against one memory more both failed on exactly that
+                                bit; without a reset ``chan_valid`` and ``chan_first``
+                                stayed unknown for about 1,470 cycles and ``bist_done``
+                                throughout
 =============================== ========================================================
 
 The reports are in ``dft/`` under the build folder.
@@ -518,8 +525,8 @@ set5   16       0x0FFFF0001F    0x0FFFF0001F
 set6   4        0xF00000001F    0xF00000001F
 ====== ======== =============== ==============
 
-These figures are from the script run by hand on release-1's final
-netlists, all nine passing in 43 s. Over the set runs, stuck-at-0 falls on
+These figures are from release-3, where ``make signoff`` ran all nine on
+the final netlists and all passed in 41 s. Over the set runs, stuck-at-0 falls on
 the first, middle and last word 17, 15 and 15 times and stuck-at-1 15, 13
 and 13 times. In release-1's own three runs the slices' done bits were
 first set at the read 14.7 us after the start, and the top's at the read

@@ -27,3 +27,5 @@ top-route-13,dbe_top,route and eco,0.00,0.00,7.90,0,0,81028,top-route-13.rst
 top-route-14,dbe_top,eco,0.00,0.00,6.57,0,0,81048,top-route-14.rst
 release-1,dbe_top,make signoff (both levels),0.00,0.00,4.61,0,0,81048,release-1.rst
 flat-timing-2,dbe_top,flat timing on release-1 layouts (4 of 8 modes and corners),0.00,0.00,7.43,,,,flat-timing-2.rst
+release-2,dbe_top,make signoff from empty (both levels),0.00,0.00,4.61,,,,release-2.rst
+release-3,dbe_top,make signoff --release from empty (both levels),0.00,0.00,4.61,,0,81048,release-3.rst
