@@ -112,9 +112,10 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-The table was written from the final netlists of the release run started
-at commit b52db4a (slice 8957745fbca2f5b4, top 36c8eb19c9a858a6): 12,618
-flops and 49 lockup latches, with 48 top chains of 736.
+The table was written from the final netlists of the release run
+release-3 of commit 843e849 (slice 8957745fbca2f5b4, top
+36c8eb19c9a858a6): 12,618 flops and 49 lockup latches, with 48 top chains
+of 736.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
