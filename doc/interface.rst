@@ -117,13 +117,28 @@ successful read and the request's data otherwise.
 Status Name    Given when
 ====== ======= ===================================================
 0      OK      the access was performed
-1      BUSY    another request is in progress, a standby weight write
-               while a swap is pending, or a memory access during BIST
+1      BUSY    another request is in progress (also one taken before
+               a ring reset whose handshake has not ended), a standby
+               weight write while a swap is pending, or a memory access
+               during BIST
 2      ERROR   the core is in reset, the address is not mapped, a write
                to a read-only location, or an unknown command
 3      REFUSED a committing write without every other word of the
                memory word written since the last commit
 ====== ======= ===================================================
+
+Ring reset with a request in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``ring_rst_n`` the host gets no response to a request that the node
+had taken before the reset, but that request is performed exactly once (a
+write takes place). Until the core has finished it, every request for the
+node is answered BUSY. This lasts as long as ``core_clk`` is stopped and
+at most 20 ``ring_clk`` cycles after it runs again. Every response the host
+receives answers the request whose address and command it carries. The
+specification gives the outcome for each point of the handshake at which
+``core_clk`` may stop (*Aoede-DBE specification*, section "Register ring
+node").
 
 Address map
 -----------

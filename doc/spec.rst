@@ -75,10 +75,12 @@ A reset of one domain leaves the others running and correct.
 ``ring_rst_n`` alone
   The node drops any message it is receiving, sending or holding, and
   after its reset ends it waits for an idle input cycle before taking a
-  message. A request already passed to the core completes there (a write
-  is performed), but no response is sent. The node takes no new request
-  to the core until the core has dropped its acknowledge of the old one.
-  Core logic is not disturbed.
+  message. A request that the node had taken before the reset is still
+  performed in the core exactly once (a write takes place), but no
+  response is sent for it. Until its handshake has ended the node answers
+  every new request BUSY, so a response always belongs to the request it
+  answers, in any order of a ring reset, a new request and a stop of
+  ``core_clk`` (see "Register ring node"). Core logic is not disturbed.
 
 ``trst_n`` alone
   The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run
@@ -432,6 +434,47 @@ whose handshake it overlaps is answered ERROR, or OK with the data read
 before the reset. A request answered BUSY or ERROR changes
 nothing, the staging register included, so the host can simply repeat it.
 A REFUSED commit clears the staging flags, as every commit attempt does.
+
+A ring reset does not end a handshake that is open, that is from the
+take of a request until the core has answered it and dropped its
+acknowledge again. The node keeps its request up through the reset, so
+the core performs the request once and drops its acknowledge, and only
+then does the node take the next request. The answer is not sent, because
+the host that reset the ring no longer waits for it. The core may not run
+while this happens: the chip stops ``core_clk`` while its PLL relocks,
+and a core whose clock is stopped cannot see a request fall and rise
+again. Pairing the answer with the request through the handshake's own
+levels is therefore the only rule that holds with the clock stopped. Only
+a core reset ends an open handshake early, with the outcome given above.
+
+The outcome for each point of the handshake at which ``core_clk`` stops
+before a ring reset and a new request (a read of another address) is
+given below. The node takes the new request once the old handshake has
+ended. While ``core_clk`` stays stopped an open handshake cannot end, so
+a new request is refused for as long as the clock is stopped, and for at
+most 20 ``ring_clk`` cycles (100 ns) after it runs again.
+
+============================= ================= ============================
+``core_clk`` stops            Old request       New request
+============================= ================= ============================
+before the core has seen it   performed after   BUSY until the old handshake
+                              the clock returns has ended, then its own answer
+while the core executes it    completed after   BUSY, then its own answer
+                              the clock returns
+while the acknowledge is high performed         BUSY, then its own answer
+after the acknowledge fell,   performed         taken, answered with its own
+before the response left                        answer once the clock returns
+============================= ================= ============================
+
+A ring reset with no handshake open, or during the sending of a response,
+leaves the node idle, and the next request is taken at once.
+
+Revision 1.0 of the node ended the handshake at a ring reset. If the core
+was executing the old request with its clock stopped, it later answered
+that request under the new one's handshake, and the host received the old
+request's answer for its new request. The integration notes of revision
+1.0 therefore asked the chip to keep ``core_clk`` running whenever
+``ring_rst_n`` may be asserted with a request in flight.
 
 TAP and memory BIST
 -------------------
