@@ -14,7 +14,7 @@ include tests/align/align.mk
 
 LEVELS := dbe_slice dbe_top
 
-.PHONY: FORCE help ci-flow test signoff readme-picture handoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
+.PHONY: FORCE help ci-flow test signoff readme-picture handoff eco-source $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-eco LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
@@ -68,6 +68,10 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# Synthesis of one level; a level's top module is its own name unless
+# TOP_LEVEL names another
+top_of = $(or $(TOP_$(1)),$(1))
+
 # Synthesis of one level
 # $(1) level
 define synth_rules
@@ -77,7 +81,7 @@ $(BUILD)/$(1)/synth.inputs: FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "$(1): synthesis"
-	@$$(call synth_run,$(1),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES_$(1)),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
+	@$$(call synth_run,$$(call top_of,$(1)),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES_$(1)),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
 		|| { rm -f $$@; tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth/results.txt
 
@@ -177,6 +181,38 @@ $(1)-checks: $(BUILD)/$(1)/place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# Revision 1.1 of the top, a functional ECO on the routed release 1.0 top.
+# rtl/ and tb/ stay as released; the patches of eco/ are applied to a copy,
+# which is synthesized like the top and whose changed logic the eco stage
+# copies into the release database.
+ECO_LEVEL := dbe_top_eco1
+ECO_DIR := $(BUILD)/$(ECO_LEVEL)
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_BENCH_RUNS := $(if $(wildcard eco/tb.patch),+test=ring_stop)
+
+$(ECO_SOURCE)/stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES),)
+	@if [ ! -f $@.done ] || ! cmp -s $@ $@.done; then \
+	  echo "$(ECO_LEVEL): patched sources"; \
+	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done && cp $@ $@.done; \
+	fi
+
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/stamp design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SOURCE) $(addprefix --run ,$(ECO_BENCH_RUNS)) --out $@
+
+TOP_$(ECO_LEVEL) := dbe_top
+RTL_FILES_$(ECO_LEVEL) := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES_dbe_top))
+SDC_$(ECO_LEVEL) := $(SDC_dbe_top)
+MACROS_$(ECO_LEVEL) := $(MACROS_dbe_top)
+BLACKBOXES_$(ECO_LEVEL) := $(BLACKBOXES_dbe_top)
+BLOCKS_$(ECO_LEVEL) := $(BLOCKS_dbe_top)
+$(eval $(call synth_rules,$(ECO_LEVEL)))
+$(BUILD)/$(ECO_LEVEL)/synth.inputs: $(ECO_SOURCE)/stamp
+
+eco-source: $(ECO_DIR)/design.json
 
 # Hand-off views of both levels for chip integration: GDS (the top's with the
 # slice merged in), abstract LEF, DEF, netlist, Liberty at each corner, SPEF,

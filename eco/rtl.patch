@@ -19,15 +19,6 @@
    logic [1:0]     check_count;
    logic           capture;
    logic           close;
-@@ -149,7 +154,7 @@
-   assign rx_for_node   = rx_is_request && (rx_hop == 8'd0);
- 
-   assign busy = (request_state != REQUEST_IDLE);
--  assign take = rx_complete && rx_for_node && !busy && !core_in_reset;
-+  assign take = rx_complete && rx_for_node && !busy && !core_in_reset && rst_n;
-   assign push = rx_complete && !take;
- 
-   // A request for this node that cannot be taken is answered in its own slot
 @@ -205,8 +210,15 @@
      endcase
    end
