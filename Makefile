@@ -214,6 +214,39 @@ $(BUILD)/$(ECO_LEVEL)/synth.inputs: $(ECO_SOURCE)/stamp
 
 eco-source: $(ECO_DIR)/design.json
 
+# The functional patch: what changed between the two synthesized netlists,
+# and the cones to build, with the routed release netlist for what it still
+# has. ECO_CHANGED names registers to rebuild whatever their signatures say.
+ECO_CHANGED ?=
+ECO_LIBERTY = $(call cell_libs,SS,$(LAYOUT_VT)) $(foreach macro,$(MACROS_dbe_top),$(LIB_DIR)/$(macro).lib) \
+	$(foreach block,$(BLOCKS_dbe_top),$(BUILD)/$(block)/views/$(block)_slow.lib)
+
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/synth.v $(BUILD)/dbe_top/synth.v $(BUILD)/dbe_top/eco.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	@echo "$(ECO_LEVEL): functional patch"
+	@$(PYTHON) scripts/eco_cones.py --release $(BUILD)/dbe_top/synth.v --revision $(ECO_DIR)/synth.v \
+		--routed $(BUILD)/dbe_top/eco.v --liberty $(ECO_LIBERTY) $(addprefix --changed ,$(ECO_CHANGED)) \
+		--tcl $@.new --summary $(@D)/summary.txt > $(@D)/summary.log && mv -f $@.new $@ && cat $(@D)/summary.txt
+
+# The patch applied to the routed release database: new cells placed among
+# locked ones, their nets routed again, fill restored
+eco_env = $(call layout_env,dbe_top) BUILD_DIR=$(ECO_DIR) RELEASE_DB=$(BUILD)/dbe_top/eco.odb \
+	ECO_PATCH=$(ECO_DIR)/patch/patch.tcl RELEASE_SCAN_RECORD=$(BUILD)/dbe_top/reports/scan_chains.tsv
+
+$(ECO_DIR)/eco.inputs: $(ECO_DIR)/patch/patch.tcl $(BUILD)/dbe_top/eco.inputs FORCE
+	$(call stamp,flow/$(ECO_LEVEL)/eco.tcl flow/dbe_top/setup.tcl $(filter-out flow/common/picture.tcl flow/common/abstract_lef.tcl,$(sort $(wildcard flow/common/*.tcl))) \
+		$(LAYOUT_HOOKS) $(SDC_dbe_top) $(call block_views,dbe_top) $(ECO_DIR)/patch/patch.tcl $(BUILD)/dbe_top/eco.inputs,$(shell $(LAYOUT) --version) $(LAYOUT_VT) $(MACROS_dbe_top) $(PLATFORM_DIR))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.inputs $(BUILD)/dbe_top/eco.odb
+	@mkdir -p $(ECO_DIR)/reports
+	@echo "$(ECO_LEVEL): eco"
+	@$(eco_env) $(call layout_run,flow/$(ECO_LEVEL)/eco.tcl,$(ECO_DIR)/eco.log) || { rm -f $@; tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@$(call layout_check,$(ECO_DIR)/eco.log) || { rm -f $@; exit 1; }
+	@grep -v '^removed ' $(ECO_DIR)/reports/eco.txt
+
+$(ECO_LEVEL)-eco: $(ECO_DIR)/eco.odb
+$(eval $(call finish_rules,$(ECO_LEVEL)))
+
 # Hand-off views of both levels for chip integration: GDS (the top's with the
 # slice merged in), abstract LEF, DEF, netlist, Liberty at each corner, SPEF,
 # the constraints of every mode and the top's bump pins. The kit's extraction

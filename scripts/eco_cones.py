@@ -70,7 +70,7 @@ def split_nets(text):
     return [text]
 
 
-def read_netlist(path):
+def read_netlist(path, aliases=False):
     """Ports, instances {name: (cell, {pin: net})} and assigns of a flat netlist."""
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -105,6 +105,8 @@ def read_netlist(path):
                     pins[f"{pin}[{index}]"] = clean(bit)
         instances[name] = (cell, pins)
     assigns = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M))
+    if aliases:
+        return ports, instances, {clean(port): clean(net) for port, net in assigns.items()}
     if assigns:
         raise SystemExit(f"eco_cones: {path} has assign statements, which this script does not follow")
     return ports, instances
@@ -391,6 +393,51 @@ def main():
             raise SystemExit(f"eco_cones: no release register shares the clock of {name}")
         clock_like[name] = best[1]
 
+    # Cells of the routed release netlist that the patch leaves unread: the
+    # changed endpoints give up their nets, the patch reads some of them
+    # again, and every combinational cell whose outputs nobody reads goes
+    routed_ports, routed_cells, routed_aliases = read_netlist(args.routed, aliases=True)
+    readers = defaultdict(int)
+    routed_driver = {}
+    for name, (cell, pins) in routed_cells.items():
+        pin_directions = directions.get(cell, {})
+        for pin, net in pins.items():
+            direction = pin_directions.get(base_pin(pin)) or pin_directions.get(pin)
+            if direction == "output":
+                routed_driver[net] = name
+            elif direction is not None:
+                readers[net] += 1
+    for net in routed_aliases.values():
+        readers[net] += 1
+    for port, direction in routed_ports.items():
+        if direction == "output":
+            readers[port] += 1
+    released = []
+    for name, pin, source in endpoint_targets:
+        if name in routed_cells and pin in routed_cells[name][1]:
+            readers[routed_cells[name][1][pin]] -= 1
+            released.append(routed_cells[name][1][pin])
+    for name, pin, source in connections + endpoint_targets:
+        if source[0] == "net":
+            readers[source[1]] += 1
+    removable = []
+    work = list(released)
+    while work:
+        net = work.pop()
+        name = routed_driver.get(net)
+        if name is None or name in removable or SEQUENTIAL.match(routed_cells[name][0]):
+            continue
+        cell, pins = routed_cells[name]
+        pin_directions = directions.get(cell, {})
+        outputs = [pin_net for pin, pin_net in pins.items() if pin_directions.get(pin) == "output"]
+        if any(readers[pin_net] > 0 for pin_net in outputs):
+            continue
+        removable.append(name)
+        for pin, pin_net in pins.items():
+            if pin_directions.get(pin) == "input":
+                readers[pin_net] -= 1
+                work.append(pin_net)
+
     def tcl(item):
         return "{" + " ".join("{" + str(part) + "}" for part in item) + "}"
 
@@ -423,6 +470,11 @@ def main():
             handle.write(f"  {cell} {count}\n")
         reused = sum(1 for _, _, source in connections + endpoint_targets if source[0] == "net")
         handle.write(f"connections to reused release nets: {reused}\n")
+        handle.write(f"cells the patch adds: {len(cells) + len(new_registers)} "
+                     f"({len(cells)} of the cones, {len(new_registers)} registers)\n")
+        handle.write(f"cells of the routed release netlist left unread: {len(removable)}\n")
+        for name in sorted(removable):
+            handle.write(f"  {name} {routed_cells[name][0]}\n")
     print(Path(args.summary).read_text(), end="")
 
 
