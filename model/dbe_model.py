@@ -944,3 +944,47 @@ class Host:
         """Response message to a taken request."""
         status, data = self.access(request)
         return response(request, status, data)
+
+
+# The node's side of the core handshake
+
+class RingNode:
+    """One request at a time between the ring and the core. A request taken
+    before a ring reset is still performed once, but its answer is dropped,
+    and the node answers BUSY until that handshake has ended."""
+
+    def __init__(self, host):
+        self.host = host
+        self.open = None
+        self.dropped = False
+        self.outbox = []
+
+    def offer(self, request):
+        """A request for this node: None if taken, else the response it gets at once."""
+        if self.host.in_reset:
+            return response(request, ERROR)
+        if self.open is not None:
+            return response(request, BUSY)
+        self.open = request
+        self.dropped = False
+        return None
+
+    def ring_reset(self):
+        """Messages waiting or being sent are lost, the open handshake is not."""
+        self.outbox = []
+        if self.open is not None:
+            self.dropped = True
+
+    def core_runs(self):
+        """The core performs the open request, if any, and drops its acknowledge."""
+        if self.open is None:
+            return
+        request, self.open = self.open, None
+        answer = self.host.request(request)
+        if not self.dropped:
+            self.outbox.append(answer)
+
+    def sent(self):
+        """Responses that have left the node."""
+        answers, self.outbox = self.outbox, []
+        return answers

@@ -660,3 +660,52 @@ def test_flags_register_takes_accumulator_saturation():
     assert access(host, m.READ, m.FLAGS) == (m.OK, 0x080)
     assert access(host, m.WRITE, m.FLAGS, 0x080)[0] == m.OK
     assert access(host, m.READ, m.FLAGS) == (m.OK, 0)
+
+
+# Ring reset with a request in flight
+
+def node_with_values():
+    host = m.Host()
+    host.access(m.Message(m.WRITE, 0, m.XBAR, 0x1B))
+    host.access(m.Message(m.WRITE, 0, m.ACC_COUNT, 0x77))
+    return m.RingNode(host), host
+
+
+@pytest.mark.parametrize("old_command", [m.READ, m.WRITE])
+def test_ring_reset_before_the_core_answers(old_command):
+    # core_clk stopped before or while the core executes the old request,
+    # or with its acknowledge high: the new request waits for it
+    node, host = node_with_values()
+    old = m.Message(old_command, 0, m.XBAR, 0x2D)
+    new = m.Message(m.READ, 0, m.ACC_COUNT, 0)
+    assert node.offer(old) is None
+    node.ring_reset()
+    assert node.offer(new) == m.response(new, m.BUSY)
+    node.core_runs()
+    assert node.sent() == []
+    assert host.read_register(m.XBAR) == (0x2D if old_command == m.WRITE else 0x1B)
+    assert node.offer(new) is None
+    node.core_runs()
+    assert node.sent() == [m.response(new, m.OK, 0x77)]
+
+
+def test_ring_reset_before_the_response_leaves():
+    # The acknowledge has fallen, the response waits: it is lost and the
+    # node takes the next request at once
+    node, host = node_with_values()
+    old = m.Message(m.WRITE, 0, m.XBAR, 0x2D)
+    new = m.Message(m.READ, 0, m.XBAR, 0)
+    assert node.offer(old) is None
+    node.core_runs()
+    node.ring_reset()
+    assert node.sent() == []
+    assert node.offer(new) is None
+    node.core_runs()
+    assert node.sent() == [m.response(new, m.OK, 0x2D)]
+
+
+def test_ring_node_answers_error_in_core_reset():
+    node, host = node_with_values()
+    host.in_reset = True
+    request = m.Message(m.READ, 0, m.XBAR, 0)
+    assert node.offer(request) == m.response(request, m.ERROR)
