@@ -338,7 +338,7 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 # PASS passes a level, since OPEN leaves items pending. Logs go to
 # SIGNOFF_CHECK_DIR. make signoff-checks runs the project's checks alone,
 # on what build/ holds, and SIGNOFF_ONLY='scan-sim*' some of them.
-.PHONY: signoff-checks clock-arrival signoff-self-test
+.PHONY: signoff-checks signoff-inputs clock-arrival signoff-self-test
 
 SIGNOFF_CHECK_DIR ?= $(BUILD)/signoff-checks
 SIGNOFF_ONLY ?=
@@ -363,16 +363,43 @@ SIGNOFF_CHECKS = \
 	$(foreach level,$(LEVELS),'floorplan $(level)|10|$(call floorplan_check,$(level))') \
 	$(foreach level,$(LEVELS),'slvt $(level)|10|$(PYTHON) scripts/count_vt.py $(BUILD)/$(level)/final.def')
 
-signoff_checks = $(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_CHECK_DIR) --signoff-dir $(BUILD)/signoff \
-	--levels '$(LEVELS)' --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' $(if $(SIGNOFF_ONLY),--only '$(SIGNOFF_ONLY)')
+# The same checks on revision 1.1, whose flat runs have a folder of their own
+ECO_FLAT_DIR := $(BUILD)/flat-eco1
+eco_flat = FLAT_DIR=$(ECO_FLAT_DIR) FLAT_DEF_dbe_top=$(ECO_DIR)/final.def FLAT_NETLIST_dbe_top=$(ECO_DIR)/final.v \
+	STREAMING_REPORT_dbe_top=$(BUILD)/signoff/$(ECO_LEVEL)/report.json
+ECO_SIGNOFF_CHECKS = \
+	'scan-sim $(ECO_LEVEL)|60|$(sub_make) scan-sim LEVEL=$(ECO_LEVEL)' \
+	'mbist-sim $(ECO_LEVEL)|60|$(sub_make) mbist-sim MBIST_LEVEL=$(ECO_LEVEL)' \
+	'four-state $(ECO_LEVEL)|60|$(sub_make) four-state LEVEL=$(ECO_LEVEL)' \
+	'flat-timing $(ECO_LEVEL)|240|$(sub_make) flat-timing $(eco_flat)' \
+	'flat-clocks $(ECO_LEVEL)|60|$(sub_make) flat-clocks $(eco_flat)' \
+	'clock-arrival $(ECO_LEVEL)|60|$(sub_make) clock-arrival $(eco_flat)' \
+	'scan-power $(ECO_LEVEL)|60|$(sub_make) scan-power $(eco_flat)' \
+	'floorplan $(ECO_LEVEL)|10|$(call floorplan_check,dbe_top) --def $(ECO_DIR)/final.def --chain-record $(ECO_DIR)/reports/scan_chains.tsv' \
+	'slvt $(ECO_LEVEL)|10|$(PYTHON) scripts/count_vt.py $(ECO_DIR)/final.def'
 
-signoff: dbe_slice-finish dbe_top-finish
+# Checks run four at a time. The extractions and clock reports that several
+# of them read are made first, so that no two makes build one file.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS := $(LEVELS) $(ECO_LEVEL)
+signoff_checks = $(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_CHECK_DIR) --signoff-dir $(BUILD)/signoff \
+	--levels '$(LEVELS)' --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only '$(SIGNOFF_ONLY)')
+flat_shared = $(foreach level,$(LEVELS),$(call flat_inputs,$(level))) $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/summary.txt)
+
+signoff-inputs:
+	-@$(sub_make) -k $(flat_shared) > $(SIGNOFF_CHECK_DIR)/inputs.log 2>&1
+	-@$(sub_make) -k $(eco_flat) $(foreach level,$(LEVELS),$(subst $(FLAT_DIR),$(ECO_FLAT_DIR),$(call flat_inputs,$(level)))) \
+		$(foreach corner,$(FLAT_CORNERS),$(ECO_FLAT_DIR)/clocks/$(corner)/summary.txt) >> $(SIGNOFF_CHECK_DIR)/inputs.log 2>&1
+
+signoff: dbe_slice-finish dbe_top-finish $(ECO_LEVEL)-finish
 	@runs=; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
-	$(signoff_checks) $$runs $(SIGNOFF_CHECKS)
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
+	mkdir -p $(SIGNOFF_CHECK_DIR); $(sub_make) signoff-inputs; \
+	$(signoff_checks) $$runs $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
 
 signoff-checks:
-	@$(signoff_checks) $(SIGNOFF_CHECKS)
+	@mkdir -p $(SIGNOFF_CHECK_DIR); $(sub_make) signoff-inputs
+	@$(signoff_checks) $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
 
 # Arrival of the slices' registers against the top's, from the flat clock report
 clock-arrival:
@@ -422,7 +449,8 @@ signoff-self-test:
 ci-flow: dbe_slice-place dbe_slice-checks dbe_slice-equiv
 
 # Every landing: the model's tests, the RTL checks, bench and mutants of each
-# level (coverage too, since the RTL is frozen), the slice through global
+# level (coverage too, since the RTL is frozen), lock, design and bench of
+# revision 1.1 on its patched sources, the slice through global
 # placement with its checks and equivalence proof, and each level's
 # constraints and taps held to their limits early, the slice on its placement
 # and the top on its netlist. Every step runs; the target fails if any failed,
@@ -435,6 +463,8 @@ CI_STEPS = \
 	"$(MAKE) --no-print-directory dbe_top-synth" \
 	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \
 	"signoff run signoff/dbe_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top" \
+	"$(MAKE) --no-print-directory eco-source" \
+	"signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/ci/$(ECO_LEVEL)" \
 	"signoff run signoff/dbe_slice.toml --early $(BUILD)/dbe_slice/place.def -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice.early" \
 	"signoff run signoff/dbe_top.toml --early $(BUILD)/dbe_top/synth.v -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top.early"
 
@@ -460,23 +490,29 @@ env-%:
 
 test_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/eco.v) $(BUILD)/$(1)/route.v)
 test_env = FLOW_HOME=$(FLOW_HOME) SIM_NETLIST='$(SIM_NETLIST)'
-test_level = $(if $(filter $(LEVEL),$(LEVELS)),$(LEVEL),$(error LEVEL must be one of $(LEVELS)))
+test_level = $(if $(filter $(LEVEL),$(LEVELS) $(ECO_LEVEL)),$(LEVEL),$(error LEVEL must be one of $(LEVELS) $(ECO_LEVEL)))
 slice_inside = --slice-netlist $(BUILD)/dbe_slice/final.v
+# The scripts of a level serve its revisions: dbe_top_eco1 is a dbe_top
+kind_of = $(if $(filter $(ECO_LEVEL),$(1)),dbe_top,$(1))
+IDCODE_dbe_top := 0x1AED0001
+IDCODE_$(ECO_LEVEL) := 0x2AED0001
 
-scan_sim_args = --level $(1) --netlist $(call test_netlist,$(1)) --record $(BUILD)/$(1)/reports/scan_chains.tsv \
-	$(if $(filter dbe_top,$(1)),$(slice_inside) --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv)
+scan_sim_args = --level $(call kind_of,$(1)) --netlist $(call test_netlist,$(1)) --record $(BUILD)/$(1)/reports/scan_chains.tsv \
+	$(if $(filter dbe_top,$(call kind_of,$(1))),$(slice_inside) --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv)
 
 scan-sim:
 	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,$(test_level)) --work $(BUILD)/dft/scan-$(LEVEL)
 
 # Four runs at a time, one simulator thread each
 mbist-sim: SIM_THREADS = 1
+MBIST_LEVEL ?= dbe_top
 mbist-sim:
-	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/mbist
+	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,$(MBIST_LEVEL)) $(slice_inside) \
+		--idcode $(IDCODE_$(MBIST_LEVEL)) --work $(BUILD)/dft/mbist-$(MBIST_LEVEL)
 
 four-state:
-	$(test_env) $(PYTHON) scripts/four_state_sim.py --level $(test_level) --netlist $(call test_netlist,$(LEVEL)) \
-		$(if $(filter dbe_top,$(LEVEL)),$(slice_inside)) --work $(BUILD)/dft/four-state-$(LEVEL)
+	$(test_env) $(PYTHON) scripts/four_state_sim.py --level $(call kind_of,$(test_level)) --netlist $(call test_netlist,$(LEVEL)) \
+		$(if $(filter dbe_top,$(call kind_of,$(LEVEL))),$(slice_inside)) --work $(BUILD)/dft/four-state-$(LEVEL)
 
 # Each check on a bad input of its own making, which it must fail
 dft-self-test:
@@ -484,10 +520,12 @@ dft-self-test:
 	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/self-test/mbist --self-test
 	$(test_env) $(PYTHON) scripts/four_state_sim.py --level dbe_slice --netlist $(call test_netlist,dbe_slice) --work $(BUILD)/dft/self-test/four-state --self-test
 
-# Chain order for test, from the stitching records of both levels
+# Chain order for test, from the stitching records of the slice and the top's
+# newest revision
+SCAN_TABLE_LEVEL ?= $(ECO_LEVEL)
 scan-chains:
 	$(PYTHON) scripts/scan_chain_table.py --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv --slice-netlist $(call test_netlist,dbe_slice) \
-		--top-record $(BUILD)/dbe_top/reports/scan_chains.tsv --top-netlist $(call test_netlist,dbe_top) --out doc/scan_chains.csv
+		--top-record $(BUILD)/$(SCAN_TABLE_LEVEL)/reports/scan_chains.tsv --top-netlist $(call test_netlist,$(SCAN_TABLE_LEVEL)) --out doc/scan_chains.csv
 
 # Flat timing, clock trees and scan shift power across the hierarchy. Each
 # level's newest layout (final, else route) is copied and extracted here, so

@@ -12,6 +12,7 @@ import netlist_sim
 CORE_HALF_NS = 0.44444
 RING_HALF_NS = 2.5
 TCK_HALF_NS = 10.0
+# IDCODE of release 1.0; revision 1.1 gives --idcode 0x2AED0001
 IDCODE = 0x1AED0001
 IR_CAPTURE = "0101"
 POLL_TCK = 100
@@ -385,6 +386,7 @@ def judge(run, outcome, faults, expected, table, status_bits, note=""):
 
 
 def main():
+    global IDCODE
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the top's netlist")
     parser.add_argument("--slice-netlist", required=True)
@@ -394,8 +396,10 @@ def main():
                         help="judge a faulty run as fault-free and a set run against a set one macro larger, and expect both to fail")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--idcode", default=hex(IDCODE), help="IDCODE that the TAP must give")
     args = parser.parse_args()
 
+    IDCODE = int(args.idcode, 0)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     lines = []

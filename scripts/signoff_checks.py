@@ -2,6 +2,7 @@
 """Run the project's own sign-off checks, one line of verdict each, and count them."""
 
 import argparse
+import concurrent.futures
 import json
 import math
 import os
@@ -71,6 +72,11 @@ def require_rows(rows, expected, what):
         raise Unreadable(f"{what} table has unexpected rows {', '.join(extra)}")
 
 
+def kind_of(level):
+    """The level whose scripts serve a revision of it: dbe_top_eco1 is a dbe_top."""
+    return re.sub(r"_eco\d+$", "", level)
+
+
 def level_of(name):
     words = name.split()
     if len(words) != 2:
@@ -86,8 +92,8 @@ def read_scan_sim(name, text, settings):
     verdict = find(r"^scan shift (PASS|FAIL.*)$", text, "verdict line")
     shape = find(r"^(\w+): (\d+) chains, shift period \S+ ns, (\d+) shift cycles$", text, "chain count")
     lengths = find(r"^chain lengths (\d+) to (\d+), (\d+) flops, (\d+) lockup latches$", text, "chain lengths")
-    if shape[1] != level:
-        raise Unreadable(f"the run was of {shape[1]}, not {level}")
+    if shape[1] != kind_of(level):
+        raise Unreadable(f"the run was of {shape[1]}, not {kind_of(level)}")
     figure = f"{shape[2]} chains of {lengths[1]} to {lengths[2]} flops, {lengths[4]} lockup latches, {shape[3]} shift cycles"
     passed = verdict[1] == "PASS"
     if not passed:
@@ -127,8 +133,8 @@ def read_four_state(name, text, settings):
     level = level_of(name)
     verdict = find(r"^four-state (PASS|FAIL.*)$", text, "verdict line")
     run = find(r"^(\w+): (\d+) core cycles of ", text, "cycle count")
-    if run[1] != level:
-        raise Unreadable(f"the run was of {run[1]}, not {level}")
+    if run[1] != kind_of(level):
+        raise Unreadable(f"the run was of {run[1]}, not {kind_of(level)}")
     rows = find(r"^output\s+known from \(ns\).*\n((?:.*\n)*?)four-state ", text, "output table")[1].splitlines()
     known = [number(row.split()[1], "known from") for row in rows if row.split()[1] != "never"]
     figure = f"{run[2]} core cycles, {len(rows)} control outputs"
@@ -208,14 +214,15 @@ def read_scan_power(name, text, settings):
 
 def read_floorplan(name, text, settings):
     level = level_of(name)
-    target = TARGETS.get(level)
+    kind = kind_of(level)
+    target = TARGETS.get(kind)
     if target is None:
         raise Unreadable(f"the floorplan check has no targets for {level}")
     names = [f"scan-chains {level}", f"scan-balance {level}", f"floorplan {level}"]
     if "utilization_pct" in target:
         names.insert(0, f"utilization {level}")
     broken = re.search(r"^FAIL input: (.*)$", text, re.MULTILINE)
-    verdict = re.search(rf"^check_floorplan: {level}: (pass|FAIL) \((\d+) failed\)$", text, re.MULTILINE)
+    verdict = re.search(rf"^check_floorplan: {kind}: (pass|FAIL) \((\d+) failed\)$", text, re.MULTILINE)
     if broken or not verdict:
         reason = f"input: {broken[1]}" if broken else "no verdict line in its output"
         return [(line, False, reason) for line in names]
@@ -238,8 +245,8 @@ def read_floorplan(name, text, settings):
         results.append((f"scan-chains {level}", False, "no chain count or coverage line"))
     else:
         broken_chains = sum(1 for ok, _ in chains if not ok)
-        within = level != "dbe_top" or len(chains) <= SCAN_CHAINS_MAX
-        figure = f"{len(chains)} chains traced" + (f", at most {SCAN_CHAINS_MAX}" if level == "dbe_top" else "")
+        within = kind != "dbe_top" or len(chains) <= SCAN_CHAINS_MAX
+        figure = f"{len(chains)} chains traced" + (f", at most {SCAN_CHAINS_MAX}" if kind == "dbe_top" else "")
         figure += f", {coverage[0][1]}"
         if not declared[0][0]:
             figure += f", {declared[0][1]}"
@@ -370,6 +377,7 @@ def main():
     parser.add_argument("--modes", default="func mbist shift capture")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--only", default="", help="run only the checks whose names match one of these patterns")
+    parser.add_argument("--jobs", type=int, default=1, help="checks run side by side")
     args = parser.parse_args()
 
     settings = argparse.Namespace(log_dir=Path(args.log_dir), levels=args.levels.split(),
@@ -389,6 +397,7 @@ def main():
         verdicts.append((f"signoff {level}", show(*signoff_line(level, status, Path(args.signoff_dir)))))
 
     patterns = args.only.split()
+    selected = []
     for check in args.checks:
         parts = check.split("|", 2)
         if len(parts) != 3:
@@ -402,9 +411,16 @@ def main():
         except ValueError:
             verdicts.append((name, show(name, False, f"time limit '{minutes}' is not a number")))
             continue
-        results, seconds = judge(name, limit, command, settings)
-        for line, passed, figure in results:
-            verdicts.append((line, show(line, passed, figure, seconds)))
+        selected.append((name, limit, command))
+
+    # Checks share build/ only for reading, so they can run side by side;
+    # each line is printed as its check ends
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        running = {pool.submit(judge, name, limit, command, settings): name for name, limit, command in selected}
+        for done in concurrent.futures.as_completed(running):
+            results, seconds = done.result()
+            for line, passed, figure in results:
+                verdicts.append((line, show(line, passed, figure, seconds)))
 
     failed = [name for name, passed in verdicts if not passed]
     last = f"{'SIGNOFF CHECKS FAIL' if failed or not verdicts else 'SIGNOFF CHECKS PASS'}: " \

@@ -87,24 +87,53 @@ proc source_net {source} {
     return $net
 }
 
-# The load of a net that carries the scan chain on: a scan input, a lockup
-# latch or a scan output buffer, or a hold buffer in front of one
-proc scan_branch {net depth} {
+# The load that carries a scan chain on from a net: a scan input, a lockup
+# latch or a scan output buffer, or a hold buffer that feeds nothing else.
+# Behind a buffer that also feeds logic, the search goes on past it.
+proc scan_load {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    set cell [[$iterm getInst] getName]
+    return [expr {$pin eq "SI" || ([string match scan_lockup_* $cell] && $pin eq "D") || ([string match scan_out_buffer_* $cell] && $pin eq "A")}]
+}
+
+proc scan_only {net depth} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [scan_load $iterm]} {
             continue
         }
-        set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
-        set cell [$inst getName]
-        if {$pin eq "SI" || ([string match scan_lockup_* $cell] && $pin eq "D") || ([string match scan_out_buffer_* $cell] && $pin eq "A")} {
+        if {$depth == 0 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![scan_only $output [expr {$depth - 1}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc scan_branch {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [scan_load $iterm]} {
             return $iterm
         }
-        if {$depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && [scan_branch $output [expr {$depth - 1}]] ne ""} {
-                return $iterm
-            }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $depth == 0 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        if {[scan_only $output [expr {$depth - 1}]]} {
+            return $iterm
+        }
+        set deeper [scan_branch $output [expr {$depth - 1}]]
+        if {$deeper ne ""} {
+            return $deeper
         }
     }
     return ""
@@ -134,11 +163,11 @@ foreach item $eco_new_registers {
         [find_iterm $flop $pin] connect $net
         touch $net
     }
-    set chain_net [[find_iterm $neighbour QN] getNet]
-    set successor [scan_branch $chain_net 8]
+    set successor [scan_branch [[find_iterm $neighbour QN] getNet] 8]
     if {$successor eq ""} {
         error "eco: no scan successor behind $like"
     }
+    set chain_net [$successor getNet]
     [find_iterm $flop SI] connect $chain_net
     $successor disconnect
     set own [odb::dbNet_create $block "${prefix}[regsub -all {\W} $name _]_QN"]
