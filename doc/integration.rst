@@ -281,10 +281,16 @@ and the first ``TAPS`` + 2 spectra are invalid. The chip should drive
 ``flag_frame_in`` from its sample framing, because a pulse that disagrees
 with the counter realigns it.
 
-Keep ``core_clk`` running whenever ``ring_rst_n`` may be asserted while a
-request is in flight. If ``core_clk`` stops while a ring reset drops a
-request that the core is still executing, and a new request follows before
-the clock returns, the old answer can be taken for the new request.
+In revision 1.1 ``core_clk`` may stop at any time, a PLL relock included,
+and the ring may be reset meanwhile. A request that the node took before a
+ring reset is performed once the clock runs and is not answered, and until
+then every request is answered BUSY (at most 20 ``ring_clk`` cycles after
+the clock returns at its functional period). The host never receives
+another request's answer. Release 1.0 needed ``core_clk`` running whenever
+``ring_rst_n`` might be asserted with a request in flight, since there the
+old answer could be taken for a new request. A core reset asserted while
+``core_clk`` is stopped must still be held until the clock has run for two
+``ring_clk`` periods, as the table above asks, so that the node sees it.
 
 In ``test_mode`` = 1 the synchronizers are bypassed and each reset port
 drives its logic directly, so the tester treats ``core_rst_n`` and
@@ -307,7 +313,7 @@ a TAP selection scheme of its own.
 ============== ====== ============= ================================================
 Instruction    Code   Data register Capture-DR
 ============== ====== ============= ================================================
-IDCODE         0001   32 bits       0x1AED0001
+IDCODE         0001   32 bits       0x2AED0001 (release 1.0: 0x1AED0001)
 MBIST_RUN      0010   1 bit         0, and Update-IR starts every BIST engine
 MBIST_STATUS   0011   40 bits       done and fail bits (see *Test*)
 BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
@@ -315,7 +321,8 @@ BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
 ============== ====== ============= ================================================
 
 The instruction register captures 0101, and Test-Logic-Reset selects
-IDCODE. IDCODE reads version 1, part number 0xAED0 and manufacturer field 0.
+IDCODE. IDCODE reads version 2 in revision 1.1 (version 1 in release 1.0),
+part number 0xAED0 and manufacturer field 0.
 The manufacturer field is not a JEDEC code, and setting it takes a change of
 the TAP's IDCODE constant in the RTL and a new build.
 

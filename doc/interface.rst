@@ -134,7 +134,8 @@ After ``ring_rst_n`` the host gets no response to a request that the node
 had taken before the reset, but that request is performed exactly once (a
 write takes place). Until the core has finished it, every request for the
 node is answered BUSY. This lasts as long as ``core_clk`` is stopped and
-at most 20 ``ring_clk`` cycles after it runs again. Every response the host
+at most 20 ``ring_clk`` cycles after it runs again at its functional
+period. Every response the host
 receives answers the request whose address and command it carries. The
 specification gives the outcome for each point of the handshake at which
 ``core_clk`` may stop (*Aoede-DBE specification*, section "Register ring
@@ -233,8 +234,9 @@ Memory access during BIST                     BUSY.
 TAP registers
 -------------
 
-IDCODE is 0x1AED0001 (version 1, part 0xAED0, manufacturer field 0). The
-manufacturer field is left 0 for the chip's integrator to set.
+IDCODE is 0x2AED0001 (version 2, part 0xAED0, manufacturer field 0) in
+revision 1.1 and 0x1AED0001 (version 1) in release 1.0. The manufacturer
+field is left 0 for the chip's integrator to set.
 
 MBIST_STATUS is shifted out least significant bit first. With ``TAPS`` = 3
 it is 40 bits:

@@ -452,7 +452,8 @@ before a ring reset and a new request (a read of another address) is
 given below. The node takes the new request once the old handshake has
 ended. While ``core_clk`` stays stopped an open handshake cannot end, so
 a new request is refused for as long as the clock is stopped, and for at
-most 20 ``ring_clk`` cycles (100 ns) after it runs again.
+most 20 ``ring_clk`` cycles (100 ns) after it runs again at its functional
+period. A slower clock stretches this by the few core cycles of the access.
 
 ============================= ================= ============================
 ``core_clk`` stops            Old request       New request
@@ -469,6 +470,22 @@ before the response left                        answer once the clock returns
 A ring reset with no handshake open, or during the sending of a response,
 leaves the node idle, and the next request is taken at once.
 
+Since a ring reset leaves an open handshake alone, only a core reset with
+``core_clk`` running brings the node's handshake to a known state after
+power-up. The power-up procedure in the integration notes does this.
+
+A request that the core's side sees in its first three core cycles after
+a core reset was raised before that reset ended, so it is answered ERROR
+and not performed. The node raises its first request 15 to 20 ns after it
+sees the core leave reset, which is later than three functional core
+cycles. If ``core_clk`` runs slower than about 60 MHz at that moment, or
+stops just after the core reset ends, the first request can be answered
+ERROR. It changed nothing and can be repeated.
+
+The IDCODE is the only mark of the revision. VERSION reads the same in
+both, so the host that needs to know the revision reads IDCODE through the
+TAP, or treats the chip as revision 1.0.
+
 Revision 1.0 of the node ended the handshake at a ring reset. If the core
 was executing the old request with its clock stopped, it later answered
 that request under the new one's handshake, and the host received the old
@@ -484,7 +501,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register:
 ============ ====== =========== ================================================
 Instruction  Code   Register    Function
 ============ ====== =========== ================================================
-IDCODE       0001   32 bits     identification, 0x1AED0001
+IDCODE       0001   32 bits     identification, 0x2AED0001 (0x1AED0001 in 1.0)
 MBIST_RUN    0010   1 bit       Update-IR starts every BIST engine
 MBIST_STATUS 0011   5 + 32 +    done and fail bits (see the interface document)
                     TAPS bits

@@ -246,15 +246,16 @@ in Shift-IR and Shift-DR.
 ============== ====== ================ ===================================================
 Instruction    Code   Data register    Capture-DR and Update
 ============== ====== ================ ===================================================
-IDCODE         0001   32 bits          captures 0x1AED0001
+IDCODE         0001   32 bits          captures 0x2AED0001 (1.0: 0x1AED0001)
 MBIST_RUN      0010   1 bit            captures 0, and Update-IR starts every BIST engine
 MBIST_STATUS   0011   40 bits          captures the done and fail bits
 BYPASS         1111   1 bit            captures 0, and every code not listed selects it too
 ============== ====== ================ ===================================================
 
-IDCODE 0x1AED0001 is version 1, part number 0xAED0 and manufacturer field
-0, with bit 0 set as IEEE 1149.1 requires. Shifted out, it reads 1, fifteen
-0s, then 1011 0111 0101 1000. The layout of MBIST_STATUS (done bits 4:0 for
+IDCODE 0x2AED0001 of revision 1.1 is version 2, part number 0xAED0 and
+manufacturer field 0, with bit 0 set as IEEE 1149.1 requires. Shifted out,
+it reads 1, fifteen 0s, then 1011 0111 0101 0100. Release 1.0 reads
+0x1AED0001 (version 1), whose last four bits shifted out are 1000. The layout of MBIST_STATUS (done bits 4:0 for
 the top engine and slices 0 to 3, then one fail bit per memory) is in
 *Aoede-DBE interface*, section "TAP registers", and the memory of every bit
 is in the table below. The register is 40 bits long with ``TAPS`` = 3.
