@@ -278,3 +278,99 @@ the reports, the RTL and the project's scripts.
        through the ports can catch are argued in *Test*, Surviving mutants.
      - slice ``rounding`` run; top ``test_mode``, ``bist_stream`` and
        ``restart`` runs; ``make equivalent-mutants``
+
+Review of revision 1.1
+----------------------
+
+The ring handshake change of revision 1.1 was reviewed by a reader with no
+part in it, who had the requirements, the specification and the RTL patch.
+The reader worked cases through the patched ring node and core bridge by
+hand and in a harness of their own (1,400 random runs of 250 requests with
+random ``core_clk`` stops from 0.89 to 120 ns periods, ring resets and core
+resets, every node state hit with the clock running and stopped, and a
+checker that failed on release 1.0 with the old read's data returned for a
+new address). No response answered the wrong request. The cases that held
+are: a ring reset in each handshake state with ``core_clk`` stopped and
+running, two ring resets in one stop, a ring reset while a response leaves,
+a core reset alone in each phase at fast and slow core periods, core and
+ring reset together with the clock running and stopped, power-up with both
+clocks running and the resets released in either order, the first access
+after each reset, the request fields' stability after a stopped clock
+restarts with stale synchronizer contents, ``core_clk`` a hundred times
+slower than ``ring_clk`` and the reverse, and ``trst_n`` with the new
+IDCODE. ``ring_clk`` stops were reasoned only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The patch changes the IDCODE to 0x2AED0001, but the testbench and the
+       documents still expect 0x1AED0001, so the bench's ``resets`` run
+       fails two checks, and no run tests the new rule.
+     - serious
+     - The bench patch of revision 1.1 expects the new IDCODE and adds the
+       ``ring_stop`` run, which stops ``core_clk`` at every point of the
+       handshake, resets the ring and sends a new request. The documents
+       give both IDCODEs.
+     - ``ring_stop`` and ``resets`` runs of revision 1.1's bench, which
+       sign-off runs on the RTL and the final netlist; ``mbist-sim`` on
+       the revision's netlist reads 0x2AED0001
+   * - V2
+     - The integration notes still ask the chip to keep ``core_clk``
+       running through a ring reset, which contradicts the new rule.
+     - moderate
+     - The integration notes give the revision 1.1 rule and keep the 1.0
+       restriction only as the release's.
+     - *Integration notes*, Resets
+   * - V3
+     - VERSION reads the same in both revisions, so the host cannot tell
+       over the ring whether the 1.0 restriction applies.
+     - minor
+     - The specification states that the IDCODE is the only mark of the
+       revision, read through the TAP. VERSION stays as released, since
+       the revision changes nothing else of the function.
+     - no test, a statement of the specification
+   * - V4
+     - With ``core_clk`` slower than about 60 MHz, or stopped just after a
+       core reset ends, the first request can be answered ERROR, because
+       the core's side takes a request seen in its first three cycles for
+       one raised before the reset ended. This is release 1.0 behaviour.
+     - minor
+     - Stated in the specification: such a request is answered ERROR,
+       changes nothing and can be repeated.
+     - the reviewer's runs at 20 and 100 ns core periods; no bench run,
+       since the bench keeps the functional period
+   * - V5
+     - A ring reset alone no longer ends an open handshake, so a random
+       power-up state that looks like one stays open until a core reset
+       with ``core_clk`` running.
+     - minor
+     - Stated in the specification. The power-up procedure of the
+       integration notes already applies the core reset with both clocks
+       running.
+     - every bench run starts by that procedure; the netlist's four-state
+       run from unknown state
+   * - V6
+     - The core bridge's comment still says that a request falling during
+       its access was dropped by a ring reset. That now happens only on a
+       core reset that the core side sees too briefly, and a mutant holding
+       ``withdrawn`` at 0 may survive the bench.
+     - minor
+     - The comment is corrected in the patch. A core reset asserted while
+       ``core_clk`` is stopped must be held until the clock has run for two
+       ``ring_clk`` periods, as the integration notes ask.
+     - sign-off's mutant runs on revision 1.1
+   * - V7
+     - The bound of 20 ``ring_clk`` cycles of refusal after the clock
+       returns holds at the functional core period only (15 to 17 cycles
+       measured with 1 to 14 cycle accesses).
+     - minor
+     - The specification and interface document say "at its functional
+       period".
+     - ``ring_stop`` measures the longest refusal after the clock returns
