@@ -180,16 +180,20 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # Hand-off views of both levels for chip integration: GDS (the top's with the
 # slice merged in), abstract LEF, DEF, netlist, Liberty at each corner, SPEF,
-# the constraints of every mode and the top's bump pins. The kit's extraction
+# the constraints of every mode and the top's bump list. The kit's extraction
 # rules have one corner, so each level gets one SPEF (LEVEL_nominal.spef) that
 # serves every timing corner. Each mode's SDC is written out by OpenROAD from
 # the level's constraints on the routed layout, with the port budgets'
-# reference registers in place of the sign-off helper. Every view is read
-# back once and the target fails if a read fails. The extraction is made by
-# a second make, since FLAT_DIR is set further down and the top's final DEF
-# may not exist yet when this file is read.
+# reference registers in place of the sign-off helper. A level with bumps or
+# a keep-out gets its abstract cut back from both and a bump list, derived
+# from its final DEF. Every view is read back, the netlist, SPEF and SDC at
+# each corner, and the target fails if a read fails. The extraction is made
+# by a second make, since FLAT_DIR is set further down and the top's final
+# DEF may not exist yet when this file is read.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
+HANDOFF_BUMPS_dbe_top := M9
+HANDOFF_KEEPOUT_dbe_top := yes
 
 # $(1) hand-off folder
 handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR) --out $(1) \
@@ -199,41 +203,60 @@ handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR)
 	$(foreach level,$(LEVELS),--sdc $(level)=$(SDC_$(level)) \
 		--macro-lefs $(level)='$(foreach macro,$(MACROS_$(level)),$(LEF_DIR)/$(macro).lef)' \
 		--macro-libs $(level)='$(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib)' \
-		$(if $(BLOCKS_$(level)),--blocks $(level)='$(BLOCKS_$(level))')) \
-	--bumps dbe_top=M9 --physical-cells '$(FLAT_PHYSICAL)'
+		$(if $(BLOCKS_$(level)),--blocks $(level)='$(BLOCKS_$(level))') \
+		$(if $(HANDOFF_BUMPS_$(level)),--bumps $(level)=$(HANDOFF_BUMPS_$(level))) \
+		$(if $(HANDOFF_KEEPOUT_$(level)),--keepout $(level))) \
+	--physical-cells '$(FLAT_PHYSICAL)'
 
-handoff: dbe_slice-finish dbe_top-finish
+handoff: $(foreach level,$(LEVELS),$(level)-finish)
 	@$(sub_make) $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
 	@$(call handoff_views,$(HANDOFF_DIR))
 	@ls -l $(HANDOFF_DIR)
 
-# The read-back on bad copies of the slice's views, which it must fail: an
+# The read-back on bad copies of views, which it must fail. The slice's: an
 # SDC with a port that the netlist lacks, one that sources a file, one that
-# names a machine path, and a truncated Liberty file. The other views of the
-# slice must still be read. It reads what make handoff left in HANDOFF_DIR.
+# names a machine path, and a truncated Liberty file. The top's: the
+# abstract as the layout's finish stage writes it, which obstructs the
+# keep-out, and a bump list whose first bump has the other rail's net. The
+# other views read must still pass. It reads what make handoff left in
+# HANDOFF_DIR.
 .PHONY: handoff-self-test
 HANDOFF_SELF_TEST ?= $(BUILD)/handoff-self-test
 HANDOFF_SLICE_VIEWS := dbe_slice.v dbe_slice_nominal.spef $(foreach corner,$(VIEW_CORNERS),dbe_slice_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),dbe_slice_$(mode).sdc)
+HANDOFF_TOP_VIEWS := dbe_slice.lef dbe_top.def dbe_top_bumps.csv
 
 handoff-self-test:
-	@for view in $(HANDOFF_SLICE_VIEWS); do \
+	@for view in $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff-self-test: no $$view in $(HANDOFF_DIR), make handoff first"; exit 1; }; \
 	done
+	@test -s $(BUILD)/dbe_top/views/dbe_top.lef || { echo "handoff-self-test: no $(BUILD)/dbe_top/views/dbe_top.lef"; exit 1; }
 	@rm -rf $(HANDOFF_SELF_TEST) && mkdir -p $(HANDOFF_SELF_TEST)
-	@for view in $(HANDOFF_SLICE_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_SELF_TEST)/$$view; done
-	@cd $(HANDOFF_SELF_TEST) && rm dbe_slice_func.sdc dbe_slice_shift.sdc dbe_slice_capture.sdc dbe_slice_slow.lib
+	@for view in $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_SELF_TEST)/$$view; done
+	@cd $(HANDOFF_SELF_TEST) && rm dbe_slice_func.sdc dbe_slice_shift.sdc dbe_slice_capture.sdc dbe_slice_slow.lib dbe_top_bumps.csv
 	@{ cat $(HANDOFF_DIR)/dbe_slice_func.sdc; echo 'set_input_delay 100 -clock core_clk [get_ports samp_valid]'; } > $(HANDOFF_SELF_TEST)/dbe_slice_func.sdc
 	@{ echo 'source sdc.tcl'; cat $(HANDOFF_DIR)/dbe_slice_shift.sdc; } > $(HANDOFF_SELF_TEST)/dbe_slice_shift.sdc
 	@{ cat $(HANDOFF_DIR)/dbe_slice_capture.sdc; echo '# layout of $(abspath $(HANDOFF_DIR))/dbe_slice.def'; } > $(HANDOFF_SELF_TEST)/dbe_slice_capture.sdc
 	@head -c 100000 $(HANDOFF_DIR)/dbe_slice_slow.lib > $(HANDOFF_SELF_TEST)/dbe_slice_slow.lib
+	@cp $(BUILD)/dbe_top/views/dbe_top.lef $(HANDOFF_SELF_TEST)/dbe_top.lef
+	@awk -F, -v OFS=, '$$1 == "1" { $$2 = ($$2 == "VDD" ? "VSS" : "VDD") } { print }' $(HANDOFF_DIR)/dbe_top_bumps.csv \
+		> $(HANDOFF_SELF_TEST)/dbe_top_bumps.csv
 	@if $(call handoff_views,$(HANDOFF_SELF_TEST)) --read-only --only-levels dbe_slice --kinds liberty,timing \
-		> $(HANDOFF_SELF_TEST)/read.log 2>&1; then echo "handoff: passed bad views"; exit 1; fi
-	@for reason in 'FAIL dbe_slice_func.sdc (OpenSTA): .*samp_valid.* not found' 'FAIL dbe_slice_shift.sdc (OpenSTA): line 1 holds .source.' \
-		'FAIL dbe_slice_capture.sdc (OpenSTA): line [0-9]* holds an absolute path' \
-		'FAIL dbe_slice_slow.lib (OpenSTA): Error: .*dbe_slice_slow.lib line [0-9]*,' 'read dbe_slice_mbist.sdc' 'read dbe_slice_typical.lib' \
-		'read dbe_slice_nominal.spef' 'handoff: FAIL, 5 of 9 views read'; do \
+		> $(HANDOFF_SELF_TEST)/read.log 2>&1; then echo "handoff: passed bad views of dbe_slice"; exit 1; fi
+	@if $(call handoff_views,$(HANDOFF_SELF_TEST)) --read-only --only-levels dbe_top --kinds layout \
+		> $(HANDOFF_SELF_TEST)/read_top.log 2>&1; then echo "handoff: passed bad views of dbe_top"; exit 1; fi
+	@for reason in $(foreach corner,$(VIEW_CORNERS),'FAIL dbe_slice_func.sdc (OpenSTA, $(corner)): .*samp_valid.* not found' \
+		'FAIL dbe_slice_shift.sdc (OpenSTA, $(corner)): line 1 holds .source.' \
+		'FAIL dbe_slice_capture.sdc (OpenSTA, $(corner)): line [0-9]* holds an absolute path' \
+		'read dbe_slice_mbist.sdc (OpenSTA, $(corner))' 'read dbe_slice_nominal.spef (OpenSTA, $(corner))') \
+		'FAIL dbe_slice_slow.lib (OpenSTA): Error: .*dbe_slice_slow.lib line [0-9]*,' 'read dbe_slice_typical.lib' \
+		'handoff: FAIL, 5 of 9 views read'; do \
 	  grep -q "^$$reason" $(HANDOFF_SELF_TEST)/read.log || { echo "handoff: no line '$$reason'"; cat $(HANDOFF_SELF_TEST)/read.log; exit 1; }; \
+	done
+	@for reason in 'FAIL dbe_top.lef (OpenROAD): [0-9]* obstructions or pin shapes lie in the keep-out ([0-9. ]*), the first ' \
+		'read dbe_top.def (OpenROAD)' 'FAIL dbe_top_bumps.csv (OpenROAD): bump 1 (V[DS][DS] at [0-9. ]*) lands on a V[DS][DS] strap at ' \
+		'handoff: FAIL, 1 of 3 views read'; do \
+	  grep -q "^$$reason" $(HANDOFF_SELF_TEST)/read_top.log || { echo "handoff: no line '$$reason'"; cat $(HANDOFF_SELF_TEST)/read_top.log; exit 1; }; \
 	done; echo "handoff: each bad view failed for its own reason"
 
 # The documents' pictures of both finished levels, drawn from their merged

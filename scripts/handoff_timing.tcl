@@ -12,6 +12,7 @@ set level $::env(LEVEL)
 foreach library $::env(LIBERTY) {
     read_liberty $library
 }
+puts "handoff: libraries [lmap library [get_libs *] {get_name $library}]"
 
 # Netlist. The lines that start with "handoff:" are read by handoff.py,
 # which fails a begin-to-end section of the log that holds a warning.
