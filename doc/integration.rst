@@ -63,9 +63,11 @@ and north edges. The abstract LEF and the final DEF give the same pins.
      - ``core_clk`` at x 361.98, 2.48 um west of the keep-out
      - 
 
-The abstract obstructs every layer from M1 to M9, and the Pad layer, over
-the whole outline, so the chip routes around the block and reaches it only
-at these pins and at the supply pins below.
+The hand-off abstract obstructs every layer from M1 to M9, and the Pad
+layer, over the whole outline except the keep-out, so the chip routes around
+the block and reaches it only at these pins and at the supply pins below.
+On M9 the supply pins themselves are left open, and on Pad the 16 um square
+over every bump.
 
 Keep-out
 --------
@@ -77,8 +79,17 @@ Release-1's final DEF has no cell, pin or wire inside it, and the floorplan
 check of that run found no cell, pin, supply strap or bump there in the
 placed layout.
 ``core_clk`` enters just west of it, so the PLL's output runs only a few
-microns to the pin. Note that the abstract does not yet leave the square
-open (see *Open items*).
+microns to the pin.
+
+The hand-off abstract leaves the square free on every layer. Its
+obstructions are cut back from the square and follow the outline around it.
+On M1 to M8 and the implant layers that takes two rectangles a layer, x 0
+to 404.46 um below y 248.90 and x 0 to 364.46 um above it. On M9 and Pad
+the openings at the supply pins and bumps cut them further (204
+rectangles in all in run ``handoff-2``). The read-back of ``make handoff``
+takes the keep-out from the DEF, as the rectangle that is blocked on every
+routing layer, and fails if any obstruction or pin shape of the abstract
+lies in it.
 
 Bumps and supplies
 ------------------
@@ -106,6 +117,28 @@ of the abstract and the DEF (60 VDD and 57 VSS shapes). The block draws no
 pad opening or bump itself. The chip places a bump centred on every position
 above and must keep all of them, since sign-off's IR analysis took exactly
 these strap pieces as the feed points.
+
+The hand-off's bump list, ``dbe_top_bumps.csv``, gives these positions from
+the layout, one row a bump, with the counts per rail in its header:
+
+=================== ==========================================================
+Column              Content
+=================== ==========================================================
+``bump``            number, from south-west to north-east row by row
+``net``             VDD or VSS
+``x_um``, ``y_um``  centre of the pad, in the DEF's coordinates
+``pad_um``          side of the square pad (16 um)
+``strap_*``         the strap of the bump's own net nearest its centre: layer
+                    (M9), direction, centre line and width
+``pin_shapes``      supply pin shapes of the DEF under the pad (3)
+=================== ==========================================================
+
+For example, in run ``handoff-2`` bump 1 is the VDD bump at x 27.23,
+y 44.45, which lands on the VDD strap centred on x 25.667. ``make handoff``
+derives each pad from the DEF's supply pins, whose strap pieces are cut
+short at the pad's edges, and its read-back holds every bump to a strap of
+its own net and every supply pin shape of the DEF to exactly one bump of
+its net.
 
 Clocks
 ------
@@ -411,7 +444,10 @@ View                         ``dbe_top``                     ``dbe_slice``
 GDS                          with the slice's layout merged  the slice alone
                              in
 Abstract LEF                 pins and supply pins as above,  pins on its north and east
-                             obstructions over the outline   edges, M6 supply pins
+                             obstructions over the outline   edges, M6 supply pins,
+                             but not the keep-out, M9        obstructions over the
+                             supply pins and Pad bump sites  outline
+                             open
 DEF                          final layout                    final layout
 Verilog netlist              final, scan stitched, slices    final, scan stitched
                              as instances of ``dbe_slice``
@@ -421,8 +457,8 @@ Liberty                      slow, typical and fast          slow, typical and f
 SDC                          one stand-alone file for each   one stand-alone file for
                              of ``func``, ``mbist``,         each mode
                              ``shift``, ``capture``
-Bump and supply pin list     the M9 supply pin shapes under  none
-                             every bump, with their net
+Bump list                    one row per bump: centre, net,  none
+                             the M9 strap it lands on
 ============================ =============================== ===========================
 
 The kit has one set of RC rules, so one SPEF serves the slow, typical and
@@ -430,19 +466,22 @@ fast timing alike. Each Liberty view is written in a session of its own, so
 that one corner's clock-to-output does not reach another's view. Each SDC
 stands alone, without the sign-off command's procedures. The port budgets'
 reference registers are written into it, and a header names its mode and
-the commit at which it was written.
+the commit at which it was written. The top's abstract and bump list are
+written by ``make handoff`` from the layout's abstract and final DEF, and
+their headers name the commit too.
+
+The read-back reads the netlist, the SPEF and every mode's SDC against the
+cells' and blocks' Liberty views of each corner, slow, typical and fast, in
+a session of its own per corner, and each read-back line names its corner.
 
 Open items
 ----------
 
 * ``make handoff`` built the views from release-3's signed-off databases
-  and read 25 of 25 back. The SDC files were read against the netlist with
-  the slow Liberty views only, and the Liberty views were read by OpenSTA
-  but not compared against sign-off's own timing of the block.
-* The abstract obstructs every layer, Pad included, over the whole outline
-  and so also over the keep-out and the bump sites. A chip flow that checks
-  its PLL or bumps against the abstract will see them overlap the block,
-  although the layout leaves the keep-out empty and draws no pad.
+  and read 25 of 25 back (run ``handoff-2``). The Liberty views were read
+  by OpenSTA but not compared against sign-off's own timing of the block.
+* The hand-off abstract was read back by OpenROAD alone. No chip flow has
+  placed the block with a PLL in the keep-out or bumps over the pins.
 * The IDCODE manufacturer field is 0, which is not a JEDEC code.
 * The memories are the kit's abstract SRAM views with typical timing only,
   so every path through them carries a 10% derate instead of corner data,
