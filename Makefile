@@ -153,7 +153,7 @@ endef
 # $(1) level
 define finish_abstract
 mkdir -p $(BUILD)/$(1)/views && \
-	$(call layout_env,$(1)) DEF_FILE=$(BUILD)/$(1)/final.def LEF_FILE=$(BUILD)/$(1)/views/$(1).lef \
+	$(call layout_env,$(1)) DEF_FILE=$(BUILD)/$(1)/final.def LEF_FILE=$(BUILD)/$(1)/views/$(call top_of,$(1)).lef \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null && \
 	for corner in $(VIEW_CORNERS); do \
 		$(call layout_env,$(1)) CORNER=$$corner \
@@ -264,8 +264,8 @@ HANDOFF_MODES := func mbist shift capture
 HANDOFF_BUMPS_dbe_top := M9
 HANDOFF_KEEPOUT_dbe_top := yes
 
-# $(1) hand-off folder
-handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR) --out $(1) \
+# $(1) hand-off folder, $(2) folder of the levels' layouts, $(3) extractions
+handoff_views = $(PYTHON) scripts/handoff.py --build $(or $(2),$(BUILD)) --flat $(or $(3),$(FLAT_DIR)) --out $(1) \
 	--levels '$(LEVELS)' --modes '$(HANDOFF_MODES)' --threads $(NUM_CORES) --openroad $(OPENROAD) --sta $(STA) \
 	--kit-lefs '$(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
 	$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)='$(strip $(call cell_libs,$(FLAT_LIB_$(corner)),$(LAYOUT_VT)))') \
@@ -277,10 +277,20 @@ handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR)
 		$(if $(HANDOFF_KEEPOUT_$(level)),--keepout $(level))) \
 	--physical-cells '$(FLAT_PHYSICAL)'
 
-handoff: $(foreach level,$(LEVELS),$(level)-finish)
+# Revision 1.1 gets a folder of its own with the same views, the slice's
+# included, made from a folder that holds the slice and the revision's top
+# under the levels' names
+HANDOFF_ECO_DIR ?= $(HANDOFF_DIR)/revision-1.1
+ECO_VIEW_SOURCE := $(BUILD)/handoff-source-$(ECO_LEVEL)
+
+handoff: $(foreach level,$(LEVELS),$(level)-finish) $(ECO_LEVEL)-finish
 	@$(sub_make) $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
 	@$(call handoff_views,$(HANDOFF_DIR))
-	@ls -l $(HANDOFF_DIR)
+	@rm -rf $(ECO_VIEW_SOURCE) && mkdir -p $(ECO_VIEW_SOURCE)
+	@ln -s $(abspath $(BUILD)/dbe_slice) $(ECO_VIEW_SOURCE)/dbe_slice && ln -s $(abspath $(ECO_DIR)) $(ECO_VIEW_SOURCE)/dbe_top
+	@$(sub_make) $(eco_flat) $(foreach level,$(LEVELS),$(ECO_FLAT_DIR)/$(level)/layout.spef)
+	@$(call handoff_views,$(HANDOFF_ECO_DIR),$(ECO_VIEW_SOURCE),$(ECO_FLAT_DIR))
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_ECO_DIR)
 
 # The read-back on bad copies of views, which it must fail. The slice's: an
 # SDC with a port that the netlist lacks, one that sources a file, one that
