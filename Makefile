@@ -11,6 +11,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include tests/mutants/mutants.mk
 include tests/align/align.mk
+include tools/eco.mk
 
 LEVELS := dbe_slice dbe_top
 
@@ -213,6 +214,22 @@ $(eval $(call synth_rules,$(ECO_LEVEL)))
 $(BUILD)/$(ECO_LEVEL)/synth.inputs: $(ECO_SOURCE)/stamp
 
 eco-source: $(ECO_DIR)/design.json
+
+# The revision's ring_stop run on the release RTL, with the revision's
+# bench: it must fail, with the old request's answer taken for the new one
+ECO_FAIL_FIRST := $(ECO_DIR)/fail-first
+.PHONY: eco-fail-first
+eco-fail-first: $(ECO_SOURCE)/stamp
+	@rm -rf $(ECO_FAIL_FIRST) && mkdir -p $(ECO_FAIL_FIRST)
+	@$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+		print('\n'.join(['tests/align/cell_models.sv'] + design['files'] + ['$(ECO_SOURCE)/' + name for name in design['bench']['files']]))" \
+		> $(ECO_FAIL_FIRST)/files.f
+	@if $(call ECO_BENCH_SIM,$(ECO_FAIL_FIRST)/files.f) +test=ring_stop > $(ECO_FAIL_FIRST)/ring_stop.log 2>&1 \
+		&& grep -q '^BENCH PASS' $(ECO_FAIL_FIRST)/ring_stop.log; then echo "eco-fail-first: the release RTL passed ring_stop"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(ECO_FAIL_FIRST)/ring_stop.log || { echo "eco-fail-first: no verdict"; tail -5 $(ECO_FAIL_FIRST)/ring_stop.log; exit 1; }
+	@grep -m 3 "ERROR ring_stop memory read, .* the old request's data" $(ECO_FAIL_FIRST)/ring_stop.log \
+		|| { echo "eco-fail-first: failed for another reason"; grep -m 5 ERROR $(ECO_FAIL_FIRST)/ring_stop.log; exit 1; }
+	@echo "eco-fail-first: the release RTL gives the old request's answer for the new one, as it must"
 
 # The functional patch: what changed between the two synthesized netlists,
 # and the cones to build, with the routed release netlist for what it still

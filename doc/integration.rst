@@ -16,6 +16,23 @@ with the same final netlists (sha256 8957745fbca2f5b4 for the slice and
 36c8eb19c9a858a6 for the top), and its sign-off under the release bars
 found the same figures as those that release-1 recorded.
 
+Revision 1.1
+------------
+
+Revision 1.1 of ``dbe_top`` is the release 1.0 layout with a functional
+ECO in the register ring node. For the chip nothing changes at the pins:
+ports, pin shapes and order, outline, keep-out, bumps, slices and memories
+are those of release 1.0, and every cell of 1.0 but the 28 that the patch
+removed stays where it was. Two things change. The chip may now stop
+``core_clk`` (for a PLL relock) while the host resets the ring, with no
+restriction on the order (see Resets below), and the IDCODE reads
+0x2AED0001 instead of 0x1AED0001. The ring node holds one more scan flop,
+so scan chain 47 is one flop longer (737, see *Test*). The figures on this
+page are those of release 1.0 unless a table names revision 1.1; sign-off
+of revision 1.1 found the same timing margins and IR drop (run
+``eco1-1``). ``make handoff`` writes revision 1.1's views into a folder of
+their own, ``build/handoff/revision-1.1``.
+
 Outline and pins
 ----------------
 

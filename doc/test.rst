@@ -44,6 +44,15 @@ are cut so that every top chain holds exactly 736 flops.
 The slice's chains differ by one flop (0.16% of the longest), and the top's
 not at all. A full load or unload of the top takes 736 shift cycles.
 
+Revision 1.1 adds one scan flop, the ring node's ``discard`` register
+(instance ``u_ring_node.discard$_DFFE_PP_``), to chain 47. The eco stage
+stitched it right behind ``u_ring_node.ring_out_data[0]``, at position 44
+of the chain's top run, which is position 674 of the whole chain (after
+the 630 flops of ``u_slice3`` chain 11). Chain 47 then holds 737 flops and
+every other top chain 736, so the chains differ by 0.14% of the longest
+and a full load or unload of revision 1.1 takes 737 shift cycles.
+``doc/scan_chains.csv`` gives the order of revision 1.1.
+
 Scan port map
 ~~~~~~~~~~~~~
 
@@ -81,7 +90,7 @@ Inside the slice, chain *j* runs from the slice's ``scan_in[j]`` to its
      - ``u_slice3``, chains 9 to 11
      - ``ring_clk`` flops only
 
-The ring node's 321 scan flops are thus the last four flops of chain 44 and
+The ring node's 321 scan flops (322 in revision 1.1) are thus the last four flops of chain 44 and
 the whole top runs of chains 45 to 47, so in ``shift`` both scanned clocks
 must come from one tester clock in phase.
 
@@ -92,7 +101,8 @@ Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
 input but has only an inverted output, so every flop inverts the chain. A
 chain of odd length therefore returns the complement of what went in. The
 slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not,
-and no top chain inverts, since all hold 736 flops. Lockup latches add no
+and no top chain of release 1.0 inverts, since all hold 736 flops. In
+revision 1.1 chain 47 holds 737 and inverts. Lockup latches add no
 inversion and no shift cycle. Synthesis keeps every register's polarity, so
 the stored bit is the register's value. To load the value *v* into the flop
 at position *i*, the bit that enters the chain *i* + 1 shift cycles before
