@@ -26,3 +26,17 @@ dbe_top,setup_slack_ns,0
 dbe_top,synth_cells,27560
 dbe_top,timed_endpoints,53520
 dbe_top,wire_length_um,551341
+dbe_top_eco1,bench_cycles_per_spectrum,1024
+dbe_top_eco1,cell_area_um2,5135.5
+dbe_top_eco1,core_area_um2,113872
+dbe_top_eco1,die_area_um2,116848
+dbe_top_eco1,excepted_endpoints,4070
+dbe_top_eco1,exceptions,19
+dbe_top_eco1,hold_slack_ns,0.004608
+dbe_top_eco1,max_delays_ns,35.8888
+dbe_top_eco1,period_ns,0.8888
+dbe_top_eco1,power_mw,268.985
+dbe_top_eco1,setup_slack_ns,0
+dbe_top_eco1,synth_cells,27704
+dbe_top_eco1,timed_endpoints,53529
+dbe_top_eco1,wire_length_um,551444
