@@ -89,7 +89,7 @@ was ``rtl/`` itself, and the testbench a copy of ``tb/`` with ``eco/tb.patch``
 applied. The file list held ``tests/align/cell_models.sv``, the RTL files of
 ``design.json`` and then its testbench files, from those copies. The
 simulator (``$(SIMULATOR)`` in ``tools/tools.mk``) ran four-state from the
-worktree root:
+repository's root:
 
 ::
 
@@ -212,14 +212,28 @@ and by the testbench's own ERROR lines, and gave the same points, errors and
 checks as Verilator. The only difference was X instead of 0 in the lost
 writes' read back.
 
+Later runs
+----------
+
+The 1.1 RTL of the runs above was an earlier form of ``eco/rtl.patch`` whose
+``take`` term also waited for the end of the ring reset. The patch now leaves
+``take`` as released, and the node's state and ``discard`` flag still ignore
+a take during the reset. On the present patch ``ring_stop`` in the four-state
+simulator gave the same points: BENCH PASS, 7,158 checks, refused after -2 to
+64 edges, at most 12.9 ring cycles after the restart.
+
+Revision 1.1's design file (``build/dbe_top_eco1/design.json``, written by
+``scripts/eco_design.py``) adds ``+test=ring_stop`` as the eleventh run. Its
+first whole sign-off (run ``eco1-1``) passed the bench (every run on the
+RTL in Verilator), the gate simulation (every run on the synthesized and
+on the final netlist of the eco stage, from three random starts and all
+ones), coverage and the mutant draws. ``make eco-fail-first`` repeats the
+1.0 run above in the simulator and passes only if it fails with the old
+request's data. The documents give both IDCODEs.
+
 What was not checked
 --------------------
 
-- ``design.json`` was not changed, so the sign-off command does not run
-  ``ring_stop`` yet. Its plusargs need ``+test=ring_stop`` (11 of the 12
-  runs allowed).
-- Neither gate-level simulation on the netlists, coverage nor mutants were
-  run. The run uses ports only, but its timing on netlists is untried.
 - The old request was a weight read and a weight commit only. A register
   access, which executes in fewer core cycles, was not swept.
 - Only ``+period_ns=0.8888`` with ``ring_clk`` at 5 ns was run. On a clock
@@ -239,7 +253,5 @@ What was not checked
   once on 1.0, which the table forbids, but the run reports them only
   through the missing refused point of the sweep, because the ports do not
   show how far the core has got.
-- The specification's TAP table and the interface's section "TAP
-  registers" still give IDCODE 0x1AED0001, while revision 1.1 returns
-  0x2AED0001 and the testbench now expects it. The documents were not
-  changed here.
+- The ten runs of the release already take more than the 40 s that the
+  sign-off command asks for, and ``ring_stop`` adds about 4 s.
