@@ -31,5 +31,5 @@ release-2,dbe_top,make signoff from empty (both levels),0.00,0.00,4.61,,,,releas
 release-3,dbe_top,make signoff --release from empty (both levels),0.00,0.00,4.61,,0,81048,release-3.rst
 handoff-2,dbe_top,make handoff on release-3 layouts (abstract keep-out, bumps, SDC corners),,,,,,,handoff-2.rst
 eco-bench-1,dbe_top_eco1,ring_stop run on 1.0 and 1.1 RTL,,,,,,,eco-bench-1.rst
-eco1-1,dbe_top_eco1,eco stage and whole sign-off --record,0.00,0.00,4.61,0,0,81048,eco1-1.rst
+eco1-1,dbe_top_eco1,eco stage and whole sign-off --record,0.00,0.00,4.61,0,0,,eco1-1.rst
 handoff-3,dbe_top_eco1,make handoff of both revisions,,,,,,,handoff-3.rst
