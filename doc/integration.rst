@@ -457,8 +457,11 @@ shift is the lighter load.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels into ``build/handoff/``.
-None of them is committed, because every one is rebuilt from the repository.
+``make handoff`` builds the views of both levels of release 1.0 into
+``build/handoff/``, and the same views of revision 1.1 (the release slice
+and the revision's top, under the same names) into
+``build/handoff/revision-1.1``. None of them is committed, because every one
+is rebuilt from the repository.
 The target reads each view back once with an open tool and fails if one
 does not read.
 
