@@ -441,7 +441,7 @@ signoff-inputs:
 	-@$(sub_make) -k $(eco_flat) $(foreach level,$(LEVELS),$(subst $(FLAT_DIR),$(ECO_FLAT_DIR),$(call flat_inputs,$(level)))) \
 		$(foreach corner,$(FLAT_CORNERS),$(ECO_FLAT_DIR)/clocks/$(corner)/summary.txt) >> $(SIGNOFF_CHECK_DIR)/inputs.log 2>&1
 
-signoff: dbe_slice-finish dbe_top-finish $(ECO_LEVEL)-finish
+signoff: dbe_slice-finish dbe_top-finish $(ECO_LEVEL)-finish $(ECO_DIR)/design.json
 	@runs=; \
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
 	mkdir -p $(SIGNOFF_CHECK_DIR); $(sub_make) signoff-inputs; \
