@@ -140,6 +140,15 @@ The project's own checks on revision 1.1, on the same build::
     PASS clock-arrival dbe_top_eco1: slice registers at most 33.13 ps from the top's mean (slow, u_slice1), limit 44.44 ps
     PASS scan-power dbe_top_eco1: dbe_slice shift 16.9 mW against streaming 47.2 mW; dbe_top shift 101.8 mW against streaming 269.0 mW
 
+The change adds no new kind of crossing and no timing exception. The new
+logic reads only the node's synchronized copies of the core's reset and
+acknowledge and the ring domain's own reset. Sign-off's crossings check
+passed 16 of 16 items with the release's ``[[crossing]]`` entries and found
+698 crossing paths against the release's 697: the one more is
+``ring_rst_n`` into the new ``discard`` flop in ``capture``, where test mode
+takes each reset from its port, under the existing entry for the resets in
+the test modes. The run has the release's 19 exceptions.
+
 The top's own setup margin without the lockup latches fell from 6.99 ps to
 6.56 ps in flat timing. ``make handoff`` wrote and read back all 25 views of
 revision 1.1 from this build (``handoff-3.rst``).
