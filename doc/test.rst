@@ -13,7 +13,8 @@ from the release run release-3, whose netlists the flow built from commit
 843e849 in an empty build folder (the slice's ``final.v`` with sha256
 8957745fbca2f5b4 and the top's with 36c8eb19c9a858a6, the same netlists as
 those of the earlier runs release-1 and release-2), unless a table names
-another source.
+another source. Revision 1.1's figures come from run release-11 of commit
+ed2d4ce, whose top netlist has sha256 10db41645dfa019f.
 
 Scan chains
 -----------
