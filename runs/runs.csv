@@ -33,3 +33,4 @@ handoff-2,dbe_top,make handoff on release-3 layouts (abstract keep-out, bumps, S
 eco-bench-1,dbe_top_eco1,ring_stop run on 1.0 and 1.1 RTL,,,,,,,eco-bench-1.rst
 eco1-1,dbe_top_eco1,eco stage and whole sign-off --record,0.00,0.00,4.61,0,0,,eco1-1.rst
 handoff-3,dbe_top_eco1,make handoff of both revisions,,,,,,,handoff-3.rst
+release-11,dbe_top_eco1,make signoff --release of both revisions (second invocation in the build of the first),0.00,0.00,4.61,,0,,release-11.rst
