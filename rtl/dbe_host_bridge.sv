@@ -102,9 +102,11 @@ module dbe_host_bridge (
     end
   end
 
-  // A request that falls during its access was dropped by a ring reset. The
-  // access completes but is not acknowledged, so a new request that rises
-  // before it ends starts an access of its own.
+  // A request that falls during its access was ended by the node on a core
+  // reset that the node saw and this side, its clock stopped or slow, saw
+  // too briefly to end the access. The access completes but is not
+  // acknowledged, so a new request that rises before it ends starts an
+  // access of its own.
   always_ff @(posedge core_clk) begin
     if (start) begin
       withdrawn <= 1'b0;

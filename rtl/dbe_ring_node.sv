@@ -3,6 +3,9 @@
 // the core over a request and acknowledge handshake, and every other message
 // is forwarded, a request with its hop count decremented. Two messages can be
 // held for sending besides the response, which goes ahead of them once ready.
+// A ring reset alone leaves a core handshake in flight running to its end,
+// since the core may not see a dropped request while its clock is stopped,
+// and the response of that request is then dropped.
 module dbe_ring_node (
   input  logic        ring_clk,
   input  logic        rst_n,
@@ -75,6 +78,8 @@ module dbe_ring_node (
 
   request_state_t request_state;
   logic           busy;
+  logic           handshake_open;
+  logic           discard;
   logic [1:0]     check_count;
   logic           capture;
   logic           close;
@@ -205,8 +210,15 @@ module dbe_ring_node (
     endcase
   end
 
+  // A ring reset ends the handshake only where the core has none open or is
+  // itself in reset. Otherwise the request stays up until the core has
+  // answered it and dropped its acknowledge, so that the next request is
+  // never paired with this one's answer.
+  assign handshake_open = (request_state == REQUEST_WAIT) || (request_state == REQUEST_HIGH) ||
+                          (request_state == REQUEST_CHECK) || (request_state == REQUEST_CLOSE);
+
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (!rst_n && (core_in_reset || !handshake_open)) begin
       request_state <= REQUEST_IDLE;
       host_req      <= 1'b0;
     end else if (fail) begin
@@ -242,11 +254,20 @@ module dbe_ring_node (
           end
         end
         default: begin
-          if (response_sent) begin
+          if (response_sent || discard) begin
             request_state <= REQUEST_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // The answer to a request taken before a ring reset is not sent
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      discard <= 1'b1;
+    end else if (take) begin
+      discard <= 1'b0;
     end
   end
 
@@ -282,7 +303,7 @@ module dbe_ring_node (
   end
 
   // Response
-  assign response_ready = (request_state == REQUEST_DONE);
+  assign response_ready = (request_state == REQUEST_DONE) && !discard;
   assign response_sent  = send_active && send_response && (send_index == 4'd7);
   assign response_data  = (response_status == STATUS_OK) && (host_command == COMMAND_READ) ? response_rdata : host_wdata;
 

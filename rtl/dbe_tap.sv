@@ -27,7 +27,7 @@ module dbe_tap
   localparam logic [3:0] IR_MBIST_RUN = 4'b0010;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1AED_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2AED_0001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,

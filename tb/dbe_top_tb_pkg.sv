@@ -51,7 +51,7 @@ package dbe_top_tb_pkg;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h1AED0001;
+  localparam logic [31:0] IDCODE = 32'h2AED0001;
   localparam int TOP_MACROS = 8 + TAPS;
   localparam int BIST_BITS = 5 + TOP_MACROS + 4 * 6;
 
@@ -68,6 +68,14 @@ package dbe_top_tb_pkg;
   localparam logic [1:0] TAG_OFF = 2'b00;
   localparam logic [1:0] TAG_ON = 2'b01;
   localparam logic [1:0] TAG_MIXED = 2'b10;
+
+  // A message seen on the ring, with the times of its first and last byte
+  typedef struct {
+    logic [63:0] value;
+    int          size;
+    realtime     first;
+    realtime     last;
+  } seen_t;
 
   int unsigned errors = 0;
   int unsigned checks = 0;

@@ -61,6 +61,17 @@ module dbe_top_tb_ring
   longint latency_most = 0;
   bit     watch = 1;
 
+  // Messages with their times, kept while logging is set: every message the host sends, and
+  // the cut messages and unmatched responses of this node, which are left to the run to judge
+  bit         logging = 0;
+  seen_t      sent_log[$];
+  seen_t      received_log[$];
+  logic [7:0] sending[$];
+  realtime    sending_first;
+  realtime    sending_last;
+  realtime    received_first;
+  realtime    received_last;
+
   initial begin
     ring_rst_n = 0;
     ring_in_valid = 0;
@@ -120,13 +131,40 @@ module dbe_top_tb_ring
     return 0;
   endfunction
 
+  // Host messages as the node samples them
+  always @(posedge ring_clk)
+    if (ring_in_valid === 1'b1) begin
+      if (sending.size() == 0)
+        sending_first = $realtime;
+      sending_last = $realtime;
+      sending.push_back(ring_in_data);
+    end else if (sending.size() > 0) begin
+      if (logging)
+        sent_log.push_back(seen(sending, sending_first, sending_last));
+      sending.delete();
+    end
+
+  function automatic seen_t seen(logic [7:0] bytes[$], realtime first, realtime last);
+    seen_t entry;
+    entry.value = 0;
+    for (int i = 0; i < 8 && i < bytes.size(); i++)
+      entry.value[8 * (7 - i) +: 8] = bytes[i];
+    entry.size = bytes.size();
+    entry.first = first;
+    entry.last = last;
+    return entry;
+  endfunction
+
   // Receive
   always @(negedge ring_clk) begin
     if (ring_rst_n === 1'b1 && ring_cycle > 8 && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
     if (ring_out_valid === 1'b1) begin
-      if (received.size() == 0)
+      if (received.size() == 0) begin
         received_start = ring_cycle;
+        received_first = $realtime;
+      end
+      received_last = $realtime;
       received.push_back(ring_out_data);
     end else if (received.size() > 0) begin
       take_message(received_start, ring_cycle - 1);
@@ -147,6 +185,8 @@ module dbe_top_tb_ring
     int index;
 
     if (received.size() != 8) begin
+      if (logging)
+        received_log.push_back(seen(received, received_first, received_last));
       if (cut_by_reset(first, last))
         note($sformatf("ring: message of %0d bytes cut by the ring reset", received.size()));
       else
@@ -187,6 +227,10 @@ module dbe_top_tb_ring
       if (index >= 0) begin
         fail($sformatf("ring: response %h to a request that must not be answered", value));
         silent.delete(index);
+        return;
+      end
+      if (logging) begin
+        received_log.push_back(seen(received, received_first, received_last));
         return;
       end
     end
