@@ -104,7 +104,8 @@
       "+test=flags",
       "+test=restart",
       "+test=test_mode",
-      "+test=bist_stream"
+      "+test=bist_stream",
+      "+test=ring_stop"
     ]
   },
   "spec": "doc/spec.rst",
