@@ -708,9 +708,26 @@ WEIGHT_BASE = 0x2000
 ACCUM_BASE = 0x4000
 
 
-def version(taps=DEFAULT_TAPS):
-    """VERSION register value: 0xAED001 then TAPS in bits 7:0."""
-    return (0xAED001 << 8) | taps
+# Marks of the revision. From revision 2.0 on, REVISION in VERSION and the
+# version field of IDCODE are the same number. Releases 1.0 and 1.1 both read
+# revision 1 in VERSION, and IDCODE versions 1 and 2.
+PART_NUMBER = 0xAED0
+REVISION = 3
+MANUFACTURER = 0
+
+
+def version(taps=DEFAULT_TAPS, revision=REVISION):
+    """VERSION register value: part number in bits 31:16, revision in 15:8, TAPS in 7:0."""
+    if not 0 <= revision <= 0xFF or not 0 <= taps <= 0xFF:
+        raise ValueError("revision and taps are 8-bit fields")
+    return (PART_NUMBER << 16) | (revision << 8) | taps
+
+
+def idcode(version_field=REVISION, manufacturer=MANUFACTURER):
+    """IDCODE of the TAP: version in bits 31:28, part number in 27:12, manufacturer in 11:1, bit 0 set."""
+    if not 0 <= version_field <= 0xF or not 0 <= manufacturer <= 0x7FF:
+        raise ValueError("the version field has 4 bits and the manufacturer field 11")
+    return (version_field << 28) | (PART_NUMBER << 12) | (manufacturer << 1) | 1
 
 
 REGISTER_RESET = {

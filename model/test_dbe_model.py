@@ -528,8 +528,8 @@ def test_encode_decode():
 
 def test_responses_and_routing():
     read = m.Message(m.READ, 0, 0x0000, 0x12345678)
-    answer = m.response(read, m.OK, 0xAED00104)
-    assert answer == m.Message(0x81, 0, 0x0000, 0xAED00104)
+    answer = m.response(read, m.OK, 0xAED00304)
+    assert answer == m.Message(0x81, 0, 0x0000, 0xAED00304)
     assert m.response_status(answer) == m.OK
     refused = m.response(m.Message(m.WRITE, 0, 0x2003, 5), m.REFUSED)
     assert refused == m.Message(0xB2, 0, 0x2003, 5)
@@ -567,9 +567,45 @@ def test_addresses():
     assert m.decode_address(0x1800, taps=5) == ("window", 4, 0, 0)
     assert m.decode_address(0x0009) == ("register", m.FLAGS)
     assert m.decode_address(0x000A) == ("unmapped",)
-    assert m.version() == 0xAED00104
+    assert m.version() == 0xAED00304
     words = m.window_words([-1, 2, 3, 4] + [0] * 1020)
     assert words[0] == 0x000400030002FFFF
+
+
+# Marks of the revision
+
+def test_version_fields():
+    assert m.REVISION == 3
+    assert m.version(taps=3) == 0xAED00303
+    for taps in (1, 3, 4, 255):
+        for revision in (0, 1, 3, 0x7F, 0xFF):
+            value = m.version(taps=taps, revision=revision)
+            assert value >> 16 == 0xAED0
+            assert (value >> 8) & 0xFF == revision
+            assert value & 0xFF == taps
+    # Releases 1.0 and 1.1 read the same VERSION
+    assert m.version(taps=3, revision=1) == 0xAED00103
+    with pytest.raises(ValueError):
+        m.version(revision=0x100)
+    with pytest.raises(ValueError):
+        m.version(taps=256)
+
+
+def test_idcode_fields():
+    assert m.idcode() == 0x3AED0001
+    assert m.idcode(version_field=2) == 0x2AED0001
+    assert m.idcode(version_field=1) == 0x1AED0001
+    code = m.idcode(version_field=5, manufacturer=0x123)
+    assert code >> 28 == 5
+    assert (code >> 12) & 0xFFFF == 0xAED0
+    assert (code >> 1) & 0x7FF == 0x123
+    assert code & 1 == 1
+    # From revision 2.0 on the two marks carry the same number
+    assert m.idcode() >> 28 == (m.version() >> 8) & 0xFF
+    with pytest.raises(ValueError):
+        m.idcode(version_field=16)
+    with pytest.raises(ValueError):
+        m.idcode(manufacturer=0x800)
 
 
 def access(host, command, address, data=0):
@@ -578,7 +614,7 @@ def access(host, command, address, data=0):
 
 def test_host_registers():
     host = m.Host()
-    assert access(host, m.READ, m.VERSION) == (m.OK, 0xAED00104)
+    assert access(host, m.READ, m.VERSION) == (m.OK, 0xAED00304)
     assert access(host, m.READ, m.XBAR) == (m.OK, 0xE4)
     assert access(host, m.WRITE, m.VERSION, 1)[0] == m.ERROR
     assert access(host, m.WRITE, m.ACC_STATUS, 1)[0] == m.ERROR

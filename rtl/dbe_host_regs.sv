@@ -73,7 +73,11 @@ module dbe_host_regs
   localparam logic [3:0] ADDR_STATUS     = 4'd8;
   localparam logic [3:0] ADDR_FLAGS      = 4'd9;
 
-  localparam logic [31:0] VERSION = {24'hAED001, 8'(TAPS)};
+  // REVISION equals the version field of the TAP's IDCODE from revision 2.0 on. Releases 1.0
+  // and 1.1 both read 1 here.
+  localparam logic [15:0] PART_NUMBER = 16'hAED0;
+  localparam logic [7:0]  REVISION    = 8'h03;
+  localparam logic [31:0] VERSION     = {PART_NUMBER, REVISION, 8'(TAPS)};
 
   logic           is_read;
   logic           is_write;

@@ -27,7 +27,9 @@ module dbe_tap
   localparam logic [3:0] IR_MBIST_RUN = 4'b0010;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h2AED_0001;
+  // IDCODE: version, part number, manufacturer field, then the mandatory 1
+  localparam logic [3:0]  IDCODE_VERSION = 4'd3;
+  localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 16'hAED0, 11'd0, 1'b1};
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,

@@ -814,7 +814,7 @@ module dbe_top_tb;
           fail($sformatf("DR shift right after trst_n reads %h, expected IDCODE %h", code, IDCODE));
       end
       for (int i = 0; i < 12; i++)
-        expect_register(REG_VERSION, 32'hAED00100 | TAPS, 32'hFFFF_FFFF, "VERSION during the TAP reset");
+        expect_register(REG_VERSION, VERSION, 32'hFFFF_FFFF, "VERSION during the TAP reset");
     join
     stream.wait_spectra(3);
     check_invalid_counts();
@@ -833,7 +833,7 @@ module dbe_top_tb;
     logic [7:0] bytes[$];
 
     // Reset values and writable bits
-    expect_register(REG_VERSION, 32'hAED00100 | TAPS, 32'hFFFF_FFFF, "VERSION");
+    expect_register(REG_VERSION, VERSION, 32'hFFFF_FFFF, "VERSION");
     expect_register(REG_XBAR, 32'hE4, 32'hFFFF_FFFF, "XBAR at reset");
     expect_register(REG_FFT_SHIFT, 32'h1FF, 32'hFFFF_FFFF, "FFT_SHIFT at reset");
     expect_register(REG_ACC_SHIFT, 32'h0, 32'hFFFF_FFFF, "ACC_SHIFT at reset");
@@ -920,7 +920,7 @@ module dbe_top_tb;
     ring.wait_result(first, status, data);
     ring.outstanding_limit = 1;
     checks++;
-    if (status != ST_OK || data !== (32'hAED00100 | TAPS))
+    if (status != ST_OK || data !== VERSION)
       fail($sformatf("held request answered %s %h", status_name(status), data));
 
     // Back-to-back traffic for other nodes with requests for this node among it
@@ -1203,7 +1203,7 @@ module dbe_top_tb;
               expect_status(CMD_WRITE, weight_address(0, 0, 0), 32'h0, ST_BUSY, "weight write during BIST");
               expect_status(CMD_READ, weight_address(1, 9, 2), 32'h0, ST_BUSY, "weight read during BIST");
               expect_status(CMD_READ, ACCUM_BASE + 16'h0123, 32'h0, ST_BUSY, "accumulation read during BIST");
-              expect_register(REG_VERSION, 32'hAED00100 | TAPS, 32'hFFFF_FFFF, "VERSION during BIST");
+              expect_register(REG_VERSION, VERSION, 32'hFFFF_FFFF, "VERSION during BIST");
             end
             seen_running = 1;
             last_running = low;
@@ -1244,6 +1244,16 @@ module dbe_top_tb;
     dbe_mem_fault_pkg::fault_path = "";
   endtask
 
+  // The host reloads the windows and both weight banks and resets the core before streaming
+  task automatic reload_after_bist(int table_id);
+    load_weights("weights.hex", 0);
+    swap_bank(-1, "weights in the other bank");
+    load_weights("weights.hex", 0);
+    load_window("window.hex");
+    stream.add_setting(table_id, TAKES_AFTER_INVALID, "reloaded after BIST");
+    stream.core_reset(64);
+  endtask
+
   task automatic test_bist();
     logic [63:0] result;
 
@@ -1260,13 +1270,7 @@ module dbe_top_tb;
     void'($value$plusargs("fault_bit=%d", fault_bit));
     bist_fault(fault_path, fault_bit, {"BIST with a stuck bit in ", fault_path});
 
-    // The host reloads the windows and both weight banks and resets the core before streaming
-    load_weights("weights.hex", 0);
-    swap_bank(-1, "weights in the other bank");
-    load_weights("weights.hex", 0);
-    load_window("window.hex");
-    stream.add_setting(T_RESET, TAKES_AFTER_INVALID, "reloaded after BIST");
-    stream.core_reset(64);
+    reload_after_bist(T_RESET);
     note_invalid_count();
     stream.wait_valid_run(3, 16);
     stream.wait_spectra(1);
@@ -1529,10 +1533,21 @@ module dbe_top_tb;
     int status;
     logic [31:0] data;
     logic [7:0] none[$];
+    logic [63:0] result;
+
+    // The run begins as a host does after power-up, with a BIST run, which writes every memory
+    // and stops the alignment check, then the windows and both weight banks reloaded and a core
+    // reset. Otherwise the first spectrum after a reset reads unwritten delay memories, and its
+    // saturation flags are unknown in a four-state simulator.
+    run_bist("BIST before test mode", result);
+    checks++;
+    if (result[BIST_BITS - 1:5] !== '0)
+      fail($sformatf("BIST before test mode: fail bits %h", result[BIST_BITS - 1:5]));
+    reload_after_bist(-1);
 
     test_mode = 1;
     repeat (4) @(negedge ring_clk);
-    expect_register(REG_VERSION, 32'hAED00100 | TAPS, 32'hFFFF_FFFF, "VERSION in test mode");
+    expect_register(REG_VERSION, VERSION, 32'hFFFF_FFFF, "VERSION in test mode");
     write_register(REG_XBAR, 32'h27);
 
     // A whole request sent while ring_rst_n is low is ignored
@@ -1627,6 +1642,12 @@ module dbe_top_tb;
   // Kinds of old request
   localparam int OLD_READ = 0;
   localparam int OLD_COMMIT = 1;
+  localparam int OLD_REGISTER_READ = 2;
+  localparam int OLD_REGISTER_WRITE = 3;
+
+  // The register kinds use ACC_COUNT, which has 16 bits and acts only at the next START, so
+  // every point can give it values of its own without touching the streams
+  localparam logic [15:0] STOP_REGISTER = REG_ACC_COUNT;
 
   typedef struct {
     int  edges;
@@ -1652,32 +1673,61 @@ module dbe_top_tb;
 
   // Old request of point n, the data of its OK answer, its staging and its read back
   function automatic logic [63:0] stop_old_message(int kind, int n);
-    if (kind == OLD_READ)
-      return message(CMD_READ, 8'h00, weight_address(0, 5, 1), 32'h0);
-    return message(CMD_WRITE, 8'h00, weight_address(0, 64 + n, 3), 32'hC0C0_0003 | 32'(n) << 8);
+    case (kind)
+      OLD_READ: return message(CMD_READ, 8'h00, weight_address(0, 5, 1), 32'h0);
+      OLD_COMMIT: return message(CMD_WRITE, 8'h00, weight_address(0, 64 + n, 3), 32'hC0C0_0003 | 32'(n) << 8);
+      OLD_REGISTER_READ: return message(CMD_READ, 8'h00, STOP_REGISTER, 32'h0);
+      default: return message(CMD_WRITE, 8'h00, STOP_REGISTER, 32'h0000_C500 + 32'(n));
+    endcase
+  endfunction
+
+  // ACC_COUNT before the old request of point n
+  function automatic logic [31:0] stop_register_before(int kind, int n);
+    return kind == OLD_REGISTER_READ ? 32'h0000_3A00 + 32'(n) : 32'h0000_6B00 + 32'(n);
   endfunction
 
   function automatic logic [31:0] stop_old_answer(int kind, int n);
     logic [63:0] value;
     value = stop_old_message(kind, n);
-    return kind == OLD_READ ? STOP_OLD_WORD + 1 : value[31:0];
+    case (kind)
+      OLD_READ: return STOP_OLD_WORD + 1;
+      OLD_REGISTER_READ: return stop_register_before(kind, n);
+      default: return value[31:0];
+    endcase
   endfunction
 
+  // The register is read back after it is set, so that a late second execution of the old write
+  // of the point before shows here
   task automatic stop_stage(int kind, int n);
     if (kind == OLD_COMMIT) begin
       ring_fast(1);
       for (int k = 0; k < 3; k++)
         write_register(weight_address(0, 64 + n, k), 32'hC0C0_0000 | 32'(n) << 8 | k);
       ring_fast(0);
+    end else if (kind == OLD_REGISTER_READ || kind == OLD_REGISTER_WRITE) begin
+      ring_fast(1);
+      write_register(STOP_REGISTER, stop_register_before(kind, n));
+      expect_register(STOP_REGISTER, stop_register_before(kind, n), 32'hFFFF_FFFF,
+                      $sformatf("ring_stop point %0d: ACC_COUNT before the old request", n));
+      ring_fast(0);
     end
   endtask
 
+  // Every row of the table performs the old request, so an old write always takes effect
   task automatic stop_read_back(int kind, int n, string what);
-    if (kind == OLD_COMMIT) begin
-      ring_fast(1);
-      expect_register(weight_address(0, 64 + n, 3), 32'hC0C0_0003 | 32'(n) << 8, 32'hFFFF_FFFF, what);
-      ring_fast(0);
-    end
+    logic [63:0] old_message;
+    if (kind == OLD_READ)
+      return;
+    old_message = stop_old_message(kind, n);
+    ring_fast(1);
+    if (kind == OLD_COMMIT)
+      expect_register(weight_address(0, 64 + n, 3), 32'hC0C0_0003 | 32'(n) << 8, 32'hFFFF_FFFF,
+                      {what, ": old write read back"});
+    else if (kind == OLD_REGISTER_READ)
+      expect_register(STOP_REGISTER, stop_register_before(kind, n), 32'hFFFF_FFFF, {what, ": register after the old read"});
+    else
+      expect_register(STOP_REGISTER, old_message[31:0], 32'hFFFF_FFFF, {what, ": old write read back"});
+    ring_fast(0);
   endtask
 
   // Every point starts at the same phase of core_clk against ring_clk, so that one more core
@@ -1724,7 +1774,7 @@ module dbe_top_tb;
     else if (ring.received_log[0].value !== {2'b10, 2'(ST_OK), old_message[59:32], stop_old_answer(kind, 0)})
       fail($sformatf("ring_stop: undisturbed old request %h answered %h", old_message, ring.received_log[0].value));
     ring.received_log.delete();
-    stop_read_back(kind, 0, "ring_stop: undisturbed old write read back");
+    stop_read_back(kind, 0, "ring_stop undisturbed");
   endtask
 
   // One point: the old request, core_clk stopped after some core edges counted from its last
@@ -1863,6 +1913,8 @@ module dbe_top_tb;
             whose = ", the old request's data";
           else if (entry.value[31:0] === stop_old_answer(kind, n - 1))
             whose = ", the data of the point before";
+          else if (kind == OLD_REGISTER_WRITE && entry.value[31:0] === stop_register_before(kind, n))
+            whose = ", the data of the read before the old write";
           if (entry.value[31:0] !== STOP_NEW_WORD + 2)
             fail($sformatf("%s: new request (read of %h) answered OK with %h, expected %h%s", what,
                            new_address, entry.value[31:0], STOP_NEW_WORD + 2, whose));
@@ -1916,7 +1968,7 @@ module dbe_top_tb;
     note($sformatf("%s: stop %0.1f ns and ring reset %0.1f ns after the last byte, old answer %s, new request %s, %0d BUSY, refused %0.1f and taken %0.1f ring cycles after the restart",
                    what, stopped - last_byte, reset_at - last_byte, string'(point.old_left ? "sent" : "dropped"),
                    string'(point.refused ? "refused" : "taken"), point.busy, point.refusal, point.taken));
-    stop_read_back(kind, n, $sformatf("%s: old write read back", what));
+    stop_read_back(kind, n, what);
   endtask
 
   // The core side of the handshake moves only on core_clk edges, so where it stands at the
@@ -1981,6 +2033,8 @@ module dbe_top_tb;
     ring.logging = 1;
     stop_sweep(OLD_READ, "memory read");
     stop_sweep(OLD_COMMIT, "memory write");
+    stop_sweep(OLD_REGISTER_READ, "register read");
+    stop_sweep(OLD_REGISTER_WRITE, "register write");
     ring.wait_quiet(40);
     wait_ring_idle();
     ring.logging = 0;
@@ -2000,11 +2054,11 @@ module dbe_top_tb;
       "review": limit_us = 600.0;
       "bist": limit_us = 400.0;
       "ring": limit_us = 60.0;
-      "ring_stop": limit_us = 550.0;
+      "ring_stop": limit_us = 1100.0;
       "flags": limit_us = 600.0;
       "restart": limit_us = 250.0;
       "bist_stream": limit_us = 200.0;
-      "test_mode": limit_us = 20.0;
+      "test_mode": limit_us = 220.0;
       default: limit_us = 300.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));

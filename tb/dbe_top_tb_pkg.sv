@@ -39,6 +39,10 @@ package dbe_top_tb_pkg;
   localparam int WEIGHT_WORDS = 2048;
   localparam int ACCUM_WORDS = 4096;
 
+  // VERSION: part number, revision, TAPS
+  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [31:0] VERSION = {16'hAED0, REVISION, 8'(TAPS)};
+
   // Crossbar settings, slice numbers of S1a, S2a, S1b, S2b
   localparam logic [7:0] XBAR_IDENTITY = 8'hE4;
   localparam logic [7:0] XBAR_SWAPPED = 8'hB1;
@@ -51,7 +55,7 @@ package dbe_top_tb_pkg;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h2AED0001;
+  localparam logic [31:0] IDCODE = 32'h3AED0001;
   localparam int TOP_MACROS = 8 + TAPS;
   localparam int BIST_BITS = 5 + TOP_MACROS + 4 * 6;
 
