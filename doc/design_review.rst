@@ -334,8 +334,16 @@ IDCODE. ``ring_clk`` stops were reasoned only.
      - minor
      - The specification states that the IDCODE is the only mark of the
        revision, read through the TAP. VERSION stays as released, since
-       the revision changes nothing else of the function.
-     - no test, a statement of the specification
+       the revision changes nothing else of the function. Revision 2.0
+       answers the finding: VERSION gains a REVISION field in bits 15:8,
+       which reads 0x03 (VERSION 0xAED00303) and matches the IDCODE
+       version 3 (0x3AED0001), so a host can tell revision 2.0 over the
+       ring. Releases 1.0 and 1.1 still read alike (REVISION 0x01).
+     - in revision 1.1, no test, a statement of the specification; in
+       revision 2.0, the top testbench's ``resets`` run, which compares
+       all 32 bits of VERSION read over the ring and of IDCODE read
+       through the TAP with the revision's values, and ``mbist-sim`` on
+       the final netlist, which reads IDCODE
    * - V4
      - With ``core_clk`` slower than about 60 MHz, or stopped just after a
        core reset ends, the first request can be answered ERROR, because

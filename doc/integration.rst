@@ -8,30 +8,24 @@ M9 straps, and joins its TAP to the chip's IEEE 1149.1 chain. Port behaviour
 is specified in *Aoede-DBE interface*, the floorplan is derived in
 *Floorplan*, and the test procedures are in *Test*.
 
-Every figure on this page comes from run release-1, the signed-off build of
-commit 1f6ee28 (sign-off reports, flat clock report, final DEF and abstract
-LEF of both levels), unless a table names another source. The release run
-release-3 of commit 843e849 rebuilt both levels from an empty build folder
-with the same final netlists (sha256 8957745fbca2f5b4 for the slice and
-36c8eb19c9a858a6 for the top), and its sign-off under the release bars
-found the same figures as those that release-1 recorded.
+This page describes revision 2.0 of ``dbe_top``, to be released as release
+2.0. The flow builds it from the RTL, which now holds release 1.1's ring
+node, and places and routes its top anew around release 1.0's hardened
+slice. Its pins, outline, keep-out and bumps are those of releases 1.0 and
+1.1. What changed for the chip since those releases is listed at the end,
+under *Changes from earlier releases*.
 
-Revision 1.1
-------------
-
-Revision 1.1 of ``dbe_top`` is the release 1.0 layout with a functional
-ECO in the register ring node. For the chip nothing changes at the pins:
-ports, pin shapes and order, outline, keep-out, bumps, slices and memories
-are those of release 1.0, and every cell of 1.0 but the 28 that the patch
-removed stays where it was. Two things change. The chip may now stop
-``core_clk`` (for a PLL relock) while the host resets the ring, with no
-restriction on the order (see Resets below), and the IDCODE reads
-0x2AED0001 instead of 0x1AED0001. The ring node holds one more scan flop,
-so scan chain 47 is one flop longer (737, see *Test*). The figures on this
-page are those of release 1.0 unless a table names revision 1.1; sign-off
-of revision 1.1 found the same timing margins and IR drop (run
-``eco1-1``). ``make handoff`` writes revision 1.1's views into a folder of
-their own, ``build/handoff/revision-1.1``.
+Every figure on this page names the run that made it. The figures of the
+pins, outline, keep-out and bumps were read in run release-1, the
+signed-off build of commit 1f6ee28 (sign-off reports, final DEF and
+abstract LEF of both levels). The release run release-3 of commit 843e849
+rebuilt both levels from an empty build folder with the same final
+netlists (sha256 8957745fbca2f5b4 for the slice and 36c8eb19c9a858a6 for
+the top) and found the same figures. The slice's figures stand for revision
+2.0, whose slice is the same. The figures that depend on the top's own
+layout (clock latency, the shift hold margins, the TAP's output delay, the
+top's power and IR drop, and the hand-off read-back) are release 1.0's, and
+each is marked as to be filled from the release run of revision 2.0.
 
 Outline and pins
 ----------------
@@ -94,19 +88,20 @@ The PLL keep-out is the 40 x 40 um square from x 364.46 to 404.46 um and y
 and its DEF carries routing blockages over the square on M1 to M9 and Pad.
 Release-1's final DEF has no cell, pin or wire inside it, and the floorplan
 check of that run found no cell, pin, supply strap or bump there in the
-placed layout.
-``core_clk`` enters just west of it, so the PLL's output runs only a few
-microns to the pin.
+placed layout. The same figures for revision 2.0 are to be filled from its
+release run. ``core_clk`` enters just west of the square, so the PLL's
+output runs only a few microns to the pin.
 
 The hand-off abstract leaves the square free on every layer. Its
 obstructions are cut back from the square and follow the outline around it.
 On M1 to M8 and the implant layers that takes two rectangles a layer, x 0
 to 404.46 um below y 248.90 and x 0 to 364.46 um above it. On M9 and Pad
 the openings at the supply pins and bumps cut them further (204
-rectangles in all in run ``handoff-2``). The read-back of ``make handoff``
-takes the keep-out from the DEF, as the rectangle that is blocked on every
-routing layer, and fails if any obstruction or pin shape of the abstract
-lies in it.
+rectangles in all in run ``handoff-2``, on release 1.0's layout). Revision
+2.0's count is to be filled from its release run. The read-back of ``make
+handoff`` takes the keep-out from the DEF, as the rectangle that is blocked
+on every routing layer, and fails if any obstruction or pin shape of the
+abstract lies in it.
 
 Bumps and supplies
 ------------------
@@ -183,9 +178,11 @@ Latency at the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port budget counts from the mean clock arrival at the top's own port
-registers, not from the clock pin. In release-1 those means lie the
-following distance after the pin, with the pin driven by a BUFx4 as in the
-constraints. The last column is the register that sign-off took as the
+registers, not from the clock pin. Revision 2.0's top has new clock trees,
+so these means and the reference registers change, and its figures are to
+be filled from its release run. In release 1.0 (release-1) the means lay
+the following distance after the pin, with the pin driven by a BUFx4 as in
+the constraints. The last column is the register that sign-off took as the
 reference, the one nearest the mean.
 
 ========== ======== ========= ================ ===============================================
@@ -204,15 +201,17 @@ tck        typical  230.2     4.9              ``u_tap.dr_shift[25]``
 tck        fast     179.6     5.1              ``u_tap.dr_shift[38]``
 ========== ======== ========= ================ ===============================================
 
-The offsets are those of sign-off's clocks check, over the 218 ``core_clk``
-port registers in ``func`` and, in parentheses, over all 4,727 of the top's
-``core_clk`` registers in ``capture``, where the timed ``scan_en`` makes
-every one of them a port register. The limit inside the block is 44.4 ps.
-Read flat, the slices' registers lie later than the top's (458.8 to
-471.1 ps at the slow corner, 265.7 to 280.9 ps at the fast one), but no port
-budget counts from them. The top's Liberty views carry the latency of each
-clock as minimum and maximum clock tree paths against input slew, so a chip
-that times the block by its views sees these figures.
+The offsets are those of sign-off's clocks check in release-1, over the
+218 ``core_clk`` port registers in ``func`` and, in parentheses, over all
+4,727 of the top's ``core_clk`` registers in ``capture``, where the timed
+``scan_en`` makes every one of them a port register. The limit inside the
+block is 44.4 ps. Read flat, the slices' registers lay later than the
+top's (458.8 to 471.1 ps at the slow corner, 265.7 to 280.9 ps at the fast
+one, release-1), but no port budget counts from them. Revision 2.0's
+offsets and flat arrivals are to be filled from its release run. The top's
+Liberty views carry the latency of each clock as minimum and maximum clock
+tree paths against input slew, so a chip that times the block by its views
+sees the figures of the layout that wrote them.
 
 What the chip must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +219,10 @@ What the chip must deliver
 The budgets hold as stated when the chip's register at the other end of a
 port path is clocked at the reference, that is, the mean latency above after
 the edge reaches the block's pin. The chip therefore balances its tree as if
-the pin were a sink with that insertion delay (438.1 ps at the slow corner,
-252.4 ps at the fast one for ``core_clk``). A chip register clocked *d* ps
-after the reference moves its side of the budget by *d*:
+the pin were a sink with that insertion delay (for ``core_clk`` in release
+1.0, 438.1 ps at the slow corner and 252.4 ps at the fast one; revision
+2.0's figures are to be filled from its release run). A chip register
+clocked *d* ps after the reference moves its side of the budget by *d*:
 
 ============================= ================================== ==============================
 Chip register                 Setup                              Hold
@@ -240,12 +240,15 @@ registers from the mean are already counted inside the block.
 
 In ``shift`` the two scanned clocks must reach their pins in phase, because
 the ring node's flip-flops then exchange data with the core's at the same
-edge. The worst hold slack of release-1 in ``shift`` is 4.6 ps at the fast
-corner, from ``u_ring_node.host_wdata[31]`` on ``ring_clk`` to
+edge. How far apart they may arrive follows from the worst hold slack in
+``shift`` at the fast corner on each side. In release 1.0 (release-1) the
+worst was 4.6 ps, from ``u_ring_node.host_wdata[31]`` on ``ring_clk`` to
 ``u_host_bridge.access_wdata[31]`` on ``core_clk``, and no hold path that
-ends on a ``ring_clk`` register has less than 15.3 ps. So ``ring_clk`` may
-reach its pin at most 4.6 ps before ``core_clk`` reaches its own, and at most
-15.3 ps after it. ``tck`` is asynchronous to both in every mode.
+ended on a ``ring_clk`` register had less than 15.3 ps. So ``ring_clk``
+could reach its pin at most 4.6 ps before ``core_clk`` reached its own, and
+at most 15.3 ps after it. Revision 2.0's two limits are to be filled from
+its release run, and the chip must meet those. ``tck`` is asynchronous to
+both in every mode.
 
 Port budgets
 ------------
@@ -294,7 +297,7 @@ which have the references written in. A flat reading of the block must take
 its reference among the top's own registers, as those files and the
 project's flat timing do. A reference taken among all ``core_clk``
 registers, slices included, lands in a slice 59 ps later and moves every
-``core_clk`` budget by as much (``runs/flat-timing-2.rst``).
+``core_clk`` budget by as much (release 1.0, run ``flat-timing-2``).
 
 Resets
 ------
@@ -331,14 +334,12 @@ and the first ``TAPS`` + 2 spectra are invalid. The chip should drive
 ``flag_frame_in`` from its sample framing, because a pulse that disagrees
 with the counter realigns it.
 
-In revision 1.1 ``core_clk`` may stop at any time, a PLL relock included,
-and the ring may be reset meanwhile. A request that the node took before a
-ring reset is performed once the clock runs and is not answered, and until
-then every request is answered BUSY (at most 20 ``ring_clk`` cycles after
-the clock returns at its functional period). The host never receives
-another request's answer. Release 1.0 needed ``core_clk`` running whenever
-``ring_rst_n`` might be asserted with a request in flight, since there the
-old answer could be taken for a new request. A core reset asserted while
+``core_clk`` may stop at any time, for a PLL relock for example, and the
+ring may be reset meanwhile, in any order. A request that the node took
+before a ring reset is performed once the clock runs and is not answered.
+Until then every request is answered BUSY, for at most 20 ``ring_clk``
+cycles after the clock returns at its functional period. The host thus
+receives no other request's answer. A core reset asserted while
 ``core_clk`` is stopped must still be held until the clock has run for two
 ``ring_clk`` periods, as the table above asks, so that the node sees it.
 
@@ -363,7 +364,7 @@ a TAP selection scheme of its own.
 ============== ====== ============= ================================================
 Instruction    Code   Data register Capture-DR
 ============== ====== ============= ================================================
-IDCODE         0001   32 bits       0x2AED0001 (release 1.0: 0x1AED0001)
+IDCODE         0001   32 bits       0x3AED0001
 MBIST_RUN      0010   1 bit         0, and Update-IR starts every BIST engine
 MBIST_STATUS   0011   40 bits       done and fail bits (see *Test*)
 BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
@@ -371,16 +372,18 @@ BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
 ============== ====== ============= ================================================
 
 The instruction register captures 0101, and Test-Logic-Reset selects
-IDCODE. IDCODE reads version 2 in revision 1.1 (version 1 in release 1.0),
-part number 0xAED0 and manufacturer field 0.
-The manufacturer field is not a JEDEC code, and setting it takes a change of
-the TAP's IDCODE constant in the RTL and a new build.
+IDCODE. IDCODE reads version 3, part number 0xAED0 and manufacturer field
+0. The host can read the same revision over the ring in the REVISION field
+of VERSION (0xAED00303). The manufacturer field is not a JEDEC code, and
+setting it takes a change of the TAP's IDCODE constant in the RTL and a new
+build.
 
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` and
 ``tdo_en`` are launched on the falling edge and timed from it, so they are
 valid within half a period of that edge. In release-1's slow Liberty view
-``tdo`` follows the falling edge at the pin by about 0.39 to 0.40 ns, at the
-view's smallest slew and load. ``tdo_en`` is 1 only in Shift-IR and
+``tdo`` followed the falling edge at the pin by about 0.39 to 0.40 ns, at
+the view's smallest slew and load. Revision 2.0's figure is to be filled
+from its release run. ``tdo_en`` is 1 only in Shift-IR and
 Shift-DR, and the chip uses it to enable its TDO driver or to select this
 TAP's ``tdo`` when the block is last in the chain. ``tdo`` itself is not
 driven to a high-impedance state.
@@ -396,18 +399,23 @@ not show at the pins.
 Power and IR drop
 -----------------
 
-Power comes from sign-off's power check of release-1 at the typical corner,
-in ``func``, with the activity of the top testbench's workload run, which
+Power comes from sign-off's power check at the typical corner, in
+``func``, with the activity of the top testbench's workload run, which
 streams through the host's calibration sequence (2,497 us of simulated
-time). Each slice counts with the 47.2 mW
-of its own streaming run. The memories have abstract views with typical
-timing and power only, and every memory counts 1.5 mW (2.5 mW for a
-256x128) on top of its view, as the specification sets. Every figure that
-includes a memory is therefore an estimate. The activity comes from a run
-without cell delays, so glitch power is left out everywhere.
+time in release-1). Each slice counts with the 47.2 mW of its own streaming
+run, which stands for revision 2.0, whose slice is the same. The memories
+have abstract views with typical timing and power only, and every memory
+counts 1.5 mW (2.5 mW for a 256x128) on top of its view, as the
+specification sets. Every figure that includes a memory is therefore an
+estimate. The activity comes from a run without cell delays, so glitch
+power is left out everywhere.
+
+The figures below are release 1.0's, from run release-1. Revision 2.0's
+top, whole-block, shift and IR load figures are to be filled from its
+release run.
 
 ========================================== ============ =====================
-Load                                       Power        Basis
+Load                                       Release 1.0  Basis
 ========================================== ============ =====================
 Streaming workload, whole block            269.0 mW     estimate
 The four slices                            188.8 mW     estimate, 28.1 mW of
@@ -425,14 +433,18 @@ Scan shift at 100 MHz, whole block         101.8 mW     estimate, run
 IR load, 1.25 times the heavier load       336.2 mW     estimate
 ========================================== ============ =====================
 
-At 0.7 V the streaming load draws 384 mA, about 19 mA on each VDD bump.
+At 0.7 V the streaming load of release 1.0 draws 384 mA, about 19 mA on
+each VDD bump.
 
 The specification's limit is 3% per rail at 1.25 times the heavier of the
 streaming and shift loads, which is 2.4% at the streaming load itself.
 Because the drops of the two levels add, it is shared as 0.3% inside the
 slice, counted from its M6 supply pins, and 2.1% at the top, counted from
 the bumps to the slices' pins and the top's own cells. Sign-off's static
-analysis took every bump's strap pieces as ideal supplies.
+analysis took every bump's strap pieces as ideal supplies. The figures
+below are release 1.0's, from run release-1. The slice's row stands for
+revision 2.0. Its top row, its sums and the margin left for the chip are to
+be filled from its release run.
 
 ============================== ======= ============================= =============================
 Level                          Share   VDD                           VSS
@@ -444,26 +456,24 @@ Both, adding the worsts        2.4%    1.73%                         1.76%
 Both at 1.25 times the load    3%      2.16%                         2.20%
 ============================== ======= ============================= =============================
 
-The top's worst VSS point lies just south of the keep-out, where the bump
-site is left out. The sums add each level's worst point, which is an upper
-bound, since the worst points lie in different places. The block thus uses
-at most 2.20% of the 3%. Its analysis ends at the bumps, so the drop in the bumps, the
-package and the board is not in these figures. If the chip holds the whole
-path from its supply to the cells to 3%, the block leaves 0.80 points at
-1.25 times the load for what lies outside its M9, which is 0.64% or 4.5 mV
-at the streaming load. The drop in scan shift was not computed, because
-shift is the lighter load.
+In release 1.0 the top's worst VSS point lay just south of the keep-out,
+where the bump site is left out. The sums add each level's worst point,
+which is an upper bound, since the worst points lie in different places.
+Release 1.0 thus used at most 2.20% of the 3%. The analysis ends at the
+bumps, so the drop in the bumps, the package and the board is not in these
+figures. If the chip holds the whole path from its supply to the cells to
+3%, release 1.0 left 0.80 points at 1.25 times the load for what lies
+outside its M9, which is 0.64% or 4.5 mV at the streaming load. The drop in
+scan shift was not computed, because shift is the lighter load.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of release 1.0 into
-``build/handoff/``, and the same views of revision 1.1 (the release slice
-and the revision's top, under the same names) into
-``build/handoff/revision-1.1``. None of them is committed, because every one
-is rebuilt from the repository.
-The target reads each view back once with an open tool and fails if one
-does not read.
+``make handoff`` builds the views of the slice and of revision 2.0's top
+into ``build/handoff/``. None of them is committed, because every one is
+rebuilt from the repository. The target reads each view back once with an
+open tool and fails if one does not read. The views of releases 1.0 and
+1.1 are built from their own commits, 843e849 and ed2d4ce.
 
 ============================ =============================== ===========================
 View                         ``dbe_top``                     ``dbe_slice``
@@ -501,12 +511,87 @@ The read-back reads the netlist, the SPEF and every mode's SDC against the
 cells' and blocks' Liberty views of each corner, slow, typical and fast, in
 a session of its own per corner, and each read-back line names its corner.
 
+Changes from earlier releases
+-----------------------------
+
+For a chip that used release 1.1, nothing changes at the pins. Ports, pin
+shapes and order, outline, keep-out, bumps, slices and memories are those
+of releases 1.0 and 1.1, and the slices are release 1.0's hardened slice.
+Apart from the two revision marks, the function is release 1.1's. What
+changes is:
+
+* IDCODE reads 0x3AED0001 instead of 0x2AED0001, and VERSION reads
+  0xAED00303 instead of 0xAED00103. Its new REVISION field (bits 15:8)
+  reads 3, so a host can tell revision 2.0 over the ring.
+* The top is placed and routed anew, so its scan chains are stitched anew
+  by placement. The chains' order and lengths, which of them invert, and
+  the lockup latches differ from release 1.1's. *Test* and
+  ``doc/scan_chains.csv`` give those of revision 2.0.
+* Every view of the top comes from the new layout, the Liberty views and
+  the abstract included, and the chip must time the block with these. The
+  top's flow no longer repairs with extra setup uncertainty. Its last
+  repair times on the same parasitics as sign-off. The latency, shift hold,
+  ``tdo`` delay, power and IR figures of this page are to be filled from
+  the release run of revision 2.0.
+
+A chip that used release 1.0 takes release 1.1's change as well. A ring
+reset no longer ends an open core handshake, so the chip may stop
+``core_clk`` while the host resets the ring (see Resets above). Release
+1.0 asked the chip to keep ``core_clk`` running whenever ``ring_rst_n``
+may be asserted with a request in flight, and that restriction no longer
+applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - For the chip
+     - Release 1.0
+     - Release 1.1
+     - Revision 2.0
+   * - Commit
+     - 843e849
+     - ed2d4ce
+     - to be filled at release
+   * - Top layout
+     - built by the flow from the RTL
+     - release 1.0's, with a functional ECO in the ring node
+     - built by the flow from the RTL, placed and routed anew
+   * - Slices, memories, pins, outline, keep-out, bumps
+     - as on this page
+     - as release 1.0
+     - as release 1.0
+   * - IDCODE
+     - 0x1AED0001
+     - 0x2AED0001
+     - 0x3AED0001
+   * - VERSION
+     - 0xAED00103
+     - 0xAED00103
+     - 0xAED00303
+   * - Ring reset with ``core_clk`` stopped
+     - ``core_clk`` must run whenever ``ring_rst_n`` may be asserted with
+       a request in flight
+     - allowed in any order
+     - allowed in any order
+   * - Top scan chains
+     - 48 of 736 flops (release-3)
+     - 47 of 736 and chain 47 of 737 (release-11)
+     - to be filled from the release run
+
 Open items
 ----------
 
-* ``make handoff`` built the views from release-3's signed-off databases
-  and read 25 of 25 back (run ``handoff-2``). The Liberty views were read
-  by OpenSTA but not compared against sign-off's own timing of the block.
+* No figure on this page has yet been read from revision 2.0's own
+  layout. Its pins, outline, keep-out and bumps are taken as release 1.0's.
+  The floorplan check holds the pin sides, the bump grid and the keep-out,
+  but no check compares the pin positions of revision 2.0's DEF with
+  release 1.0's.
+* ``make handoff`` built release 1.0's views from release-3's signed-off
+  databases and read 25 of 25 back (run ``handoff-2``). Revision 2.0's
+  read-back is to be filled from its release run. The Liberty views were
+  read by OpenSTA but not compared against sign-off's own timing of the
+  block.
 * The hand-off abstract was read back by OpenROAD alone. No chip flow has
   placed the block with a PLL in the keep-out or bumps over the pins.
 * The IDCODE manufacturer field is 0, which is not a JEDEC code.
@@ -514,8 +599,10 @@ Open items
   so every path through them carries a 10% derate instead of corner data,
   and their power is an estimate. DRC and LVS take them as their LEF pins.
 * DRC ran on sampled windows, 238 of the top's 1,189 and 36 of the slice's
-  169. LVS traced metal and vias to the cells' pins, since the kit has no
-  LVS deck, and extracted no device.
-* The shift hold margin between ``ring_clk`` and ``core_clk`` is 4.6 ps, so
-  the chip's clock tree must bring the two pins into phase in ``shift``
-  within the limits above.
+  169 in release 1.0 (release-3). Revision 2.0's top windows are to be
+  filled from its release run. LVS traced metal and vias to the cells'
+  pins, since the kit has no LVS deck, and extracted no device.
+* The shift hold margin between ``ring_clk`` and ``core_clk`` was 4.6 ps in
+  release 1.0, so the chip's clock tree must bring the two pins into phase
+  in ``shift`` within the limits above. Revision 2.0's margin is to be
+  filled from its release run.

@@ -194,7 +194,7 @@ Control and status registers
 ======= ========== ==== ======== ============================================
 Address Name       R/W  Reset    Fields
 ======= ========== ==== ======== ============================================
-0x0000  VERSION    R    fixed    31:8 0xAED001, 7:0 TAPS (0xAED00103 with three taps)
+0x0000  VERSION    R    fixed    31:16 part number 0xAED0, 15:8 REVISION 0x03, 7:0 TAPS (0xAED00303 with three taps)
 0x0001  XBAR       RW   0xE4     1:0 S1a, 3:2 S2a, 5:4 S1b, 7:6 S2b: slice numbers
 0x0002  FFT_SHIFT  RW   0x1FF    8:0 schedule; a write is an invalidating event
 0x0003  ACC_SHIFT  RW   0        4:0 right shift of products
@@ -209,6 +209,8 @@ Address Name       R/W  Reset    Fields
 Unused bits read 0 and ignore writes. FLAGS bits are set by the events that
 the specification lists under *Status flags*; a write of 1 clears a bit, a
 write of 0 leaves it, and an event in the cycle of the clear keeps it set.
+REVISION equals the version field of IDCODE. It read 0x01 in releases 1.0
+and 1.1, whose VERSION was 0xAED00103 in both.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -234,9 +236,9 @@ Memory access during BIST                     BUSY.
 TAP registers
 -------------
 
-IDCODE is 0x2AED0001 (version 2, part 0xAED0, manufacturer field 0) in
-revision 1.1 and 0x1AED0001 (version 1) in release 1.0. The manufacturer
-field is left 0 for the chip's integrator to set.
+IDCODE is 0x3AED0001 (version 3, part 0xAED0, manufacturer field 0).
+Releases 1.0 and 1.1 read 0x1AED0001 and 0x2AED0001. The manufacturer field
+is left 0 for the chip's integrator to set.
 
 MBIST_STATUS is shifted out least significant bit first. With ``TAPS`` = 3
 it is 40 bits:

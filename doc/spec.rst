@@ -17,6 +17,8 @@ The design is built in ASAP7 as two levels. The channelizer slice
 (``dbe_top``) holds the slices, the crossbar, the sideband combiners, the
 accumulators, the register ring node, the control registers, the TAP and the
 memory BIST. Ports, registers and memory maps are in the interface document (*Aoede-DBE interface*).
+This page describes revision 2.0. What earlier releases did differently is
+in *History of releases* at the end.
 
 .. contents::
    :local:
@@ -446,6 +448,8 @@ and a core whose clock is stopped cannot see a request fall and rise
 again. Pairing the answer with the request through the handshake's own
 levels is therefore the only rule that holds with the clock stopped. Only
 a core reset ends an open handshake early, with the outcome given above.
+A ring reset sets the node's ``discard`` flag, and the next request taken
+clears it. A handshake that ends while the flag is set sends no response.
 
 The outcome for each point of the handshake at which ``core_clk`` stops
 before a ring reset and a new request (a read of another address) is
@@ -482,17 +486,6 @@ cycles. If ``core_clk`` runs slower than about 60 MHz at that moment, or
 stops just after the core reset ends, the first request can be answered
 ERROR. It changed nothing and can be repeated.
 
-The IDCODE is the only mark of the revision. VERSION reads the same in
-both, so the host that needs to know the revision reads IDCODE through the
-TAP, or treats the chip as revision 1.0.
-
-Revision 1.0 of the node ended the handshake at a ring reset. If the core
-was executing the old request with its clock stopped, it later answered
-that request under the new one's handshake, and the host received the old
-request's answer for its new request. The integration notes of revision
-1.0 therefore asked the chip to keep ``core_clk`` running whenever
-``ring_rst_n`` may be asserted with a request in flight.
-
 TAP and memory BIST
 -------------------
 
@@ -501,7 +494,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register:
 ============ ====== =========== ================================================
 Instruction  Code   Register    Function
 ============ ====== =========== ================================================
-IDCODE       0001   32 bits     identification, 0x2AED0001 (0x1AED0001 in 1.0)
+IDCODE       0001   32 bits     identification, 0x3AED0001 (see *Revision marks*)
 MBIST_RUN    0010   1 bit       Update-IR starts every BIST engine
 MBIST_STATUS 0011   5 + 32 +    done and fail bits (see the interface document)
                     TAPS bits
@@ -525,6 +518,39 @@ synchronized, and the fail bits are read only once the done bits are set.
 While BIST runs the host's memory accesses are answered BUSY. After a run
 the memories hold test data: the host reloads the window memories and both
 weight banks and resets the core before streaming.
+
+Revision marks
+--------------
+
+The host reads the revision over the ring in VERSION (register 0x0000,
+read only), and a tester reads it through the TAP in IDCODE. From revision
+2.0 on, the REVISION field of VERSION equals the version field of IDCODE.
+
+====== =============== ================================================
+Bits   Field           Value
+====== =============== ================================================
+31:16  part number     0xAED0
+15:8   REVISION        0x03 in revision 2.0
+7:0    TAPS            number of filter taps (3)
+====== =============== ================================================
+
+IDCODE holds version 3 in bits 31:28, part number 0xAED0 in bits 27:12 and
+a manufacturer field of 0, with bit 0 set as IEEE 1149.1 requires. Each
+release reads:
+
+========= ============ ============
+Release   VERSION      IDCODE
+========= ============ ============
+1.0       0xAED00103   0x1AED0001
+1.1       0xAED00103   0x2AED0001
+2.0       0xAED00303   0x3AED0001
+========= ============ ============
+
+REVISION reads 0x01 in both releases 1.0 and 1.1, so VERSION does not tell
+those two apart. A host that reads REVISION 0x03 knows that the ring rule
+above holds. One that reads 0x01 has to read IDCODE through the TAP to tell
+release 1.1, which has the same rule, from release 1.0, which does not (see
+*History of releases*).
 
 Scan
 ----
@@ -631,3 +657,35 @@ each registered once and compared, ``chan_ovf`` is delayed seven cycles to
 meet channel 257 on ``sb_*``, and the combiners and accumulators flag their
 own saturation. The slice's RTL is unchanged. The top's synthesis grew from
 27,241 to 27,575 cells (5,005 to 5,123 registers).
+
+Revision 2.0 changes the top's RTL for two reasons. The ring node takes
+release 1.1's handshake across a ring reset, because the ``ring_stop`` run
+failed on release 1.0 with the old request's answer returned for a new one
+(run ``eco-bench-1``). VERSION gains its REVISION field and IDCODE its
+version 3, because a host could not tell release 1.1 from 1.0 over the ring
+(*Design review*, Review of revision 1.1, V3). The slice's RTL is
+unchanged.
+
+History of releases
+-------------------
+
+Release 1.0 (commit 843e849) is the first release, built by the flow from
+the RTL. Its ring node ended an open core handshake at a ring reset. If
+the core was executing the old request with ``core_clk`` stopped, it
+answered that request later under the new request's handshake, and the
+host received the old request's answer for its new request. Release 1.0
+therefore asked the chip to keep ``core_clk`` running whenever
+``ring_rst_n`` may be asserted with a request in flight.
+
+Release 1.1 (commit ed2d4ce) brought the present ring rule, which lifted
+that restriction: a ring reset keeps an open handshake running to its end
+and drops its answer. It was a functional ECO in the ring node on release
+1.0's routed layout, with the release slices. The ECO added the
+``discard`` flop to scan chain 47 and set the IDCODE version to 2. VERSION
+stayed as released.
+
+Revision 2.0, to be released as release 2.0, is built by the flow from
+RTL that holds release 1.1's ring node, with release 1.0's hardened slice.
+Its top is placed and routed anew, so its scan chains are stitched anew.
+It adds the REVISION field to VERSION and sets the IDCODE version to 3.
+Its pins, outline, keep-out and bumps are those of releases 1.0 and 1.1.

@@ -8,13 +8,18 @@ march C- test of all 35 memories at core speed and reads back one pass or
 fail bit per memory. No ATPG pattern set exists for the design, so there is
 no fault coverage figure (see *Patterns and coverage* below).
 
-The chain figures, cell counts and simulation results on this page come
-from the release run release-3, whose netlists the flow built from commit
-843e849 in an empty build folder (the slice's ``final.v`` with sha256
-8957745fbca2f5b4 and the top's with 36c8eb19c9a858a6, the same netlists as
-those of the earlier runs release-1 and release-2), unless a table names
-another source. Revision 1.1's figures come from run release-11 of commit
-ed2d4ce, whose top netlist has sha256 10db41645dfa019f.
+This page describes revision 2.0. Its slice is release 1.0's hardened
+slice, so the slice's chain figures, cell counts and simulation results
+come from the release run release-3, whose netlists the flow built from
+commit 843e849 in an empty build folder (the slice's ``final.v`` with
+sha256 8957745fbca2f5b4, the same netlist as in the earlier runs release-1
+and release-2). Revision 2.0's top is placed and routed anew, so its
+chains are stitched anew by placement. The top's chain lengths, lockup
+latches and simulation results of revision 2.0 are to be filled from its
+release run. Where this page gives figures of release 1.0's top
+(release-3, top ``final.v`` 36c8eb19c9a858a6) or of release 1.1's (run
+release-11 of commit ed2d4ce, top netlist 10db41645dfa019f), it names the
+release.
 
 Scan chains
 -----------
@@ -22,7 +27,9 @@ Scan chains
 The slice is hardened once and placed four times, so its 12 chains are the
 same in every copy. Each of the 48 top chains is one slice chain followed
 by a lockup latch and a run of the top's own scan flip-flops. The top's runs
-are cut so that every top chain holds exactly 736 flops.
+are cut so that the whole top chains are as long as each other to one flop,
+and where they cannot all be equal the lowest-numbered chains take the
+extra flop.
 
 .. list-table::
    :header-rows: 1
@@ -38,21 +45,19 @@ are cut so that every top chain holds exactly 736 flops.
      - 7,570
    * - ``dbe_top``
      - 48
-     - 736, which is 631 in the slice and 105 of the top where *k* mod 12
-       is 0 to 9, and 630 and 106 where it is 10 or 11
-     - 35,328 (30,280 in the four slices, 5,048 of the top)
+     - to be filled from the release run of revision 2.0
+     - to be filled (30,280 in the four slices)
 
-The slice's chains differ by one flop (0.16% of the longest), and the top's
-not at all. A full load or unload of the top takes 736 shift cycles.
+The slice's chains differ by one flop (0.16% of the longest). The lengths
+of the top's chains, how far they differ and the number of shift cycles of
+a full load or unload of revision 2.0 are to be filled from its release
+run (chain lengths: see ``doc/scan_chains.csv`` once that run has written
+it).
 
-Revision 1.1 adds one scan flop, the ring node's ``discard`` register
-(instance ``u_ring_node.discard$_DFFE_PP_``), to chain 47. The eco stage
-stitched it right behind ``u_ring_node.ring_out_data[0]``, at position 44
-of the chain's top run, which is position 674 of the whole chain (after
-the 630 flops of ``u_slice3`` chain 11). Chain 47 then holds 737 flops and
-every other top chain 736, so the chains differ by 0.14% of the longest
-and a full load or unload of revision 1.1 takes 737 shift cycles.
-``doc/scan_chains.csv`` gives the order of revision 1.1.
+Earlier releases had other top chains. In release 1.0 every top chain held
+736 flops, 105 or 106 of them in the top run (release-3). Release 1.1's
+ECO added the ring node's ``discard`` flop to chain 47, at position 674,
+so that chain held 737 flops (release-11).
 
 Scan port map
 ~~~~~~~~~~~~~
@@ -60,7 +65,7 @@ Scan port map
 Top chain *k* enters on ``scan_in[k]``, runs through chain *k* mod 12 of
 slice ``u_slice``\ *k*/12 (integer division), passes its lockup latch and
 continues through its top run to ``scan_out[k]``. For example, top chain 29
-is chain 5 of ``u_slice2`` (631 flops) followed by a top run of 105 flops.
+is chain 5 of ``u_slice2`` (631 flops) followed by its top run.
 Inside the slice, chain *j* runs from the slice's ``scan_in[j]`` to its
 ``scan_out[j]``, and those ports are reached only through the top.
 
@@ -80,20 +85,19 @@ Inside the slice, chain *j* runs from the slice's ``scan_in[j]`` to its
    * - 24 to 35
      - ``u_slice2``, chain *k* - 24
      - ``core_clk`` flops
-   * - 36 to 43
+   * - 36 to 47
      - ``u_slice3``, chain *k* - 36
-     - ``core_clk`` flops
-   * - 44
-     - ``u_slice3``, chain 8
-     - 101 ``core_clk`` flops, then 4 ``ring_clk`` flops (positions 732 to
-       735)
-   * - 45 to 47
-     - ``u_slice3``, chains 9 to 11
-     - ``ring_clk`` flops only
+     - ``core_clk`` flops, and ``ring_clk`` flops in the last chains
 
-The ring node's 321 scan flops (322 in revision 1.1) are thus the last four flops of chain 44 and
-the whole top runs of chains 45 to 47, so in ``shift`` both scanned clocks
-must come from one tester clock in phase.
+The top's flops are stitched in placement order with every ``core_clk``
+flop ahead of every ``ring_clk`` flop, so the ring node's scan flops fill
+the top runs of the last chains and the end of the run before them. In
+release 1.0 its 321 scan flops were the last four flops of chain 44
+(positions 732 to 735) and the whole top runs of chains 45 to 47
+(release-3). The chains and positions that hold them in revision 2.0 are
+to be filled from its release run. In ``shift`` both scanned clocks must
+come from one tester clock in phase, because these chains cross from one
+to the other.
 
 Polarity and loading
 ~~~~~~~~~~~~~~~~~~~~
@@ -101,11 +105,12 @@ Polarity and loading
 Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
 input but has only an inverted output, so every flop inverts the chain. A
 chain of odd length therefore returns the complement of what went in. The
-slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not,
-and no top chain of release 1.0 inverts, since all hold 736 flops. In
-revision 1.1 chain 47 holds 737 and inverts. Lockup latches add no
-inversion and no shift cycle. Synthesis keeps every register's polarity, so
-the stored bit is the register's value. To load the value *v* into the flop
+slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not.
+Which top chains of revision 2.0 invert follows from their lengths, to be
+filled from its release run. No top chain of release 1.0 inverted, since
+all held 736 flops. Lockup latches add no inversion and no shift cycle.
+Synthesis keeps every register's polarity, so the stored bit is the
+register's value. To load the value *v* into the flop
 at position *i*, the bit that enters the chain *i* + 1 shift cycles before
 the end must be *v* for even *i* and the complement of *v* for odd *i*. For
 example, the last bit shifted in lands unchanged in the flop at position 0.
@@ -123,18 +128,22 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-The table was written from the final netlists of the release run
-release-3 of commit 843e849 (slice 8957745fbca2f5b4, top
-36c8eb19c9a858a6): 12,618 flops and 49 lockup latches, with 48 top chains
-of 736.
+Revision 2.0's table is to be written from the final netlists of its
+release run. Its counts of flops and lockup latches and its chain lengths
+are to be filled from that run. Until then the committed table gives the
+order of release 1.1 (run release-11, commit ed2d4ce), which is not that of
+revision 2.0. Release 1.0's table, from release-3, held 12,618 flops and 49
+lockup latches, with 48 top chains of 736.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seventy-five flip-flops of the top are not scanned, and the slice has none
-(7,570 of its 7,570 flops are in chains). They are the only flops of
-the top netlist that are not ``SDFH`` cells: 61 ``DFFASRHQNx1``,
-which have an asynchronous reset, and 14 ``DFFHQNx1``.
+Seventy-five flip-flops of the top are not scanned in release 1.0's
+netlist (release-3), and the slice has none (7,570 of its 7,570 flops are
+in chains). They are the only flops of that top netlist that are not
+``SDFH`` cells: 61 ``DFFASRHQNx1``, which have an asynchronous reset, and
+14 ``DFFHQNx1``. Revision 2.0 changes none of the logic below, and its
+count is to be filled from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +186,11 @@ A negative-level latch sits wherever a chain passes from one clock tree to
 another. It is transparent while its clock is low, so the bit launched at a
 rising edge passes it in the second half of the period and reaches the next
 tree with half a period of hold margin. The slice has one clock tree and no
-latch. The top has 49, all clocked by leaves of the top's ``core_clk`` tree
-(``DLLx1``, ``DLLx2`` or ``DLLx3``, as the layout sized them):
+latch. The top has one in every chain where the slice part meets the top
+run, and one more where a top run passes from ``core_clk`` to ``ring_clk``.
+All are clocked by leaves of the top's ``core_clk`` tree (``DLLx1``,
+``DLLx2`` or ``DLLx3``, as the layout sized them). Release 1.0 had 49
+(release-3). Revision 2.0's count is to be filled from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +202,14 @@ latch. The top has 49, all clocked by leaves of the top's ``core_clk`` tree
    * - Slice part to top run
      - 48
      - ``scan_lockup_K_0`` in chain *K*, in front of the first flop of the
-       top run. In chains 45 to 47 it is also where the chain passes from
-       ``core_clk`` to ``ring_clk``.
+       top run. In a chain whose top run holds only ``ring_clk`` flops it
+       is also where the chain passes from ``core_clk`` to ``ring_clk``.
    * - ``core_clk`` to ``ring_clk`` within a top run
-     - 1
-     - ``scan_lockup_44_101`` in chain 44, between positions 731 and 732
-       (top run positions 100 and 101)
+     - to be filled
+     - ``scan_lockup_K_P`` in front of position *P* of the top run of
+       chain *K*. Chain and position to be filled from the release run of
+       revision 2.0. In release 1.0 it was ``scan_lockup_44_101``, between
+       positions 731 and 732 of chain 44.
 
 Scan ports and modes
 --------------------
@@ -229,10 +243,12 @@ timed to half the shift period. ``scan_in`` must not change before a rising
 edge and must be settled 5 ns after it, and ``scan_out`` is valid from 5 ns
 after the rising edge that shifted it until the next rising edge. The
 tester therefore drives in the first half of the period and strobes in the
-second. These times count from the clock at the top's registers, which
-follows the ``core_clk`` pin by 252 to 438 ps from the fast to the slow
-corner (*Integration notes*, Latency at the clock pins). In ``capture``,
-``scan_en`` is an input with a budget of 100 ps after that reference.
+second. These times count from the clock at the top's registers. In
+release 1.0 that clock followed the ``core_clk`` pin by 252 to 438 ps from
+the fast to the slow corner. Revision 2.0's figures are to be filled from
+its release run (*Integration notes*, Latency at the clock pins). In
+``capture``, ``scan_en`` is an input with a budget of 100 ps after that
+reference.
 ``core_rst_n`` and ``ring_rst_n`` are data in both test modes and must be
 held high through shift.
 
@@ -257,16 +273,18 @@ in Shift-IR and Shift-DR.
 ============== ====== ================ ===================================================
 Instruction    Code   Data register    Capture-DR and Update
 ============== ====== ================ ===================================================
-IDCODE         0001   32 bits          captures 0x2AED0001 (1.0: 0x1AED0001)
+IDCODE         0001   32 bits          captures 0x3AED0001
 MBIST_RUN      0010   1 bit            captures 0, and Update-IR starts every BIST engine
 MBIST_STATUS   0011   40 bits          captures the done and fail bits
 BYPASS         1111   1 bit            captures 0, and every code not listed selects it too
 ============== ====== ================ ===================================================
 
-IDCODE 0x2AED0001 of revision 1.1 is version 2, part number 0xAED0 and
-manufacturer field 0, with bit 0 set as IEEE 1149.1 requires. Shifted out,
-it reads 1, fifteen 0s, then 1011 0111 0101 0100. Release 1.0 reads
-0x1AED0001 (version 1), whose last four bits shifted out are 1000. The layout of MBIST_STATUS (done bits 4:0 for
+IDCODE 0x3AED0001 is version 3, part number 0xAED0 and manufacturer field
+0, with bit 0 set as IEEE 1149.1 requires. Shifted out, it reads 1, fifteen
+0s, then 1011 0111 0101 1100. Releases 1.0 and 1.1 read 0x1AED0001 and
+0x2AED0001, whose last four bits shifted out are 1000 and 0100. Over the
+register ring, VERSION reads 0xAED00303, whose REVISION field (bits 15:8)
+carries the same version 3. The layout of MBIST_STATUS (done bits 4:0 for
 the top engine and slices 0 to 3, then one fail bit per memory) is in
 *Aoede-DBE interface*, section "TAP registers", and the memory of every bit
 is in the table below. The register is 40 bits long with ``TAPS`` = 3.
@@ -460,9 +478,11 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-In release-3 ``make signoff`` ran the scan, BIST and four-state simulations
-on the final netlists of both levels, and every one passed. ``make
-dft-self-test`` ran on the same netlists after it.
+The results below are release 1.0's. In release-3 ``make signoff`` ran the
+scan, BIST and four-state simulations on the final netlists of both levels,
+and every one passed. ``make dft-self-test`` ran on the same netlists after
+it. The slice's results stand for revision 2.0, whose slice is the same.
+The top's results of revision 2.0 are to be filled from its release run.
 
 =============================== ========================================================
 Run                             Result
@@ -539,11 +559,13 @@ set6   4        0xF00000001F    0xF00000001F
 ====== ======== =============== ==============
 
 These figures are from release-3, where ``make signoff`` ran all nine on
-the final netlists and all passed in 41 s. Over the set runs, stuck-at-0 falls on
-the first, middle and last word 17, 15 and 15 times and stuck-at-1 15, 13
-and 13 times. In release-1's own three runs the slices' done bits were
-first set at the read 14.7 us after the start, and the top's at the read
-26.3 us after it, not yet at 23.4 us.
+the final netlists of release 1.0 and all passed in 41 s. On revision 2.0
+the runs expect IDCODE 0x3AED0001, and their results are to be filled from
+its release run. Over the set runs, stuck-at-0 falls on the first, middle
+and last word 17, 15 and 15 times and stuck-at-1 15, 13 and 13 times. In
+release-1's own three runs the slices' done bits were first set at the read
+14.7 us after the start, and the top's at the read 26.3 us after it, not
+yet at 23.4 us.
 
 The self-test judges the ``slice`` run as if it had no fault and ``set1``
 as if window tap 1 were also faulty, and passes only when both fail on
@@ -672,11 +694,11 @@ and the cases run on the RTL, not on a netlist.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five mutants survive the sign-off runs' draws. Three change no output in
-functional mode (98 and 27 of the slice, 0 of the top). Two change outputs
-only where the specification leaves them free at the top (100, which only
-invalid spectra show and the slice testbench catches, and 25, a BIST end
-one cycle earlier).
+Five mutants survived the draws of release 1.0's sign-off runs. Three
+change no output in functional mode (98 and 27 of the slice, 0 of the top).
+Two change outputs only where the specification leaves them free at the top
+(100, which only invalid spectra show and the slice testbench catches, and
+25, a BIST end one cycle earlier).
 
 
 ``u_split.out_last`` inverted (slice, control mutant 98)
