@@ -1,6 +1,8 @@
 # Flow steps that take the layout tool's own commands or options. The flow
 # calls them by these names, so another tool needs only its own versions.
 
+set hooks_dir [file dirname [file normalize [info script]]]
+
 # Clock trees, their skew bounded
 proc build_clock_tree {max_skew} {
     clock_tree_synthesis -max_skew $max_skew
@@ -16,16 +18,86 @@ proc repair_failing_paths {} {
     repair_timing -setup -few_cells
 }
 
-# Parasitics of the routed wires, for the timer
+# Parasitics of the routed wires, for the timer. They come from OpenROAD's
+# extractor, run as sign-off runs it, on a DEF of the database as it
+# stands. The tool's own extractor cuts every wire into short pieces where
+# OpenROAD's keeps one resistor a segment, and on long nets the timer then
+# reads less delay than sign-off does. The kit's rules have one corner, so
+# the file serves every scene.
 proc extract_for_timing {} {
-    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    extract_parasitics -for_timing
+    set folder $::env(BUILD_DIR)/parasitics
+    file mkdir $folder
+    set def $folder/routed.def
+    set spef $folder/routed.spef
+    file delete -force $spef
+    write_def $def
+
+    set lef_dir $::env(PLATFORM_DIR)/lef
+    set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+    foreach vt $::env(LAYOUT_VT) {
+        lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $::env(MACROS) {
+        lappend lefs $lef_dir/$macro.lef
+    }
+    lappend lefs {*}$::env(BLOCK_LEFS)
+    set settings [dict create LEF_FILES $lefs DEF_FILE $def SPEF_FILE $spef \
+        LIBERTY_FILE [lindex $::env(SLOW_LIBS) 0] \
+        RC_SETTINGS $::env(PLATFORM_DIR)/setRC.tcl \
+        RC_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules]
+    set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set assignments {}
+    dict for {name value} $settings {
+        lappend assignments $name=[join $value " "]
+    }
+    exec env {*}$assignments \
+        $extractor -no_init -no_splash -exit -threads 1 -log $folder/extract.log \
+        $::hooks_dir/../scripts/extract_spef.tcl > /dev/null
+    read_spef $spef
+
+    # A net that the file leaves out would keep its earlier parasitics
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    set annotated [exec grep -c {^\*D_NET} $spef]
+    if {$annotated < $routed} {
+        error "extract_for_timing: $spef has $annotated nets of the $routed routed"
+    }
 }
 
 # Setup, hold and limits repaired on the extracted routed design; the nets
-# that a round changes are routed again within the level's layers
+# that a round changes are routed again within the level's layers. The
+# repair's own rounds extract with the tool's engine, so rounds on sign-off's
+# parasitics follow, until setup and hold meet on them too.
+set signoff_rounds 4
 proc repair_routed_design {hold_margin bottom_layer top_layer} {
+    set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     repair_routed_timing -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact] \
+        -route_args $route_args
+
+    for {set round 1} {$round <= $::signoff_rounds} {incr round} {
+        extract_for_timing
+        set setup [worst_slack -max]
+        set hold [worst_slack -min]
+        puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold]"
+        if {$setup >= 0 && $hold >= 0} {
+            return
+        }
+        global_route -start_incremental
+        if {$setup < 0} {
+            repair_timing -setup -few_cells
+        }
+        if {$hold < $hold_margin} {
+            repair_timing -hold -hold_margin $hold_margin
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    extract_for_timing
+    puts "repair_routed_design: after $::signoff_rounds rounds, setup [format %.2f [worst_slack -max]], hold [format %.2f [worst_slack -min]]"
 }
