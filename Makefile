@@ -11,11 +11,11 @@ PYTHON ?= python3
 include tools/tools.mk
 include tests/mutants/mutants.mk
 include tests/align/align.mk
-include tools/eco.mk
+include tests/eco/eco.mk
 
 LEVELS := dbe_slice dbe_top
 
-.PHONY: FORCE help ci-flow test signoff readme-picture handoff eco-source $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
+.PHONY: FORCE help ci-flow test signoff readme-picture handoff $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place clock cts route eco finish picture checks equiv))
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-cts LEVEL-route LEVEL-eco LEVEL-finish LEVEL-picture LEVEL-checks LEVEL-equiv ci-flow test signoff"
@@ -69,10 +69,6 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# Synthesis of one level; a level's top module is its own name unless
-# TOP_LEVEL names another
-top_of = $(or $(TOP_$(1)),$(1))
-
 # Synthesis of one level
 # $(1) level
 define synth_rules
@@ -82,7 +78,7 @@ $(BUILD)/$(1)/synth.inputs: FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "$(1): synthesis"
-	@$$(call synth_run,$$(call top_of,$(1)),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES_$(1)),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
+	@$$(call synth_run,$(1),$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log,$$(call cell_libs,SS,$$(SYNTH_VT)),$$(foreach macro,$$(MACROS_$(1)),$$(LIB_DIR)/$$(macro).lib),$$(RTL_FILES_$(1)),$$(BLACKBOXES_$(1)),$$(SDC_$(1))) \
 		|| { rm -f $$@; tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth/results.txt
 
@@ -154,7 +150,7 @@ endef
 # $(1) level
 define finish_abstract
 mkdir -p $(BUILD)/$(1)/views && \
-	$(call layout_env,$(1)) DEF_FILE=$(BUILD)/$(1)/final.def LEF_FILE=$(BUILD)/$(1)/views/$(call top_of,$(1)).lef \
+	$(call layout_env,$(1)) DEF_FILE=$(BUILD)/$(1)/final.def LEF_FILE=$(BUILD)/$(1)/views/$(1).lef \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null && \
 	for corner in $(VIEW_CORNERS); do \
 		$(call layout_env,$(1)) CORNER=$$corner \
@@ -183,87 +179,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
-# Revision 1.1 of the top, a functional ECO on the routed release 1.0 top.
-# rtl/ and tb/ stay as released; the patches of eco/ are applied to a copy,
-# which is synthesized like the top and whose changed logic the eco stage
-# copies into the release database.
-ECO_LEVEL := dbe_top_eco1
-ECO_DIR := $(BUILD)/$(ECO_LEVEL)
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_BENCH_RUNS := $(if $(wildcard eco/tb.patch),+test=ring_stop)
-
-$(ECO_SOURCE)/stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES),)
-	@if [ ! -f $@.done ] || ! cmp -s $@ $@.done; then \
-	  echo "$(ECO_LEVEL): patched sources"; \
-	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
-	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done && cp $@ $@.done; \
-	fi
-
-$(ECO_DIR)/design.json: $(ECO_SOURCE)/stamp design.json scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SOURCE) $(addprefix --run ,$(ECO_BENCH_RUNS)) --out $@
-
-TOP_$(ECO_LEVEL) := dbe_top
-RTL_FILES_$(ECO_LEVEL) := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES_dbe_top))
-SDC_$(ECO_LEVEL) := $(SDC_dbe_top)
-MACROS_$(ECO_LEVEL) := $(MACROS_dbe_top)
-BLACKBOXES_$(ECO_LEVEL) := $(BLACKBOXES_dbe_top)
-BLOCKS_$(ECO_LEVEL) := $(BLOCKS_dbe_top)
-$(eval $(call synth_rules,$(ECO_LEVEL)))
-$(BUILD)/$(ECO_LEVEL)/synth.inputs: $(ECO_SOURCE)/stamp
-
-eco-source: $(ECO_DIR)/design.json
-
-# The revision's ring_stop run on the release RTL, with the revision's
-# bench: it must fail, with the old request's answer taken for the new one
-ECO_FAIL_FIRST := $(ECO_DIR)/fail-first
-.PHONY: eco-fail-first
-eco-fail-first: $(ECO_SOURCE)/stamp
-	@rm -rf $(ECO_FAIL_FIRST) && mkdir -p $(ECO_FAIL_FIRST)
-	@$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
-		print('\n'.join(['tests/align/cell_models.sv'] + design['files'] + ['$(ECO_SOURCE)/' + name for name in design['bench']['files']]))" \
-		> $(ECO_FAIL_FIRST)/files.f
-	@if $(call ECO_BENCH_SIM,$(ECO_FAIL_FIRST)/files.f) +test=ring_stop > $(ECO_FAIL_FIRST)/ring_stop.log 2>&1 \
-		&& grep -q '^BENCH PASS' $(ECO_FAIL_FIRST)/ring_stop.log; then echo "eco-fail-first: the release RTL passed ring_stop"; exit 1; fi
-	@grep -q '^BENCH FAIL' $(ECO_FAIL_FIRST)/ring_stop.log || { echo "eco-fail-first: no verdict"; tail -5 $(ECO_FAIL_FIRST)/ring_stop.log; exit 1; }
-	@grep -m 3 "ERROR ring_stop memory read, .* the old request's data" $(ECO_FAIL_FIRST)/ring_stop.log \
-		|| { echo "eco-fail-first: failed for another reason"; grep -m 5 ERROR $(ECO_FAIL_FIRST)/ring_stop.log; exit 1; }
-	@echo "eco-fail-first: the release RTL gives the old request's answer for the new one, as it must"
-
-# The functional patch: what changed between the two synthesized netlists,
-# and the cones to build, with the routed release netlist for what it still
-# has. ECO_CHANGED names registers to rebuild whatever their signatures say.
-ECO_CHANGED ?=
-ECO_LIBERTY = $(call cell_libs,SS,$(LAYOUT_VT)) $(foreach macro,$(MACROS_dbe_top),$(LIB_DIR)/$(macro).lib) \
-	$(foreach block,$(BLOCKS_dbe_top),$(BUILD)/$(block)/views/$(block)_slow.lib)
-
-$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/synth.v $(BUILD)/dbe_top/synth.v $(BUILD)/dbe_top/eco.v scripts/eco_cones.py
-	@mkdir -p $(@D)
-	@echo "$(ECO_LEVEL): functional patch"
-	@$(PYTHON) scripts/eco_cones.py --release $(BUILD)/dbe_top/synth.v --revision $(ECO_DIR)/synth.v \
-		--routed $(BUILD)/dbe_top/eco.v --liberty $(ECO_LIBERTY) $(addprefix --changed ,$(ECO_CHANGED)) \
-		--tcl $@.new --summary $(@D)/summary.txt > $(@D)/summary.log && mv -f $@.new $@ && cat $(@D)/summary.txt
-
-# The patch applied to the routed release database: new cells placed among
-# locked ones, their nets routed again, fill restored
-eco_env = $(call layout_env,dbe_top) BUILD_DIR=$(ECO_DIR) RELEASE_DB=$(BUILD)/dbe_top/eco.odb \
-	ECO_PATCH=$(ECO_DIR)/patch/patch.tcl RELEASE_SCAN_RECORD=$(BUILD)/dbe_top/reports/scan_chains.tsv
-
-$(ECO_DIR)/eco.inputs: $(ECO_DIR)/patch/patch.tcl $(BUILD)/dbe_top/eco.inputs FORCE
-	$(call stamp,flow/$(ECO_LEVEL)/eco.tcl flow/dbe_top/setup.tcl $(filter-out flow/common/picture.tcl flow/common/abstract_lef.tcl,$(sort $(wildcard flow/common/*.tcl))) \
-		$(LAYOUT_HOOKS) $(SDC_dbe_top) $(call block_views,dbe_top) $(ECO_DIR)/patch/patch.tcl $(BUILD)/dbe_top/eco.inputs,$(shell $(LAYOUT) --version) $(LAYOUT_VT) $(MACROS_dbe_top) $(PLATFORM_DIR))
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.inputs $(BUILD)/dbe_top/eco.odb
-	@mkdir -p $(ECO_DIR)/reports
-	@echo "$(ECO_LEVEL): eco"
-	@$(eco_env) $(call layout_run,flow/$(ECO_LEVEL)/eco.tcl,$(ECO_DIR)/eco.log) || { rm -f $@; tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@$(call layout_check,$(ECO_DIR)/eco.log) || { rm -f $@; exit 1; }
-	@grep -v '^removed ' $(ECO_DIR)/reports/eco.txt
-
-$(ECO_LEVEL)-eco: $(ECO_DIR)/eco.odb
-$(eval $(call finish_rules,$(ECO_LEVEL)))
-
 # Hand-off views of both levels for chip integration: GDS (the top's with the
 # slice merged in), abstract LEF, DEF, netlist, Liberty at each corner, SPEF,
 # the constraints of every mode and the top's bump list. The kit's extraction
@@ -281,8 +196,8 @@ HANDOFF_MODES := func mbist shift capture
 HANDOFF_BUMPS_dbe_top := M9
 HANDOFF_KEEPOUT_dbe_top := yes
 
-# $(1) hand-off folder, $(2) folder of the levels' layouts, $(3) extractions
-handoff_views = $(PYTHON) scripts/handoff.py --build $(or $(2),$(BUILD)) --flat $(or $(3),$(FLAT_DIR)) --out $(1) \
+# $(1) hand-off folder
+handoff_views = $(PYTHON) scripts/handoff.py --build $(BUILD) --flat $(FLAT_DIR) --out $(1) \
 	--levels '$(LEVELS)' --modes '$(HANDOFF_MODES)' --threads $(NUM_CORES) --openroad $(OPENROAD) --sta $(STA) \
 	--kit-lefs '$(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
 	$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)='$(strip $(call cell_libs,$(FLAT_LIB_$(corner)),$(LAYOUT_VT)))') \
@@ -294,20 +209,10 @@ handoff_views = $(PYTHON) scripts/handoff.py --build $(or $(2),$(BUILD)) --flat 
 		$(if $(HANDOFF_KEEPOUT_$(level)),--keepout $(level))) \
 	--physical-cells '$(FLAT_PHYSICAL)'
 
-# Revision 1.1 gets a folder of its own with the same views, the slice's
-# included, made from a folder that holds the slice and the revision's top
-# under the levels' names
-HANDOFF_ECO_DIR ?= $(HANDOFF_DIR)/revision-1.1
-ECO_VIEW_SOURCE := $(BUILD)/handoff-source-$(ECO_LEVEL)
-
-handoff: $(foreach level,$(LEVELS),$(level)-finish) $(ECO_LEVEL)-finish
+handoff: $(foreach level,$(LEVELS),$(level)-finish)
 	@$(sub_make) $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level)/layout.spef)
 	@$(call handoff_views,$(HANDOFF_DIR))
-	@rm -rf $(ECO_VIEW_SOURCE) && mkdir -p $(ECO_VIEW_SOURCE)
-	@ln -s $(abspath $(BUILD)/dbe_slice) $(ECO_VIEW_SOURCE)/dbe_slice && ln -s $(abspath $(ECO_DIR)) $(ECO_VIEW_SOURCE)/dbe_top
-	@$(sub_make) $(eco_flat) $(foreach level,$(LEVELS),$(ECO_FLAT_DIR)/$(level)/layout.spef)
-	@$(call handoff_views,$(HANDOFF_ECO_DIR),$(ECO_VIEW_SOURCE),$(ECO_FLAT_DIR))
-	@ls -l $(HANDOFF_DIR) $(HANDOFF_ECO_DIR)
+	@ls -l $(HANDOFF_DIR)
 
 # The read-back on bad copies of views, which it must fail. The slice's: an
 # SDC with a port that the netlist lacks, one that sources a file, one that
@@ -413,43 +318,25 @@ SIGNOFF_CHECKS = \
 	$(foreach level,$(LEVELS),'floorplan $(level)|10|$(call floorplan_check,$(level))') \
 	$(foreach level,$(LEVELS),'slvt $(level)|10|$(PYTHON) scripts/count_vt.py $(BUILD)/$(level)/final.def')
 
-# The same checks on revision 1.1, whose flat runs have a folder of their own
-ECO_FLAT_DIR := $(BUILD)/flat-eco1
-eco_flat = FLAT_DIR=$(ECO_FLAT_DIR) FLAT_DEF_dbe_top=$(ECO_DIR)/final.def FLAT_NETLIST_dbe_top=$(ECO_DIR)/final.v \
-	STREAMING_REPORT_dbe_top=$(BUILD)/signoff/$(ECO_LEVEL)/report.json
-ECO_SIGNOFF_CHECKS = \
-	'scan-sim $(ECO_LEVEL)|60|$(sub_make) scan-sim LEVEL=$(ECO_LEVEL)' \
-	'mbist-sim $(ECO_LEVEL)|60|$(sub_make) mbist-sim MBIST_LEVEL=$(ECO_LEVEL)' \
-	'four-state $(ECO_LEVEL)|60|$(sub_make) four-state LEVEL=$(ECO_LEVEL)' \
-	'flat-timing $(ECO_LEVEL)|240|$(sub_make) flat-timing $(eco_flat)' \
-	'flat-clocks $(ECO_LEVEL)|60|$(sub_make) flat-clocks $(eco_flat)' \
-	'clock-arrival $(ECO_LEVEL)|60|$(sub_make) clock-arrival $(eco_flat)' \
-	'scan-power $(ECO_LEVEL)|60|$(sub_make) scan-power $(eco_flat)' \
-	'floorplan $(ECO_LEVEL)|10|$(call floorplan_check,dbe_top) --def $(ECO_DIR)/final.def --chain-record $(ECO_DIR)/reports/scan_chains.tsv' \
-	'slvt $(ECO_LEVEL)|10|$(PYTHON) scripts/count_vt.py $(ECO_DIR)/final.def'
-
 # Checks run four at a time. The extractions and clock reports that several
 # of them read are made first, so that no two makes build one file.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS := $(LEVELS) $(ECO_LEVEL)
 signoff_checks = $(PYTHON) scripts/signoff_checks.py --log-dir $(SIGNOFF_CHECK_DIR) --signoff-dir $(BUILD)/signoff \
 	--levels '$(LEVELS)' --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only '$(SIGNOFF_ONLY)')
 flat_shared = $(foreach level,$(LEVELS),$(call flat_inputs,$(level))) $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks/$(corner)/summary.txt)
 
 signoff-inputs:
 	-@$(sub_make) -k $(flat_shared) > $(SIGNOFF_CHECK_DIR)/inputs.log 2>&1
-	-@$(sub_make) -k $(eco_flat) $(foreach level,$(LEVELS),$(subst $(FLAT_DIR),$(ECO_FLAT_DIR),$(call flat_inputs,$(level)))) \
-		$(foreach corner,$(FLAT_CORNERS),$(ECO_FLAT_DIR)/clocks/$(corner)/summary.txt) >> $(SIGNOFF_CHECK_DIR)/inputs.log 2>&1
 
-signoff: dbe_slice-finish dbe_top-finish $(ECO_LEVEL)-finish $(ECO_DIR)/design.json
+signoff: $(foreach level,$(LEVELS),$(level)-finish)
 	@runs=; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS); runs="$$runs --signoff $$level $$?"; done; \
 	mkdir -p $(SIGNOFF_CHECK_DIR); $(sub_make) signoff-inputs; \
-	$(signoff_checks) $$runs $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
+	$(signoff_checks) $$runs $(SIGNOFF_CHECKS)
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECK_DIR); $(sub_make) signoff-inputs
-	@$(signoff_checks) $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
+	@$(signoff_checks) $(SIGNOFF_CHECKS)
 
 # Arrival of the slices' registers against the top's, from the flat clock report
 clock-arrival:
@@ -499,22 +386,20 @@ signoff-self-test:
 ci-flow: dbe_slice-place dbe_slice-checks dbe_slice-equiv
 
 # Every landing: the model's tests, the RTL checks, bench and mutants of each
-# level (coverage too, since the RTL is frozen), lock, design and bench of
-# revision 1.1 on its patched sources, the slice through global
-# placement with its checks and equivalence proof, and each level's
-# constraints and taps held to their limits early, the slice on its placement
-# and the top on its netlist. Every step runs; the target fails if any failed,
-# and its last line counts them.
+# level (coverage too, since the RTL is frozen), the functional patch of a
+# small module pair, the slice through global placement with its checks and
+# equivalence proof, and each level's constraints and taps held to their
+# limits early, the slice on its placement and the top on its netlist. Every
+# step runs; the target fails if any failed, and its last line counts them.
 CI_STEPS = \
 	"$(PYTHON) -m pytest -q model" \
 	"$(MAKE) --no-print-directory equivalent-mutants" \
 	"$(MAKE) --no-print-directory align-glitch" \
+	"$(MAKE) --no-print-directory eco-cones-test" \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory dbe_top-synth" \
 	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \
 	"signoff run signoff/dbe_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top" \
-	"$(MAKE) --no-print-directory eco-source" \
-	"signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/ci/$(ECO_LEVEL)" \
 	"signoff run signoff/dbe_slice.toml --early $(BUILD)/dbe_slice/place.def -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice.early" \
 	"signoff run signoff/dbe_top.toml --early $(BUILD)/dbe_top/synth.v -j $(NUM_CORES) --out $(BUILD)/ci/dbe_top.early"
 
@@ -540,42 +425,38 @@ env-%:
 
 test_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/eco.v) $(BUILD)/$(1)/route.v)
 test_env = FLOW_HOME=$(FLOW_HOME) SIM_NETLIST='$(SIM_NETLIST)'
-test_level = $(if $(filter $(LEVEL),$(LEVELS) $(ECO_LEVEL)),$(LEVEL),$(error LEVEL must be one of $(LEVELS) $(ECO_LEVEL)))
+test_level = $(if $(filter $(LEVEL),$(LEVELS)),$(LEVEL),$(error LEVEL must be one of $(LEVELS)))
 slice_inside = --slice-netlist $(BUILD)/dbe_slice/final.v
-# The scripts of a level serve its revisions: dbe_top_eco1 is a dbe_top
-kind_of = $(if $(filter $(ECO_LEVEL),$(1)),dbe_top,$(1))
-IDCODE_dbe_top := 0x1AED0001
-IDCODE_$(ECO_LEVEL) := 0x2AED0001
+# IDCODE of the top's TAP in the present revision
+IDCODE := 0x3AED0001
 
-scan_sim_args = --level $(call kind_of,$(1)) --netlist $(call test_netlist,$(1)) --record $(BUILD)/$(1)/reports/scan_chains.tsv \
-	$(if $(filter dbe_top,$(call kind_of,$(1))),$(slice_inside) --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv)
+scan_sim_args = --level $(1) --netlist $(call test_netlist,$(1)) --record $(BUILD)/$(1)/reports/scan_chains.tsv \
+	$(if $(filter dbe_top,$(1)),$(slice_inside) --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv)
 
 scan-sim:
 	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,$(test_level)) --work $(BUILD)/dft/scan-$(LEVEL)
 
 # Four runs at a time, one simulator thread each
 mbist-sim: SIM_THREADS = 1
-MBIST_LEVEL ?= dbe_top
 mbist-sim:
-	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,$(MBIST_LEVEL)) $(slice_inside) \
-		--idcode $(IDCODE_$(MBIST_LEVEL)) --work $(BUILD)/dft/mbist-$(MBIST_LEVEL)
+	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) \
+		--idcode $(IDCODE) --work $(BUILD)/dft/mbist
 
 four-state:
-	$(test_env) $(PYTHON) scripts/four_state_sim.py --level $(call kind_of,$(test_level)) --netlist $(call test_netlist,$(LEVEL)) \
-		$(if $(filter dbe_top,$(call kind_of,$(LEVEL))),$(slice_inside)) --work $(BUILD)/dft/four-state-$(LEVEL)
+	$(test_env) $(PYTHON) scripts/four_state_sim.py --level $(test_level) --netlist $(call test_netlist,$(LEVEL)) \
+		$(if $(filter dbe_top,$(LEVEL)),$(slice_inside)) --work $(BUILD)/dft/four-state-$(LEVEL)
 
 # Each check on a bad input of its own making, which it must fail
 dft-self-test:
 	$(test_env) $(PYTHON) scripts/scan_shift_sim.py $(call scan_sim_args,dbe_slice) --work $(BUILD)/dft/self-test/scan --self-test
-	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --work $(BUILD)/dft/self-test/mbist --self-test
+	$(test_env) $(PYTHON) scripts/mbist_sim.py --netlist $(call test_netlist,dbe_top) $(slice_inside) --idcode $(IDCODE) \
+		--work $(BUILD)/dft/self-test/mbist --self-test
 	$(test_env) $(PYTHON) scripts/four_state_sim.py --level dbe_slice --netlist $(call test_netlist,dbe_slice) --work $(BUILD)/dft/self-test/four-state --self-test
 
-# Chain order for test, from the stitching records of the slice and the top's
-# newest revision
-SCAN_TABLE_LEVEL ?= $(ECO_LEVEL)
+# Chain order for test, from the stitching records of both levels
 scan-chains:
 	$(PYTHON) scripts/scan_chain_table.py --slice-record $(BUILD)/dbe_slice/reports/scan_chains.tsv --slice-netlist $(call test_netlist,dbe_slice) \
-		--top-record $(BUILD)/$(SCAN_TABLE_LEVEL)/reports/scan_chains.tsv --top-netlist $(call test_netlist,$(SCAN_TABLE_LEVEL)) --out doc/scan_chains.csv
+		--top-record $(BUILD)/dbe_top/reports/scan_chains.tsv --top-netlist $(call test_netlist,dbe_top) --out doc/scan_chains.csv
 
 # Flat timing, clock trees and scan shift power across the hierarchy. Each
 # level's newest layout (final, else route) is copied and extracted here, so

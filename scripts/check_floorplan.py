@@ -464,13 +464,13 @@ def check_keepout(report, target, design, masters, width, height, um):
                  + (", ".join(sorted(set(inside))[:8]) if inside else "nothing"))
 
 
-def check_chains(report, target, design, settings, reports_dir, block_reports, record_path=None):
+def check_chains(report, target, design, settings, reports_dir, block_reports):
     chains = target["chains"]
     declared = int(settings.get("scan_chains", "0"))
     report.check("scan chains", declared == chains, f"flow builds {declared}, target {chains}")
 
     # Order and clock of each flop as the flow recorded them
-    record_path = record_path or os.path.join(reports_dir, "scan_chains.tsv")
+    record_path = os.path.join(reports_dir, "scan_chains.tsv")
     recorded = defaultdict(list)
     with open(record_path) as table:
         for row in csv.DictReader(table, delimiter="\t"):
@@ -566,7 +566,6 @@ def main():
     parser.add_argument("--reports", required=True, help="the level's stage reports")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--block-reports", help="stage reports of the block that the level places")
-    parser.add_argument("--chain-record", help="scan chain record, where it is not among the reports (an eco)")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as a block's abstract")
     args = parser.parse_args()
 
@@ -587,7 +586,7 @@ def main():
         check_keepout(report, target, design, masters, width, height, um)
         check_layers(report, target, design, settings)
         check_bumps(report, target, width, height, args.reports)
-        check_chains(report, target, design, settings, args.reports, args.block_reports, args.chain_record)
+        check_chains(report, target, design, settings, args.reports, args.block_reports)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL input: {error}")
         return 1

@@ -14,8 +14,9 @@ the nets are matched by function and not by structure. A false match of
 8192-bit signatures is not a practical risk, and the equivalence proof of
 the patched netlist against the revision's synthesis would show one.
 
-The result is a Tcl file of lists that the eco stage applies to the routed
-database, and a summary of what the patch needs."""
+The result is a Tcl file of lists for a layout stage to apply to the routed
+database, as revision 1.1's eco stage did (commit ed2d4ce), and a summary of
+what the patch needs."""
 import argparse
 import gzip
 import hashlib
@@ -141,7 +142,7 @@ def leaf_signature(*names):
 
 
 def compile_function(text, pins):
-    """Python function of 256-bit words from a Liberty function."""
+    """Python function of signature words from a Liberty function."""
     if text.strip() == "0":
         return lambda values: 0
     if text.strip() == "1":
@@ -274,8 +275,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--changed", action="append", default=[],
                         help="register to rebuild whatever its signature, where the equivalence proof found a difference")
-    parser.add_argument("--prefix", default="eco1_", help="prefix of new cells and nets")
-    parser.add_argument("--tcl", required=True, help="patch for the eco stage")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
+    parser.add_argument("--tcl", required=True, help="patch for the layout")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -323,7 +324,7 @@ def main():
             raise SystemExit(f"eco_cones: new instance {name} is a {revision.instances[name][0]}, not a flip-flop")
     for name, pin in changed:
         if name == "port":
-            raise SystemExit(f"eco_cones: output port {pin} changed, which the eco stage does not handle")
+            raise SystemExit(f"eco_cones: output port {pin} changed, which this script does not patch")
         if name in release_registers and release_registers[name] not in routed_instances:
             raise SystemExit(f"eco_cones: changed register {release_registers[name]} is not in the routed database")
 
@@ -462,6 +463,8 @@ def main():
         for name in new_registers:
             handle.write(f"  {name} ({revision.instances[name][0]}, clock and scan as {clock_like[name]})\n")
         handle.write(f"removed registers: {len(removed_registers)}\n")
+        for name in removed_registers:
+            handle.write(f"  {name}\n")
         handle.write(f"new cone cells: {len(cells)}\n")
         by_cell = defaultdict(int)
         for cell in cells.values():

@@ -72,11 +72,6 @@ def require_rows(rows, expected, what):
         raise Unreadable(f"{what} table has unexpected rows {', '.join(extra)}")
 
 
-def kind_of(level):
-    """The level whose scripts serve a revision of it: dbe_top_eco1 is a dbe_top."""
-    return re.sub(r"_eco\d+$", "", level)
-
-
 def level_of(name):
     words = name.split()
     if len(words) != 2:
@@ -92,8 +87,8 @@ def read_scan_sim(name, text, settings):
     verdict = find(r"^scan shift (PASS|FAIL.*)$", text, "verdict line")
     shape = find(r"^(\w+): (\d+) chains, shift period \S+ ns, (\d+) shift cycles$", text, "chain count")
     lengths = find(r"^chain lengths (\d+) to (\d+), (\d+) flops, (\d+) lockup latches$", text, "chain lengths")
-    if shape[1] != kind_of(level):
-        raise Unreadable(f"the run was of {shape[1]}, not {kind_of(level)}")
+    if shape[1] != level:
+        raise Unreadable(f"the run was of {shape[1]}, not {level}")
     figure = f"{shape[2]} chains of {lengths[1]} to {lengths[2]} flops, {lengths[4]} lockup latches, {shape[3]} shift cycles"
     passed = verdict[1] == "PASS"
     if not passed:
@@ -133,8 +128,8 @@ def read_four_state(name, text, settings):
     level = level_of(name)
     verdict = find(r"^four-state (PASS|FAIL.*)$", text, "verdict line")
     run = find(r"^(\w+): (\d+) core cycles of ", text, "cycle count")
-    if run[1] != kind_of(level):
-        raise Unreadable(f"the run was of {run[1]}, not {kind_of(level)}")
+    if run[1] != level:
+        raise Unreadable(f"the run was of {run[1]}, not {level}")
     rows = find(r"^output\s+known from \(ns\).*\n((?:.*\n)*?)four-state ", text, "output table")[1].splitlines()
     known = [number(row.split()[1], "known from") for row in rows if row.split()[1] != "never"]
     figure = f"{run[2]} core cycles, {len(rows)} control outputs"
@@ -214,15 +209,14 @@ def read_scan_power(name, text, settings):
 
 def read_floorplan(name, text, settings):
     level = level_of(name)
-    kind = kind_of(level)
-    target = TARGETS.get(kind)
+    target = TARGETS.get(level)
     if target is None:
         raise Unreadable(f"the floorplan check has no targets for {level}")
     names = [f"scan-chains {level}", f"scan-balance {level}", f"floorplan {level}"]
     if "utilization_pct" in target:
         names.insert(0, f"utilization {level}")
     broken = re.search(r"^FAIL input: (.*)$", text, re.MULTILINE)
-    verdict = re.search(rf"^check_floorplan: {kind}: (pass|FAIL) \((\d+) failed\)$", text, re.MULTILINE)
+    verdict = re.search(rf"^check_floorplan: {level}: (pass|FAIL) \((\d+) failed\)$", text, re.MULTILINE)
     if broken or not verdict:
         reason = f"input: {broken[1]}" if broken else "no verdict line in its output"
         return [(line, False, reason) for line in names]
@@ -245,8 +239,8 @@ def read_floorplan(name, text, settings):
         results.append((f"scan-chains {level}", False, "no chain count or coverage line"))
     else:
         broken_chains = sum(1 for ok, _ in chains if not ok)
-        within = kind != "dbe_top" or len(chains) <= SCAN_CHAINS_MAX
-        figure = f"{len(chains)} chains traced" + (f", at most {SCAN_CHAINS_MAX}" if kind == "dbe_top" else "")
+        within = level != "dbe_top" or len(chains) <= SCAN_CHAINS_MAX
+        figure = f"{len(chains)} chains traced" + (f", at most {SCAN_CHAINS_MAX}" if level == "dbe_top" else "")
         figure += f", {coverage[0][1]}"
         if not declared[0][0]:
             figure += f", {declared[0][1]}"
