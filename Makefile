@@ -9,6 +9,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/revision.mk
 include tests/mutants/mutants.mk
 include tests/align/align.mk
 include tests/eco/eco.mk
