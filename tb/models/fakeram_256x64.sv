@@ -10,8 +10,28 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   string instance_name;
+  bit x_power_up;
+  int random_state;
 
-  initial instance_name = $sformatf("%m");
+  // The array starts with random bits, and an unknown control that may write
+  // scrambles it the same way. An SRAM never holds X, and an X-filled array
+  // would spread X into results that the design is allowed to compute from
+  // unwritten words. Each instance draws from its own seed, made from the
+  // simulator's seed and the instance name. +sram_x_power_up brings back the
+  // X array.
+  function automatic logic [63:0] power_up_word();
+    return x_power_up ? 'x : {$random(random_state), $random(random_state)};
+  endfunction
+
+  initial begin
+    instance_name = $sformatf("%m");
+    x_power_up = $test$plusargs("sram_x_power_up");
+    random_state = $urandom;
+    foreach (instance_name[i])
+      random_state = (random_state ^ int'(instance_name[i])) * 16777619;
+    foreach (memory[i])
+      memory[i] = power_up_word();
+  end
 
   function automatic logic [63:0] read_word(logic [7:0] addr);
     logic [63:0] word;
@@ -23,13 +43,14 @@ module fakeram_256x64 (
   endfunction
 
   // The read returns the old word on a write cycle. An unknown control spoils
-  // the read, and the whole array when a write may have taken place.
-  always_ff @(posedge clk) begin
+  // the read, and scrambles the whole array when a write may have taken place.
+  // A plain always block, since the initial block writes the array too.
+  always @(posedge clk) begin
     if (ce_in !== 1'b0 && $isunknown({ce_in, we_in, addr_in})) begin
       rd_out <= 'x;
       if (we_in !== 1'b0) begin
         foreach (memory[i])
-          memory[i] <= 'x;
+          memory[i] <= power_up_word();
       end
     end else if (ce_in) begin
       rd_out <= read_word(addr_in);
