@@ -9,6 +9,10 @@
 # compares this revision's own synthesized top with it, and must fail,
 # since the marks differ. Together they show that the marks are the only
 # difference.
+# Included ahead of the first target, this file would make its own target
+# the default, so the default goal is put back as it was
+revision_default_goal := $(.DEFAULT_GOAL)
+
 REVISION_NETLIST ?=
 REVISION_MARKS ?= rtl/dbe_host_regs.sv:REVISION:8'h01 rtl/dbe_tap.sv:IDCODE_VERSION:4'd2
 REVISION_DIR ?= $(BUILD)/revision-equiv
@@ -51,3 +55,5 @@ revision-equiv: $(BUILD)/dbe_top/synth.v
 		grep -h "Verdict" run.log; echo "revision-equiv: earlier marks, exit $$status (0 needed)"; [ $$status -eq 0 ]
 	@cd $$(realpath $(REVISION_DIR)/own) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h "Verdict" run.log; echo "revision-equiv: own marks, exit $$status (1 needed)"; [ $$status -eq 1 ]
+
+.DEFAULT_GOAL := $(revision_default_goal)
