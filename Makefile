@@ -13,6 +13,7 @@ include tools/revision.mk
 include tests/mutants/mutants.mk
 include tests/align/align.mk
 include tests/eco/eco.mk
+include tests/ring_stop.mk
 
 LEVELS := dbe_slice dbe_top
 
@@ -397,6 +398,7 @@ CI_STEPS = \
 	"$(MAKE) --no-print-directory equivalent-mutants" \
 	"$(MAKE) --no-print-directory align-glitch" \
 	"$(MAKE) --no-print-directory eco-cones-test" \
+	"$(MAKE) --no-print-directory ring-stop-fail-first" \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory dbe_top-synth" \
 	"signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci/dbe_slice" \

@@ -221,7 +221,10 @@ def main():
 
         record = work / "four_state_record.txt"
         record.unlink(missing_ok=True)
-        status, log = netlist_sim.run_simulator(sources, "four_state_tb", work, timeout=args.timeout)
+        # The memory models power up with random bits unless told otherwise;
+        # this check starts them unknown, as it does the registers
+        status, log = netlist_sim.run_simulator(sources, "four_state_tb", work, timeout=args.timeout,
+                                                plusargs=["+sram_x_power_up"])
         if status:
             raise netlist_sim.SimulationError(f"simulator exit status {status}, see {log}")
         if not record.is_file():
