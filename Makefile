@@ -223,6 +223,16 @@ handoff: $(foreach level,$(LEVELS),$(level)-finish)
 # keep-out, and a bump list whose first bump has the other rail's net. The
 # other views read must still pass. It reads what make handoff left in
 # HANDOFF_DIR.
+# Workload power of the top by unit and by kind, from sign-off's power
+# check (its own folder, or POWER_RUN for another run)
+POWER_RUN ?= $(BUILD)/signoff/dbe_top
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --config signoff/dbe_top.toml --def $(BUILD)/dbe_top/final.def \
+		--lef $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(MACROS_dbe_top),$(LEF_DIR)/$(macro).lef) $(BUILD)/dbe_slice/views/dbe_slice.lef \
+		-o $(POWER_RUN)/power_breakdown.rst --csv $(POWER_RUN)/power_breakdown.csv
+
 .PHONY: handoff-self-test
 HANDOFF_SELF_TEST ?= $(BUILD)/handoff-self-test
 HANDOFF_SLICE_VIEWS := dbe_slice.v dbe_slice_nominal.spef $(foreach corner,$(VIEW_CORNERS),dbe_slice_$(corner).lib) \
