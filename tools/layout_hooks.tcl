@@ -52,8 +52,12 @@ proc extract_for_timing {} {
     }
     exec env {*}$assignments \
         $extractor -no_init -no_splash -exit -threads 1 -log $folder/extract.log \
-        $::hooks_dir/../scripts/extract_spef.tcl > /dev/null
+        $::hooks_dir/../scripts/extract_spef.tcl > /dev/null 2>@1
     read_spef $spef
+
+    # Inputs of a gate that carry one signal are timed one by one, as at
+    # sign-off. Taken as switching together, they read up to 9 ps slower.
+    set_joint_inputs 0
 
     # A net that the file leaves out would keep its earlier parasitics
     set routed 0
@@ -71,11 +75,18 @@ proc extract_for_timing {} {
 # Setup, hold and limits repaired on the extracted routed design; the nets
 # that a round changes are routed again within the level's layers. The
 # repair's own rounds extract with the tool's engine, so rounds on sign-off's
-# parasitics follow, until setup and hold meet on them too.
+# parasitics follow, until setup and hold meet their aims on them too.
+#
+# The tool also buffers pins that it counts as at risk from switching
+# neighbours, in about 45 rounds and 15 minutes at the top. No limit asks
+# for that and sign-off's slew, load and fanout checks pass without it, so
+# those cures are turned off; real slew and load violations are still
+# repaired.
 set signoff_rounds 4
-proc repair_routed_design {hold_margin bottom_layer top_layer} {
+proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
     set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-    repair_routed_timing -hold_margin $hold_margin \
+    set_signoff_parts -noise_cures 0
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact] \
         -route_args $route_args
 
@@ -84,12 +95,12 @@ proc repair_routed_design {hold_margin bottom_layer top_layer} {
         set setup [worst_slack -max]
         set hold [worst_slack -min]
         puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold]"
-        if {$setup >= 0 && $hold >= 0} {
+        if {$setup >= $setup_margin && $hold >= 0} {
             return
         }
         global_route -start_incremental
-        if {$setup < 0} {
-            repair_timing -setup -few_cells
+        if {$setup < $setup_margin} {
+            repair_timing -setup -few_cells -setup_margin $setup_margin
         }
         if {$hold < $hold_margin} {
             repair_timing -hold -hold_margin $hold_margin
