@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tools/revision.mk
+include tools/correlation.mk
 include tests/mutants/mutants.mk
 include tests/align/align.mk
 include tests/eco/eco.mk

@@ -17,7 +17,7 @@ report_checks -path_delay min -group_path_count 5 > [report_file eco_before_hold
 remove_fillers
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
-repair_routed_design $hold_margin $bottom_layer $top_layer
+repair_routed_design $hold_margin $setup_aim $bottom_layer $top_layer
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -64,6 +64,7 @@ set pin_strap_clearance 1.0
 set clock_max_skew 30
 set hold_margin 6
 set hold_modes {}
+set setup_aim 0
 
 # Filler and decap cells of every flavour, whose implants must match their neighbours
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

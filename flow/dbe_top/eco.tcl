@@ -53,17 +53,9 @@ if {$change != 0} {
 puts $report "after: $leading [format %.1f [mean_register_arrival $leading $clock_blocks]], $delayed [format %.1f [mean_register_arrival $delayed $clock_blocks]], [llength [get_cells -quiet ${delayed}_delay*]] delay buffers"
 close $report
 
-# Repair, hold in shift too. Sign-off's extraction put five window-memory
-# read paths 10 ps behind this stage's own in top-route-13, so setup is
-# repaired with the clocks' uncertainty raised by a margin, which the
-# reports below still carry.
+# Repair, hold in shift too
 read_hold_modes $hold_modes
-set setup_uncertainty 27
-set setup_margin 15
-foreach clock [all_clocks] {
-    set_clock_uncertainty -setup [expr {$setup_uncertainty + $setup_margin}] $clock
-}
-repair_routed_design $hold_margin $bottom_layer $top_layer
+repair_routed_design $hold_margin $setup_aim $bottom_layer $top_layer
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

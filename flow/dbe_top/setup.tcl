@@ -111,6 +111,12 @@ set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_delay_limit 16
 set clock_blocks {dbe_slice fakeram*}
 
+# The last repair times on sign-off's parasitics with the constraints' own
+# uncertainty. It aims setup at 7 ps, the margin that release 1.0 kept at
+# the top's registers in flat timing and that later revisions must keep;
+# hold aims at hold_margin above.
+set setup_aim 7
+
 # Placement and repair. SLVT cells are kept for timing repair; the smallest
 # drives are left out as in the kit's own flow.
 set place_density 0.62
