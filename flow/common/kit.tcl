@@ -71,5 +71,20 @@ proc mean_register_arrival {clock exclude} {
     return [expr {$total / $count}]
 }
 
+# Worst setup slack at the edge-triggered registers, macros and ports. A
+# lockup latch that borrows reads 0 whatever the repair does, so latches
+# are passed over; the paths they launch are still counted.
+set latch_masters {DHLx*_ASAP7_* DLLx*_ASAP7_*}
+proc edge_setup_slack {} {
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set pin [$end pin]
+        if {![$pin is_top_level_port] && [matches_any [get_property [$pin instance] ref_name] $::latch_masters]} {
+            continue
+        }
+        return [get_property $end slack]
+    }
+    return 0.0
+}
+
 # Steps that the layout tool does in its own words
 source $::env(LAYOUT_HOOKS)
