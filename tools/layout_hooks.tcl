@@ -92,7 +92,7 @@ proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
 
     for {set round 1} {$round <= $::signoff_rounds} {incr round} {
         extract_for_timing
-        set setup [worst_slack -max]
+        set setup [edge_setup_slack]
         set hold [worst_slack -min]
         puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold]"
         if {$setup >= $setup_margin && $hold >= 0} {
@@ -110,5 +110,5 @@ proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
         detailed_route {*}$route_args
     }
     extract_for_timing
-    puts "repair_routed_design: after $::signoff_rounds rounds, setup [format %.2f [worst_slack -max]], hold [format %.2f [worst_slack -min]]"
+    puts "repair_routed_design: after $::signoff_rounds rounds, setup [format %.2f [edge_setup_slack]], hold [format %.2f [worst_slack -min]]"
 }
