@@ -7,36 +7,22 @@ dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
 dbe_slice,hold_slack_ns,0.006897
 dbe_slice,period_ns,0.8888
-dbe_slice,power_mw,47.2026
+dbe_slice,power_mw,47.708
 dbe_slice,setup_slack_ns,0.016982
 dbe_slice,synth_cells,27942
 dbe_slice,timed_endpoints,69603
 dbe_slice,wire_length_um,139413
 dbe_top,bench_cycles_per_spectrum,1024
-dbe_top,cell_area_um2,5134.45
+dbe_top,cell_area_um2,5117.16
 dbe_top,core_area_um2,113872
 dbe_top,die_area_um2,116848
-dbe_top,excepted_endpoints,4064
+dbe_top,excepted_endpoints,4070
 dbe_top,exceptions,19
-dbe_top,hold_slack_ns,0.004609
+dbe_top,hold_slack_ns,0.011652
 dbe_top,max_delays_ns,35.8888
 dbe_top,period_ns,0.8888
-dbe_top,power_mw,268.985
+dbe_top,power_mw,271.76
 dbe_top,setup_slack_ns,0
-dbe_top,synth_cells,27560
-dbe_top,timed_endpoints,53520
-dbe_top,wire_length_um,551341
-dbe_top_eco1,bench_cycles_per_spectrum,1024
-dbe_top_eco1,cell_area_um2,5135.5
-dbe_top_eco1,core_area_um2,113872
-dbe_top_eco1,die_area_um2,116848
-dbe_top_eco1,excepted_endpoints,4070
-dbe_top_eco1,exceptions,19
-dbe_top_eco1,hold_slack_ns,0.004608
-dbe_top_eco1,max_delays_ns,35.8888
-dbe_top_eco1,period_ns,0.8888
-dbe_top_eco1,power_mw,268.985
-dbe_top_eco1,setup_slack_ns,0
-dbe_top_eco1,synth_cells,27704
-dbe_top_eco1,timed_endpoints,53529
-dbe_top_eco1,wire_length_um,551444
+dbe_top,synth_cells,27614
+dbe_top,timed_endpoints,53529
+dbe_top,wire_length_um,559378
