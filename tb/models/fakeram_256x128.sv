@@ -11,6 +11,7 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
   string instance_name;
   bit x_power_up;
+  bit zero_power_up;
   int random_state;
 
   // The array starts with random bits, and an unknown control that may write
@@ -18,16 +19,20 @@ module fakeram_256x128 (
   // would spread X into results that the design is allowed to compute from
   // unwritten words. Each instance draws from its own seed, made from the
   // simulator's seed and the instance name. +sram_x_power_up brings back the
-  // X array.
+  // X array, and +sram_zero_power_up starts it at zero, so that two copies of a
+  // design side by side start alike.
   function automatic logic [127:0] power_up_word();
     if (x_power_up)
       return 'x;
+    if (zero_power_up)
+      return '0;
     return {$random(random_state), $random(random_state), $random(random_state), $random(random_state)};
   endfunction
 
   initial begin
     instance_name = $sformatf("%m");
     x_power_up = $test$plusargs("sram_x_power_up");
+    zero_power_up = $test$plusargs("sram_zero_power_up");
     random_state = $urandom;
     foreach (instance_name[i])
       random_state = (random_state ^ int'(instance_name[i])) * 16777619;
