@@ -116,14 +116,26 @@ if {$column_x > $core_west} {
 
 # Ports: samples and flags in at the west edge beside the window column,
 # sidebands and flags out at the east edge below the keep-out, the core
-# clock north beside the keep-out, ring, TAP, resets and scan south.
-place_pin -pin_name $clock_port -layer M5 -location [list [expr {$keepout_west - 2.0}] $height] -force_to_die_boundary
-set west_low [expr {$channel_middle - $column_height / 2.0}]
-set west_high [expr {$channel_middle + $column_height / 2.0}]
-set_io_pin_constraint -pin_names [signal_ports $west_ports] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [signal_ports $east_ports] -region right:$south_strip-[expr {$keepout_south - $macro_halo}]
-set_io_pin_constraint -pin_names [signal_ports [concat $west_ports $east_ports $clock_port] 0] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5
+# clock north beside the keep-out, ring, TAP, resets and scan south. The
+# chip is routed to the positions that release 1.0 gave them, so every port
+# is placed from pins.tsv, written by scripts/pin_table.py from that
+# release's final DEF; the pin placer would move them with every netlist.
+set pin_table [open [file join [file dirname [info script]] pins.tsv]]
+set placed 0
+foreach line [split [read $pin_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+}
+close $pin_table
+set ports [llength [signal_ports [concat $west_ports $east_ports $clock_port] 0]]
+incr ports [llength [signal_ports [concat $west_ports $east_ports $clock_port]]]
+if {$placed != $ports} {
+    error "floorplan: pins.tsv places $placed ports of $ports"
+}
 
 # PLL keep-out: no wire on any layer, over the 40 x 40 um that it asks for
 set tech [[ord::get_db] getTech]
