@@ -15,8 +15,11 @@ commit 843e849 in an empty build folder (the slice's ``final.v`` with
 sha256 8957745fbca2f5b4, the same netlist as in the earlier runs release-1
 and release-2). Revision 2.0's top is placed and routed anew, so its
 chains are stitched anew by placement. The top's chain lengths, lockup
-latches and simulation results of revision 2.0 are to be filled from its
-release run. Where this page gives figures of release 1.0's top
+latches and simulation results of revision 2.0 come from the release run
+release-20, which rebuilt both levels from an empty build folder in a clone
+of commit 92507f8, whose RTL, constraints and flow are those of commit
+52aa2e8 (top ``final.v`` b5952bd7f7ebc771, slice ``final.v``
+8957745fbca2f5b4). Where this page gives figures of release 1.0's top
 (release-3, top ``final.v`` 36c8eb19c9a858a6) or of release 1.1's (run
 release-11 of commit ed2d4ce, top netlist 10db41645dfa019f), it names the
 release.
@@ -45,14 +48,13 @@ extra flop.
      - 7,570
    * - ``dbe_top``
      - 48
-     - to be filled from the release run of revision 2.0
-     - to be filled (30,280 in the four slices)
+     - 737 (chain 0) or 736 (chains 1 to 47), 105 or 106 of them in the
+       top run
+     - 35,329 (30,280 in the four slices, 5,049 in the top runs)
 
-The slice's chains differ by one flop (0.16% of the longest). The lengths
-of the top's chains, how far they differ and the number of shift cycles of
-a full load or unload of revision 2.0 are to be filled from its release
-run (chain lengths: see ``doc/scan_chains.csv`` once that run has written
-it).
+The slice's chains differ by one flop (0.16% of the longest). The top's
+chains of revision 2.0 also differ by one flop (0.14% of the longest), and
+a full load or unload takes 737 shift cycles (release-20).
 
 Earlier releases had other top chains. In release 1.0 every top chain held
 736 flops, 105 or 106 of them in the top run (release-3). Release 1.1's
@@ -94,10 +96,11 @@ flop ahead of every ``ring_clk`` flop, so the ring node's scan flops fill
 the top runs of the last chains and the end of the run before them. In
 release 1.0 its 321 scan flops were the last four flops of chain 44
 (positions 732 to 735) and the whole top runs of chains 45 to 47
-(release-3). The chains and positions that hold them in revision 2.0 are
-to be filled from its release run. In ``shift`` both scanned clocks must
-come from one tester clock in phase, because these chains cross from one
-to the other.
+(release-3). In revision 2.0 its 322 scan flops, which include release
+1.1's ``discard`` flop, are the last five flops of chain 44 (positions 731
+to 735) and the whole top runs of chains 45 to 47 (release-20). In
+``shift`` both scanned clocks must come from one tester clock in phase,
+because these chains cross from one to the other.
 
 Polarity and loading
 ~~~~~~~~~~~~~~~~~~~~
@@ -106,11 +109,10 @@ Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
 input but has only an inverted output, so every flop inverts the chain. A
 chain of odd length therefore returns the complement of what went in. The
 slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not.
-Which top chains of revision 2.0 invert follows from their lengths, to be
-filled from its release run. No top chain of release 1.0 inverted, since
-all held 736 flops. Lockup latches add no inversion and no shift cycle.
-Synthesis keeps every register's polarity, so the stored bit is the
-register's value. To load the value *v* into the flop
+Of revision 2.0's top chains only chain 0 (737 flops) inverts. No top chain
+of release 1.0 inverted, since all held 736 flops. Lockup latches add no
+inversion and no shift cycle. Synthesis keeps every register's polarity, so
+the stored bit is the register's value. To load the value *v* into the flop
 at position *i*, the bit that enters the chain *i* + 1 shift cycles before
 the end must be *v* for even *i* and the complement of *v* for odd *i*. For
 example, the last bit shifted in lands unchanged in the flop at position 0.
@@ -128,12 +130,12 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-Revision 2.0's table is to be written from the final netlists of its
-release run. Its counts of flops and lockup latches and its chain lengths
-are to be filled from that run. Until then the committed table gives the
-order of release 1.1 (run release-11, commit ed2d4ce), which is not that of
-revision 2.0. Release 1.0's table, from release-3, held 12,618 flops and 49
-lockup latches, with 48 top chains of 736.
+The committed table is revision 2.0's, written by ``make scan-chains``
+from the final netlists of release-20, so its header names commit 92507f8.
+It holds 12,619 flops (7,570 in the slice and 5,049 in the top runs) and
+49 lockup latches, with 47 top chains of 736 and chain 0 of 737, the
+lengths that scan-sim measured. Release 1.0's table, from release-3, held
+12,618 flops and 49 lockup latches, with 48 top chains of 736.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +145,8 @@ netlist (release-3), and the slice has none (7,570 of its 7,570 flops are
 in chains). They are the only flops of that top netlist that are not
 ``SDFH`` cells: 61 ``DFFASRHQNx1``, which have an asynchronous reset, and
 14 ``DFFHQNx1``. Revision 2.0 changes none of the logic below, and its
-count is to be filled from its release run.
+final netlist (b5952bd7f7ebc771, release-20) has the same 75, of the same
+two cells.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +192,9 @@ tree with half a period of hold margin. The slice has one clock tree and no
 latch. The top has one in every chain where the slice part meets the top
 run, and one more where a top run passes from ``core_clk`` to ``ring_clk``.
 All are clocked by leaves of the top's ``core_clk`` tree (``DLLx1``,
-``DLLx2`` or ``DLLx3``, as the layout sized them). Release 1.0 had 49
-(release-3). Revision 2.0's count is to be filled from its release run.
+``DLLx2`` or ``DLLx3``, as the layout sized them). Revision 2.0 has 49, 22
+of them ``DLLx1``, 12 ``DLLx2`` and 15 ``DLLx3`` (release-20), as release
+1.0 had 49 (release-3).
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +209,11 @@ All are clocked by leaves of the top's ``core_clk`` tree (``DLLx1``,
        top run. In a chain whose top run holds only ``ring_clk`` flops it
        is also where the chain passes from ``core_clk`` to ``ring_clk``.
    * - ``core_clk`` to ``ring_clk`` within a top run
-     - to be filled
+     - 1
      - ``scan_lockup_K_P`` in front of position *P* of the top run of
-       chain *K*. Chain and position to be filled from the release run of
-       revision 2.0. In release 1.0 it was ``scan_lockup_44_101``, between
-       positions 731 and 732 of chain 44.
+       chain *K*. In revision 2.0 it is ``scan_lockup_44_100``, between
+       positions 730 and 731 of chain 44. In release 1.0 it was
+       ``scan_lockup_44_101``, between positions 731 and 732.
 
 Scan ports and modes
 --------------------
@@ -244,9 +248,9 @@ edge and must be settled 5 ns after it, and ``scan_out`` is valid from 5 ns
 after the rising edge that shifted it until the next rising edge. The
 tester therefore drives in the first half of the period and strobes in the
 second. These times count from the clock at the top's registers. In
-release 1.0 that clock followed the ``core_clk`` pin by 252 to 438 ps from
-the fast to the slow corner. Revision 2.0's figures are to be filled from
-its release run (*Integration notes*, Latency at the clock pins). In
+revision 2.0 that clock follows the ``core_clk`` pin by 253 to 441 ps from
+the fast to the slow corner (spin-20, see *Integration notes*, Latency at
+the clock pins), against 252 to 438 ps in release 1.0. In
 ``capture``, ``scan_en`` is an input with a budget of 100 ps after that
 reference.
 ``core_rst_n`` and ``ring_rst_n`` are data in both test modes and must be
@@ -478,11 +482,11 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-The results below are release 1.0's. In release-3 ``make signoff`` ran the
-scan, BIST and four-state simulations on the final netlists of both levels,
-and every one passed. ``make dft-self-test`` ran on the same netlists after
-it. The slice's results stand for revision 2.0, whose slice is the same.
-The top's results of revision 2.0 are to be filled from its release run.
+In release-20 ``make signoff`` ran the scan, BIST and four-state
+simulations on the final netlists of revision 2.0, and every one passed.
+``make dft-self-test`` was not run on these netlists. Its row is release
+1.0's, from release-3, where it ran on the slice's netlist, which revision
+2.0 keeps, and on release 1.0's top netlist for the BIST runs.
 
 =============================== ========================================================
 Run                             Result
@@ -490,17 +494,18 @@ Run                             Result
 scan-sim, slice                 pass in 3 s: 12 chains, 631 flops in chains 0 to 9
                                 (inverting) and 630 in chains 10 and 11, as recorded,
                                 no flop out of order, 2,039 shift cycles
-scan-sim, top                   pass in 14 s: 48 chains of 736, none inverting, as
-                                recorded, no flop out of order, 2,352 shift cycles, and
-                                49 lockup latches found by name where the records need
-                                them (two in chain 44)
+scan-sim, top                   pass in 11 s: 48 chains, 737 flops in chain 0
+                                (inverting) and 736 in chains 1 to 47, as recorded, no
+                                flop out of order, 2,361 shift cycles, and 49 lockup
+                                latches found by name where the records need them (two
+                                in chain 44)
 four-state, slice               pass in 2 s: 3,022 core cycles, ``chan_valid``,
                                 ``chan_first`` and ``bist_done`` known from 1.8 ns
 four-state, top                 pass in 6 s: 8,151 core cycles, ``tdo_en`` known from
                                 0.9 ns, ``sb_valid``, ``flag_frame_out`` and
                                 ``flag_noise_out`` from 2.7 ns, ``ring_out_valid``
                                 from 13.3 ns, one ring response of 8 bytes
-dft-self-test                   pass: in the slice's netlist a broken chain (1), two
+dft-self-test (release-3)       pass: in the slice's netlist a broken chain (1), two
                                 flops swapped (chain 6) and an extra inversion (chain
                                 10) were caught and no other chain failed; the ``slice``
                                 BIST run judged as fault-free and ``set1`` judged
@@ -509,6 +514,10 @@ dft-self-test                   pass: in the slice's netlist a broken chain (1),
                                 stayed unknown for about 1,470 cycles and ``bist_done``
                                 throughout
 =============================== ========================================================
+
+The slice's results are the same as in release-3. Release 1.0's top
+(release-3) passed with 48 chains of 736, none inverting, in 2,352 shift
+cycles, and its four-state run gave the same times as revision 2.0's.
 
 The reports are in ``dft/`` under the build folder.
 
@@ -558,10 +567,11 @@ set5   16       0x0FFFF0001F    0x0FFFF0001F
 set6   4        0xF00000001F    0xF00000001F
 ====== ======== =============== ==============
 
-These figures are from release-3, where ``make signoff`` ran all nine on
-the final netlists of release 1.0 and all passed in 41 s. On revision 2.0
-the runs expect IDCODE 0x3AED0001, and their results are to be filled from
-its release run. Over the set runs, stuck-at-0 falls on the first, middle
+In release-20 ``make signoff`` ran all nine on the final netlists of
+revision 2.0, and every run read IDCODE 0x3AED0001 and the status in the
+table, in 25 s in all. In each run all done bits were set by the read
+26.3 us after the start. Release 1.0's netlists read the same statuses in release-3 (41 s).
+Over the set runs, stuck-at-0 falls on the first, middle
 and last word 17, 15 and 15 times and stuck-at-1 15, 13 and 13 times. In
 release-1's own three runs the slices' done bits were first set at the read
 14.7 us after the start, and the top's at the read 26.3 us after it, not

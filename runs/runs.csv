@@ -34,3 +34,8 @@ eco-bench-1,dbe_top_eco1,ring_stop run on 1.0 and 1.1 RTL,,,,,,,eco-bench-1.rst
 eco1-1,dbe_top_eco1,eco stage and whole sign-off --record,0.00,0.00,4.61,0,0,,eco1-1.rst
 handoff-3,dbe_top_eco1,make handoff of both revisions,,,,,,,handoff-3.rst
 release-11,dbe_top_eco1,make signoff --release of both revisions (second invocation in the build of the first),0.00,0.00,4.61,,0,,release-11.rst
+revision-equiv-1,dbe_top,equivalence of 2.0's synthesized top with 1.1's final netlist (marks set back: equal; own marks: different),,,,,,,revision-equiv-1.rst
+correlation-1,dbe_top,flow slack against sign-off before (1.0 flow) and after (sign-off parasitics in the flow),,,,,,,correlation-1.rst
+spin-20,dbe_top,2.0 from RTL: eco on sign-off parasitics and whole sign-off --record of both levels,0.00,0.00,11.65,0,0,81031,spin-20.rst
+power-1,dbe_top,workload power of 2.0 by unit and by kind,,,,,,,power-1.rst
+release-20,dbe_top,make signoff --release of 2.0 from an empty build at 92507f8,0.00,0.00,11.65,,0,,release-20.rst
