@@ -95,7 +95,7 @@ proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
         set setup [edge_setup_slack]
         set hold [worst_slack -min]
         puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold]"
-        if {$setup >= $setup_margin && $hold >= 0} {
+        if {$setup >= $setup_margin && $hold >= $hold_margin} {
             return
         }
         global_route -start_incremental
