@@ -126,8 +126,8 @@ foreach line [split [read $pin_table] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    lassign [split $line \t] name layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lassign [split $line \t] pin_name pin_layer pin_x pin_y pin_width pin_height
+    place_pin -pin_name $pin_name -layer $pin_layer -location [list $pin_x $pin_y] -pin_size [list $pin_width $pin_height]
     incr placed
 }
 close $pin_table
