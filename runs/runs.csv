@@ -39,3 +39,4 @@ correlation-1,dbe_top,flow slack against sign-off before (1.0 flow) and after (s
 spin-20,dbe_top,2.0 from RTL: eco on sign-off parasitics and whole sign-off --record of both levels,0.00,0.00,11.65,0,0,81031,spin-20.rst
 power-1,dbe_top,workload power of 2.0 by unit and by kind,,,,,,,power-1.rst
 release-20,dbe_top,make signoff --release of 2.0 from an empty build at 92507f8,0.00,0.00,11.65,,0,,release-20.rst
+top-route-15,dbe_top,2.0 with release 1.0 pins at 8d67330: eco and sign-off --only slack electrical,-17.32,-47.83,11.73,0,0,,top-route-15.rst
