@@ -46,9 +46,12 @@ flow's timing on sign-off's parasitics read the same miss (-17.53 ps), so
 the extraction fix holds; the repair rounds on those parasitics could not
 close it, since sizing and buffering do not shorten the wires.
 
-The pins change the placement of everything near them, and with these
-positions global placement put the BIST read register and the crossbar's
-slice 0 inputs far from their sources. The next step is at placement:
+The BIST read word sits far from the window memories in both layouts:
+``u_mbist.read_word[28]`` is placed at x 345.0 um here and at 340.5 um in
+92507f8, while window memory 0 stands at the west edge (x 2.2 um), so the
+path met in 92507f8 only by its margin. With release 1.0's pins the
+crossbar's ``s2b[11]`` also moved 12 um further from slice 0 (to x 324.1
+um from 312.3 um). The next step is at placement:
 read the placement of these registers against the window column and slice
 0's pins, and keep them near their sources (for example by placement
 regions or by the placer's timing weights), judged at global route; then
