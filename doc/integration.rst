@@ -261,12 +261,11 @@ the ring node's flip-flops then exchange data with the core's at the same
 edge. How far apart they may arrive follows from the worst hold slack in
 ``shift`` at the fast corner on each side. In revision 2.0 (spin-20) the
 worst from ``ring_clk`` to ``core_clk`` is 34.7 ps, from
-``u_ring_node.host_addr[5]`` to ``u_host_bridge.access_addr[5]``, and no
-hold path that ends on a ``ring_clk`` register has less than 15.6 ps (the
-worst is ``u_ring_node.rx_message[32]`` to ``u_ring_node.send_index[1]``).
-So ``ring_clk`` may reach its pin at most 34.7 ps before ``core_clk``
-reaches its own, and at most 15.6 ps after it, and the chip must meet
-these two limits. Release 1.0 allowed 4.6 ps before and 15.3 ps after
+``u_ring_node.host_addr[5]`` to ``u_host_bridge.access_addr[5]``, and from
+``core_clk`` to ``ring_clk`` 33.4 ps, from ``u_host_bridge.host_rdata[18]``
+to ``u_ring_node.response_rdata[18]``. So ``ring_clk`` may reach its pin at
+most 34.7 ps before ``core_clk`` reaches its own, and at most 33.4 ps after
+it, and the chip must meet these two limits. Release 1.0 allowed 4.6 ps before and 15.3 ps after
 (release-1). ``tck`` is asynchronous to both in every mode.
 
 Port budgets
@@ -656,7 +655,7 @@ Open items
   metal and vias to the cells' pins, since the kit has no LVS deck, and
   extracted no device.
 * The shift hold margins between ``ring_clk`` and ``core_clk`` are 34.7 ps
-  and 15.6 ps in revision 2.0 (4.6 and 15.3 ps in release 1.0), so the
+  and 33.4 ps in revision 2.0 (4.6 and 15.3 ps in release 1.0), so the
   chip's clock tree must bring the two pins into phase in ``shift`` within
   the limits above. Both were read from sign-off's list of hold endpoints,
   which gives each endpoint its worst path only.

@@ -97,8 +97,9 @@ the top runs of the last chains and the end of the run before them. In
 release 1.0 its 321 scan flops were the last four flops of chain 44
 (positions 732 to 735) and the whole top runs of chains 45 to 47
 (release-3). In revision 2.0 its 322 scan flops, which include release
-1.1's ``discard`` flop, are the last five flops of chain 44 (positions 731
-to 735) and the whole top runs of chains 45 to 47 (release-20). In
+1.1's ``discard`` flop (chain 45, position 677), are the last five flops
+of chain 44 (positions 731 to 735) and the whole top runs of chains 45 to
+47 (release-20). In
 ``shift`` both scanned clocks must come from one tester clock in phase,
 because these chains cross from one to the other.
 
@@ -569,8 +570,9 @@ set6   4        0xF00000001F    0xF00000001F
 
 In release-20 ``make signoff`` ran all nine on the final netlists of
 revision 2.0, and every run read IDCODE 0x3AED0001 and the status in the
-table, in 25 s in all. In each run all done bits were set by the read
-26.3 us after the start. Release 1.0's netlists read the same statuses in release-3 (41 s).
+table, in 26 s in all. In each run all done bits were set by the read
+26.3 us after the start. Release 1.0's netlists read the same statuses
+in release-3 (41 s).
 Over the set runs, stuck-at-0 falls on the first, middle
 and last word 17, 15 and 15 times and stuck-at-1 15, 13 and 13 times. In
 release-1's own three runs the slices' done bits were first set at the read
