@@ -72,33 +72,43 @@ proc extract_for_timing {} {
     }
 }
 
-# Setup, hold and limits repaired on the extracted routed design; the nets
-# that a round changes are routed again within the level's layers. The
-# repair's own rounds extract with the tool's engine, so rounds on sign-off's
-# parasitics follow, until setup and hold meet their aims on them too.
+# Setup, hold and limits repaired on the extracted routed design, timed
+# from the first look on sign-off's parasitics; the nets that a round
+# changes are routed again within the level's layers. A layout that meets
+# its aims as routed is left as it is.
 #
-# The tool also buffers pins that it counts as at risk from switching
-# neighbours, in about 45 rounds and 15 minutes at the top. No limit asks
-# for that and sign-off's slew, load and fanout checks pass without it, so
-# those cures are turned off; real slew and load violations are still
-# repaired.
-set signoff_rounds 4
+# The tool's own routed repair (repair_routed_timing) is not called. It
+# times on the tool's own extraction, which read revision 2.0's routed top
+# with release 1.0's pins at -91.6 ps where sign-off's parasitics read
+# +30.0 ps, and the changes that it made for its own view left the top
+# 17.5 ps short on sign-off's (top-route-16). Its cures for pins at risk
+# from switching neighbours go with it: no limit asks for them, and
+# sign-off's slew, load and fanout checks are repaired here on sign-off's
+# parasitics instead.
+set signoff_rounds 6
+proc routed_limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+}
 proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
     set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-    set_signoff_parts -noise_cures 0
-    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact] \
-        -route_args $route_args
-
-    for {set round 1} {$round <= $::signoff_rounds} {incr round} {
+    for {set round 0} {1} {incr round} {
         extract_for_timing
         set setup [edge_setup_slack]
         set hold [worst_slack -min]
-        puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold]"
-        if {$setup >= $setup_margin && $hold >= $hold_margin} {
+        set limits [routed_limit_violations]
+        puts "repair_routed_design: round $round on sign-off's parasitics, setup [format %.2f $setup], hold [format %.2f $hold], pins over limits $limits"
+        if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
+            return
+        }
+        if {$round == $::signoff_rounds} {
+            puts "repair_routed_design: aims not met after $::signoff_rounds rounds"
             return
         }
         global_route -start_incremental
+        if {$limits > 0} {
+            repair_design
+        }
         if {$setup < $setup_margin} {
             repair_timing -setup -few_cells -setup_margin $setup_margin
         }
@@ -109,6 +119,4 @@ proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
         global_route -end_incremental
         detailed_route {*}$route_args
     }
-    extract_for_timing
-    puts "repair_routed_design: after $::signoff_rounds rounds, setup [format %.2f [edge_setup_slack]], hold [format %.2f [worst_slack -min]]"
 }
