@@ -102,7 +102,7 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
 # One layout stage of one level
 # $(1) level, $(2) stage, $(3) previous stage, $(4) database or netlist that it reads
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3).inputs FORCE
+$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3).inputs $$(call block_handoff,$(1)) FORCE
 	$$(call stamp,flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/*.tsv) $$(filter-out flow/common/picture.tcl flow/common/abstract_lef.tcl,$$(sort $$(wildcard flow/common/*.tcl))) $$(LAYOUT_HOOKS) $$(SDC_$(1)) $$(call block_views,$(1)) $(BUILD)/$(1)/$(3).inputs,$$(shell $$(LAYOUT) --version) $$(LAYOUT_VT) $$(MACROS_$(1)) $$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs $(4)
