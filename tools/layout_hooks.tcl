@@ -81,10 +81,11 @@ proc extract_for_timing {} {
 # times on the tool's own extraction, which read revision 2.0's routed top
 # with release 1.0's pins at -91.6 ps where sign-off's parasitics read
 # +30.0 ps, and the changes that it made for its own view left the top
-# 17.5 ps short on sign-off's (top-route-16). Its cures for pins at risk
-# from switching neighbours go with it: no limit asks for them, and
-# sign-off's slew, load and fanout checks are repaired here on sign-off's
-# parasitics instead.
+# 17.5 ps short on sign-off's (top-route-16). The tool's repair_design
+# also buffers pins that it counts as at risk from switching neighbours
+# (717 nets and 802 buffers in one round at the top); no limit asks for
+# that, so those cures are turned off, and sign-off's slew, load and
+# fanout limits are still repaired.
 set signoff_rounds 6
 proc routed_limit_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -92,6 +93,7 @@ proc routed_limit_violations {} {
 }
 proc repair_routed_design {hold_margin setup_margin bottom_layer top_layer} {
     set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    set_signoff_parts -noise_cures 0
     for {set round 0} {1} {incr round} {
         extract_for_timing
         set setup [edge_setup_slack]
