@@ -11,10 +11,10 @@ link_design $design
 read_constraints
 swap_scan_flops scan_en $scan_exclude $scan_exclude_clocks
 
-# Outline: H = 2 s + 37 um, W = 1.4 H, on whole pairs of rows
+# Outline: H = 2 s + 39 um, W = 1.4 H, on whole pairs of rows
 set slices [find_macros $slice_master $slice_pattern]
 set slice_side [lindex [macro_size [lindex $slices 0]] 0]
-set height [snap_up [expr {2 * $slice_side + $slice_channel + $south_strip + $north_margin}] $outline_grid]
+set height [snap_up [expr {2 * $slice_side + $row_channel + $south_strip + $north_margin}] $outline_grid]
 set width [expr {round($aspect * $height / $outline_grid) * $outline_grid}]
 set core_east [expr {$width - $core_margin}]
 set core_north [expr {$height - $core_margin}]
@@ -47,18 +47,19 @@ set core_west $core_margin
 # all four pin corners meet at the block's centre. A mirrored copy moves by
 # up to one track so that its pins stay on the top's tracks.
 set pitch [expr {$slice_side + $slice_channel}]
+set row_pitch [expr {$slice_side + $row_channel}]
 set offsets {{0 0} {0 1} {1 0} {1 1}}
 foreach inst $slices orientation $slice_orientations offset $offsets {
     lassign $offset column row
     set mirror_x [expr {$orientation in {MY R180}}]
     set mirror_y [expr {$orientation in {MX R180}}]
     set x [track_origin [expr {$west_column_width + $column * $pitch}] $track_pitch $track_offset $slice_side $mirror_x]
-    set y [track_origin [expr {$south_strip + $row * $pitch}] $track_pitch $track_offset $slice_side $mirror_y]
+    set y [track_origin [expr {$south_strip + $row * $row_pitch}] $track_pitch $track_offset $slice_side $mirror_y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 set block_east [expr {$west_column_width + 2 * $slice_side + $slice_channel}]
-set block_north [expr {$south_strip + 2 * $slice_side + $slice_channel}]
-set channel_middle [expr {$south_strip + $slice_side + $slice_channel / 2.0}]
+set block_north [expr {$south_strip + 2 * $slice_side + $row_channel}]
+set channel_middle [expr {$south_strip + $slice_side + $row_channel / 2.0}]
 
 # The channels between the slices carry all the top's traffic between them,
 # and all four pin corners open into their crossing, so global placement
@@ -66,7 +67,7 @@ set channel_middle [expr {$south_strip + $slice_side + $slice_channel / 2.0}]
 set channel_x [expr {$west_column_width + $slice_side}]
 set channel_y [expr {$south_strip + $slice_side}]
 foreach channel [list \
-        [list $west_column_width $channel_y $block_east [expr {$channel_y + $slice_channel}]] \
+        [list $west_column_width $channel_y $block_east [expr {$channel_y + $row_channel}]] \
         [list $channel_x $south_strip [expr {$channel_x + $slice_channel}] $block_north]] {
     [odb::dbBlockage_create $block {*}[lmap value $channel {ord::microns_to_dbu $value}]] setSoft
 }
