@@ -77,15 +77,14 @@ proc extract_for_timing {} {
 # changes are routed again within the level's layers. A layout that meets
 # its aims as routed is left as it is.
 #
-# The tool's own routed repair (repair_routed_timing) is not called. It
-# times on the tool's own extraction, which read revision 2.0's routed top
-# with release 1.0's pins at -91.6 ps where sign-off's parasitics read
-# +30.0 ps, and the changes that it made for its own view left the top
-# 17.5 ps short on sign-off's (top-route-16). The tool's repair_design
-# also buffers pins that it counts as at risk from switching neighbours
-# (717 nets and 802 buffers in one round at the top); no limit asks for
-# that, so those cures are turned off, and sign-off's slew, load and
-# fanout limits are still repaired.
+# The tool's own routed repair (repair_routed_timing) is not called: it
+# times on the tool's own extraction, which reads long nets faster than
+# sign-off's (correlation-1), so its last rounds could leave paths that
+# only sign-off saw failing. The tool's repair_design also buffers pins
+# that it counts as at risk from switching neighbours (717 nets and 802
+# buffers in one round at the top, top-route-16); no limit asks for that,
+# so those cures are turned off, and sign-off's slew, load and fanout
+# limits are still repaired.
 set signoff_rounds 6
 proc routed_limit_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
