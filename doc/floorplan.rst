@@ -153,29 +153,50 @@ Top
 Outline
 ~~~~~~~
 
-The top is two slices high, with a channel between them, the 24 um south
-strip and a 5 um margin, and 1.4 times as wide. With channels of *c* um:
+The top is two slices high, with a channel between the two rows of slices,
+the south strip and a 5 um margin, and 1.4 times as wide. With a channel of
+*c* um between the rows and a south strip of *t* um:
 
 .. math::
 
-   H = 2 s + c + 29\ \mathrm{um}, \qquad W = 1.4\, H
+   H = 2 s + c + t + 5\ \mathrm{um}, \qquad W = 1.4\, H
 
-The plan's channel was 8 um (H = 2 s + 37 um). At 8 um the first global
-route of the top overflowed on 11,857 gcell edges, up to 170% of capacity at
-the crossing of the channels, where all four pin corners open. We widened
-the channels to 10 um, the most that the targets allow, and keep global
-placement out of them with soft blockages; the overflow then fell to none
-(run ``top-place-3``). With s = 124.74 um that gives H = 288.90 um and W =
-404.46 um.
+The plan's channels were 8 um, with a 24 um south strip (H = 2 s + 37 um).
+At 8 um the first global route of the top overflowed on 11,857 gcell edges,
+up to 170% of capacity at the crossing of the channels, where all four pin
+corners open. The channels were widened to 10 um, which the die's targets
+allowed, and global placement is kept out of them with soft blockages; the
+overflow then fell to none (run ``top-place-3``). With s = 124.74 um that
+gives H = 288.90 um and W = 404.46 um, the die of every release.
+
+In revision 2.0, with the ports fixed where release 1.0 put them, the
+channel between the rows overflowed again at placement's global route
+(402 gcell edges on M2, M4 and M6 near x 194 um), and the router left 51
+violations at its east end, whose repair rerouted long nets through it
+(run ``top-route-16``). Of the 492 nets that cross the channel at x 195 um,
+239 carry the window memories' read data east to the BIST and the host
+port, and most of the rest carry the slices' outputs to the crossbar and
+the window's data to slices 2 and 3. The channel between the rows
+therefore takes 10.8 um from the south strip, which held only 379 cells:
+c = 20.8 um and t = 13.2 um. That is two pitches of the M6 straps, 40
+rows and 225 M4 tracks, so the lower slices meet the top's straps, rows
+and tracks as in release 1.0; the upper slices, the die and every port stay
+where they were. The channel between the columns stays 10 um. Placement's
+global route then has no overflow (122% at its tightest) and the router no
+violation. A first try with 6 um (c = 16 um) also routed globally without
+overflow, but put the lower slices' north edge off the M6 strap pitch, and
+the router left 27 violations against the supply wires there.
 
 ============================ ============================================
 Region                       Extent
 ============================ ============================================
-South strip                  y 0 to 24 um: ring node, registers, TAP,
+South strip                  y 0 to 13.2 um: ring node, registers, TAP,
                              BIST status, reset synchronizers, scan ports
 West column                  x 0 to 32 um: window memories (3 x 42 um
                              stacked, MY), input and coefficient registers
-Slices                       from x 32, y 24: 2 x 2, 10 um channels,
+Slices                       from x 32: 2 x 2, lower row from y 13.2,
+                             upper row from y 158.77; 10 um between the
+                             columns, 20.8 um between the rows;
                              R0 south-west, MX north-west, MY south-east,
                              R180 north-east
 East region                  from x 2 s + 42 um to W: 113.0 um wide
@@ -194,7 +215,7 @@ lower row. Their pins face east, each with a channel, and the row steps by
 of the 113.0 um. The region is so narrow that the top's M5 straps are set by
 these rows rather than by the window column, which moves east off the core
 edge instead when it must. The two rows need 2 x 84 um of height below the
-keep-out, which leaves 53 um above the south strip for the output logic.
+keep-out, which leaves 64 um above the south strip for the output logic.
 
 The keep-out is kept by three means: no row reaches into it (rows stop on a
 pair of rows and a site below and west of it, 0.5 um short of its edges),
