@@ -13,16 +13,16 @@ dbe_slice,synth_cells,27942
 dbe_slice,timed_endpoints,69603
 dbe_slice,wire_length_um,139413
 dbe_top,bench_cycles_per_spectrum,1024
-dbe_top,cell_area_um2,5117.16
+dbe_top,cell_area_um2,5132.15
 dbe_top,core_area_um2,113872
 dbe_top,die_area_um2,116848
 dbe_top,excepted_endpoints,4070
 dbe_top,exceptions,19
-dbe_top,hold_slack_ns,0.011652
+dbe_top,hold_slack_ns,0.010283
 dbe_top,max_delays_ns,35.8888
 dbe_top,period_ns,0.8888
-dbe_top,power_mw,271.76
-dbe_top,setup_slack_ns,0
+dbe_top,power_mw,271.323
+dbe_top,setup_slack_ns,0.013834
 dbe_top,synth_cells,27614
 dbe_top,timed_endpoints,53529
-dbe_top,wire_length_um,559378
+dbe_top,wire_length_um,548905
