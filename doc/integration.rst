@@ -11,28 +11,24 @@ is specified in *Aoede-DBE interface*, the floorplan is derived in
 This page describes revision 2.0 of ``dbe_top``, release 2.0. The flow
 builds it from the RTL, which now holds release 1.1's ring node, and places
 and routes its top anew around release 1.0's hardened slice. Its outline,
-keep-out and bumps are those of releases 1.0 and 1.1. Its signal pins lie
-on the same edges and layers, but the new placement has moved most of them
-along their edges. What changed for the chip since those releases is listed
-at the end, under *Changes from earlier releases*.
+pins, keep-out and bumps are those of releases 1.0 and 1.1. What changed
+for the chip since those releases is listed at the end, under *Changes from
+earlier releases*.
 
-Every figure on this page names the run that made it. Revision 2.0's top
-was laid out at commit 25d4126, and the whole sign-off of both levels ran
-on that layout with ``--record`` at commit 3744525 (run spin-20, SIGNOFF
-PASS at both levels). The release run release-20 rebuilt both levels from
-an empty build folder in a clone of commit 92507f8, whose RTL, constraints
-and flow are those of commit 52aa2e8 (the two commits between them change
-only the testbench's memory models and the mutant sweep). It gave the same
-final netlists (sha256 b5952bd7f7ebc771 for the top and 8957745fbca2f5b4
-for the slice), DEFs and timing views, and its whole sign-off gave SIGNOFF
-PASS at both levels with the same figures as spin-20 (the top's power
-differs by 0.0004 mW). It also ran the flat timing, flat clock, scan power,
-floorplan and test simulation checks. The pins and keep-out of revision 2.0
-were read from the final DEF of that layout. The outline and the bumps were
-read in run release-1, the signed-off build of commit 1f6ee28, found again
-in release-3 (commit 843e849), and are the same in revision 2.0's final
-DEF. Other figures of the slice are release-1's and stand for revision 2.0,
-whose slice is the same.
+Every figure on this page names the run that made it. Revision 2.0's top was
+laid out at commit 8d1e0e9 (run ``top-route-16``), and the whole sign-off of
+both levels ran on that layout with ``--record`` (SIGNOFF PASS at both
+levels). The release run release-22 rebuilt both levels from an empty build
+folder in a clone of commit f648d04. It gave the same final netlists (sha256
+260c7ff4a135bdc3 for the top and 8957745fbca2f5b4 for the slice) and DEFs as
+that layout, and its whole sign-off with ``--release`` gave SIGNOFF PASS at
+both levels with the same figures. It also ran the flat timing, flat clock,
+scan power, floorplan and test simulation checks. The pins and keep-out of
+revision 2.0 were read from the final DEF of that layout. The outline and
+the bumps were read in run release-1, the signed-off build of commit
+1f6ee28, found again in release-3 (commit 843e849), and are the same in
+revision 2.0's final DEF. Other figures of the slice are release-1's and
+stand for revision 2.0, whose slice is the same.
 
 Outline and pins
 ----------------
@@ -56,36 +52,35 @@ and north edges. The abstract LEF and the final DEF give the same pins.
    * - West
      - M4
      - 34
-     - ``adc0_data`` to ``adc3_data`` (y 132.6 to 175.7), ``flag_frame_in``
-       (y 108.9), ``flag_noise_in`` (y 167.0)
-     - y 108.9 to 175.7 um
+     - ``adc0_data`` to ``adc3_data`` (y 132.7 to 175.5), ``flag_frame_in``
+       (y 157.3), ``flag_noise_in`` (y 111.5)
+     - y 111.5 to 175.5 um
    * - East
      - M4
      - 141
-     - ``sb_a_usb`` and ``sb_b_usb`` (y 65.4 to 73.1), ``sb_a_lsb`` and
-       ``sb_b_lsb`` (y 144.4 to 171.6), ``sb_valid``, ``flag_frame_out``
-       and ``flag_noise_out`` (y 162.0 to 163.3), ``sb_chan`` (y 226.3 to
-       238.4)
-     - y 65.4 to 238.4 um
+     - ``sb_a_usb`` and ``sb_b_usb`` (y 65.9 to 73.8), ``sb_a_lsb`` and
+       ``sb_b_lsb`` (y 108.6 to 163.5), ``sb_valid``, ``sb_chan``,
+       ``flag_frame_out`` and ``flag_noise_out`` (y 161.4 to 164.1)
+     - y 65.9 to 164.1 um
    * - South
      - M5
      - 125
      - ``tms``, ``tdi``, ``tdo``, ``tdo_en`` and ``scan_in`` (x 155.6 to
-       168.0), ``tck`` (x 190.6), ``trst_n`` (x 195.1), ``test_mode`` (x
-       235.0), the ring ports with ``ring_clk`` and ``ring_rst_n`` (x 306.7
-       to 319.8), ``core_rst_n`` among them (x 307.9), ``scan_en`` (x
-       334.6), ``scan_out`` (x 376.7 to 381.3)
-     - x 155.6 to 381.3 um
+       168.0), ``tck`` (x 188.5), ``trst_n`` (x 193.0), ``test_mode`` (x
+       232.0), ``core_rst_n`` (x 292.9), the ring ports with ``ring_clk``
+       and ``ring_rst_n`` (x 311.6 to 321.5), ``scan_en`` (x 334.4),
+       ``scan_out`` (x 392.3 to 396.8)
+     - x 155.6 to 396.8 um
    * - North
      - M5
      - 1
      - ``core_clk`` at x 361.98, 2.48 um west of the keep-out
      - 
 
-The positions are those of revision 2.0's final DEF (the layout of spin-20
-and release-20). Releases 1.0 and 1.1 had the same pins on the same edges
-and layers, with the same shapes, but 271 of the 301 lay elsewhere along
-their edge (see *Changes from earlier releases*).
+The positions are those of release 1.0. The flow places the pins from a
+table written from release 1.0's final DEF, and revision 2.0's final DEF
+(release-22) has every signal pin exactly there, with the same layer and
+shape, and in the same order.
 
 The hand-off abstract obstructs every layer from M1 to M9, and the Pad
 layer, over the whole outline except the keep-out, so the chip routes around
@@ -99,22 +94,22 @@ Keep-out
 The PLL keep-out is the 40 x 40 um square from x 364.46 to 404.46 um and y
 248.90 to 288.90 um. The block places no cell, macro, wire or bump there,
 and its DEF carries routing blockages over the square on M1 to M9 and Pad.
-In revision 2.0's final DEF (spin-20 and release-20) none of the 150,672
-components, 301 signal pins, routed signal wires or supply wires reaches
-into the square, and the floorplan check of release-20 found no cell, pin,
-supply strap or bump there in the placed layout. ``core_clk`` enters just
+In revision 2.0's final DEF (release-22) none of the 156,692 components,
+301 signal pins, routed signal wires or supply wires reaches into the
+square, and the floorplan check of release-22 found no cell, pin, supply
+strap or bump there in the placed layout. ``core_clk`` enters just
 west of the square, so the PLL's output runs only a few microns to the pin.
 
 The hand-off abstract leaves the square free on every layer. Its
 obstructions are cut back from the square and follow the outline around it.
-On M1 to M8 and the implant layers that takes two rectangles a layer, x 0
-to 404.46 um below y 248.90 and x 0 to 364.46 um above it. On M9 and Pad
-the openings at the supply pins and bumps cut them further (204 rectangles
-in all in run ``handoff-2``, on release 1.0's layout). Revision 2.0's count
-is to be filled from its own ``make handoff`` run, which has not been made
-yet. The read-back of ``make handoff`` takes the keep-out from the DEF, as
-the rectangle that is blocked on every routing layer, and fails if any
-obstruction or pin shape of the abstract lies in it.
+On M1 to M8 and the implant layers that takes two rectangles a layer, x 0 to
+404.46 um below y 248.90 and x 0 to 364.46 um above it. On M9 and Pad the
+openings at the supply pins and bumps cut them further, to 208 rectangles
+in all in revision 2.0 (run ``handoff-4``), against 204 on release 1.0's
+layout (``handoff-2``). The read-back of
+``make handoff`` takes the keep-out from the DEF, as the rectangle that is
+blocked on every routing layer, and fails if any obstruction or pin shape of
+the abstract lies in it.
 
 Bumps and supplies
 ------------------
@@ -193,7 +188,7 @@ Latency at the clock pins
 Each port budget counts from the mean clock arrival at the top's own port
 registers, not from the clock pin. In revision 2.0 the means lie the
 following distance after the pin, with the pin driven by a BUFx4 as in the
-constraints (spin-20). The last column is the register that sign-off took
+constraints (release-22). The last column is the register that sign-off took
 as the reference, the one nearest the mean.
 
 ========== ======== ========= ================ ==========================================================
@@ -201,46 +196,46 @@ Clock      Corner   Mean (ps) Largest offset   Reference register
                               of a port
                               register (ps)
 ========== ======== ========= ================ ==========================================================
-core_clk   slow     441.2     12.9 (13.0)      ``u_datapath.u_accumulator_usb.cross0_b_q[4]``
-core_clk   typical  321.6     10.6 (10.7)      ``u_datapath.u_combiner_b.u_mult_u1.low_q[21]``
-core_clk   fast     253.2     8.7 (8.8)        ``u_datapath.u_combiner_a.u_mult_u1.low_q[3]``
-ring_clk   slow     436.2     1.5              ``u_ring_node.rx_message[52]``
-ring_clk   typical  304.8     0.9              ``u_ring_node.host_wdata[0]``
-ring_clk   fast     229.6     0.8              ``u_ring_node.queue_tail[3]``
-tck        slow     357.2     3.0              ``u_tap.instruction[1]``
-tck        typical  262.0     5.2              ``u_tap.dr_shift[7]``
-tck        fast     206.7     5.5              ``u_tap.state[3]``
+core_clk   slow     509.5     13.1 (19.1)      ``u_datapath.u_window.win_coef[12]``
+core_clk   typical  372.7     18.5 (19.7)      ``u_datapath.u_combiner_a.l1_q[9]``
+core_clk   fast     293.2     21.1 (22.4)      ``u_datapath.u_combiner_a.u_mult_u0.low_q[9]``
+ring_clk   slow     530.1     1.7              ``u_ring_node.queue_head[19]``
+ring_clk   typical  369.0     1.2              ``u_ring_node.queue_head[50]``
+ring_clk   fast     277.0     1.1              ``u_ring_node.queue_tail[53]``
+tck        slow     303.6     1.9              ``u_tap.instruction[1]``
+tck        typical  223.7     1.8              ``u_tap.dr_shift[3]``
+tck        fast     177.0     2.3              ``u_tap.instruction[0]``
 ========== ======== ========= ================ ==========================================================
 
-The offsets are those of sign-off's clocks check in spin-20, over the 216
+The offsets are those of sign-off's clocks check in release-22, over the 219
 ``core_clk`` port registers in ``func`` and, in parentheses, over all 4,727
 of the top's ``core_clk`` registers in ``capture``, where the timed
 ``scan_en`` makes every one of them a port register. ``ring_clk`` has 18
 port registers (20 in ``shift``) and ``tck`` 10. The limit inside the block
-is 44.4 ps. Read flat, the slices' registers lie later than the top's
-(449.2 to 461.6 ps at the slow corner, 260.2 to 275.6 ps at the fast one,
-release-20), at most 22.3 ps from the top's mean (``u_slice3``, fast), but
+is 44.4 ps. Read flat, the slices' registers lie earlier than the top's
+(487.2 to 499.5 ps at the slow corner, 271.7 to 286.9 ps at the fast one,
+release-22), at most 22.3 ps from the top's mean (``u_slice2``, slow), but
 no port budget counts from them. The top's Liberty views carry the latency
 of each clock as minimum and maximum clock tree paths against input slew,
 so a chip that times the block by its views sees the figures of the layout
 that wrote them.
 
 The trees are new, so every mean moved from release 1.0's (release-1).
-Release 1.1's means were not read. ``core_clk`` now arrives 3.1 ps later at
-the slow corner and 0.8 ps later at the fast one (438.1 and 252.4 ps
-before), ``ring_clk`` 7.4 and 3.8 ps later (428.8 and 225.8 ps before), and
-``tck`` 36.8 and 27.1 ps later (320.4 and 179.6 ps before).
+Release 1.1's means were not read. ``core_clk`` now arrives 71.4 ps later
+at the slow corner and 40.8 ps later at the fast one (438.1 and 252.4 ps
+before), ``ring_clk`` 101.3 and 51.2 ps later (428.8 and 225.8 ps before),
+and ``tck`` 16.8 and 2.6 ps earlier (320.4 and 179.6 ps before).
 
 What the chip must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets hold as stated when the chip's register at the other end of a
-port path is clocked at the reference, that is, the mean latency above
-after the edge reaches the block's pin. The chip therefore balances its
-tree as if the pin were a sink with that insertion delay (for ``core_clk``
-in revision 2.0, 441.2 ps at the slow corner and 253.2 ps at the fast one,
-spin-20). A chip register clocked *d* ps after the reference moves its side
-of the budget by *d*:
+port path is clocked at the reference, that is, the mean latency above after
+the edge reaches the block's pin. The chip therefore balances its tree as if
+the pin were a sink with that insertion delay (for ``core_clk`` in revision
+2.0, 509.5 ps at the slow corner and 293.2 ps at the fast one, release-22).
+A chip register clocked *d* ps after the reference moves its side of the
+budget by *d*:
 
 ============================= ================================== ==============================
 Chip register                 Setup                              Hold
@@ -259,14 +254,15 @@ registers from the mean are already counted inside the block.
 In ``shift`` the two scanned clocks must reach their pins in phase, because
 the ring node's flip-flops then exchange data with the core's at the same
 edge. How far apart they may arrive follows from the worst hold slack in
-``shift`` at the fast corner on each side. In revision 2.0 (spin-20) the
-worst from ``ring_clk`` to ``core_clk`` is 34.7 ps, from
-``u_ring_node.host_addr[5]`` to ``u_host_bridge.access_addr[5]``, and from
-``core_clk`` to ``ring_clk`` 33.4 ps, from ``u_host_bridge.host_rdata[18]``
-to ``u_ring_node.response_rdata[18]``. So ``ring_clk`` may reach its pin at
-most 34.7 ps before ``core_clk`` reaches its own, and at most 33.4 ps after
-it, and the chip must meet these two limits. Release 1.0 allowed 4.6 ps before and 15.3 ps after
-(release-1). ``tck`` is asynchronous to both in every mode.
+``shift`` at the fast corner on each side. In revision 2.0 (release-22) the
+worst from ``ring_clk`` to ``core_clk`` is 44.0 ps, from
+``u_ring_node.host_wdata[0]`` to ``u_host_bridge.access_wdata[0]``, and from
+``core_clk`` to ``ring_clk`` 39.1 ps, from ``u_host_bridge.host_rdata[28]``
+to ``u_ring_node.response_rdata[28]``. So ``ring_clk`` may reach its pin at
+most 44.0 ps before ``core_clk`` reaches its own, and at most 39.1 ps after
+it, and the chip must meet these two limits. Release 1.0 allowed 4.6 ps
+before and 15.3 ps after (release-1). ``tck`` is asynchronous to both in
+every mode.
 
 Port budgets
 ------------
@@ -398,13 +394,13 @@ build.
 
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` and
 ``tdo_en`` are launched on the falling edge and timed from it, so they are
-valid within half a period of that edge. In revision 2.0's slow Liberty
-view (release-20, the same file as spin-20's) ``tdo`` follows the falling
-edge at the pin by about 0.42 to 0.45 ns, at the view's smallest slew and
-load, against 0.39 to 0.40 ns in release-1's. ``tdo_en`` is 1 only in
-Shift-IR and Shift-DR, and the chip uses it to enable its TDO driver or to select this
-TAP's ``tdo`` when the block is last in the chain. ``tdo`` itself is not
-driven to a high-impedance state.
+valid within half a period of that edge. In revision 2.0's slow Liberty view
+(release-22) ``tdo`` follows the falling edge at the pin by about 0.44 to
+0.48 ns, at the view's smallest slew and load, against 0.39 to 0.40 ns in
+release-1's. ``tdo_en`` is 1 only in Shift-IR and Shift-DR, and the chip
+uses it to enable its TDO driver or to select this TAP's ``tdo`` when the
+block is last in the chain. ``tdo`` itself is not driven to a high-impedance
+state.
 
 ``trst_n`` resets the TAP asynchronously and leaves a BIST run that has
 started running. If the chip has no TRST, ``trst_n`` should come from its
@@ -417,22 +413,22 @@ not show at the pins.
 Power and IR drop
 -----------------
 
-Power comes from sign-off's power check at the typical corner, in
-``func``, with the activity of the top testbench's workload run, which
-streams through the host's calibration sequence (2,497 us of simulated
-time in spin-20). Each slice counts with the 47.7 mW of its own streaming
-run in spin-20. The memory models now power up with random bits, as an
-SRAM does, which raised that figure from release-1's 47.2 mW on the same
-slice layout. The memories have abstract views with typical timing and
-power only, and every memory counts 1.5 mW (2.5 mW for a 256x128) on top
-of its view, as the specification sets. Every figure that includes a
-memory is therefore an estimate. The activity comes from a run without
-cell delays, so glitch power is left out everywhere.
+Power comes from sign-off's power check at the typical corner, in ``func``,
+with the activity of the top testbench's workload run, which streams through
+the host's calibration sequence (2,497 us of simulated time in release-22).
+Each slice counts with the 47.7 mW of its own streaming run in release-22.
+The memory models now power up with random bits, as an SRAM does, which
+raised that figure from release-1's 47.2 mW on the same slice layout. The
+memories have abstract views with typical timing and power only, and every
+memory counts 1.5 mW (2.5 mW for a 256x128) on top of its view, as the
+specification sets. Every figure that includes a memory is therefore an
+estimate. The activity comes from a run without cell delays, so glitch power
+is left out everywhere.
 
 ========================================== ============ ============ =====================
 Load                                       Revision 2.0 Release 1.0  Basis
 ========================================== ============ ============ =====================
-Streaming workload, whole block            271.8 mW     269.0 mW     estimate
+Streaming workload, whole block            271.3 mW     269.0 mW     estimate
 The four slices                            190.8 mW     188.8 mW     estimate, 28.1 mW of
                                                                      each slice's 47.7
                                                                      (47.2) in its six
@@ -440,18 +436,18 @@ The four slices                            190.8 mW     188.8 mW     estimate, 2
 The top's eleven memories                  59.4 mW      59.4 mW      estimate, 24.5 mW of
                                                                      it the specification's
                                                                      addition
-The top's own clock tree                   3.9 mW       4.0 mW       Liberty
+The top's own clock tree                   4.0 mW       4.0 mW       Liberty
 The top's own flip-flops                   9.0 mW       8.7 mW       Liberty
-The top's own other logic                  8.7 mW       8.1 mW       Liberty
+The top's own other logic                  8.1 mW       8.1 mW       Liberty
 Scan shift at 100 MHz, whole block         101.8 mW     101.8 mW     estimate, run
                                                                      ``scan-power``
-IR load, 1.25 times the heavier load       339.7 mW     336.2 mW     estimate
+IR load, 1.25 times the heavier load       339.2 mW     336.2 mW     estimate
 ========================================== ============ ============ =====================
 
-The revision 2.0 column is spin-20's, but for the scan shift load, which is
-release-20's, and release 1.0's column is release-1's. Of the 2.8 mW rise,
-2.0 mW is the slices' new figure. At 0.7 V the streaming load of revision
-2.0 draws 388 mA, about 19 mA on each VDD bump.
+The revision 2.0 column is release-22's, and release 1.0's column is
+release-1's. Of the 2.3 mW rise, 2.0 mW is the slices' new figure. At 0.7 V
+the streaming load of revision 2.0 draws 388 mA, about 19 mA on each VDD
+bump.
 
 The specification's limit is 3% per rail at 1.25 times the heavier of the
 streaming and shift loads, which is 2.4% at the streaming load itself.
@@ -459,31 +455,32 @@ Because the drops of the two levels add, it is shared as 0.3% inside the
 slice, counted from its M6 supply pins, and 2.1% at the top, counted from
 the bumps to the slices' pins and the top's own cells. Sign-off's static
 analysis took every bump's strap pieces as ideal supplies. The figures
-below are revision 2.0's, from spin-20, where the slice's own run gave the
-same drop as in release-1.
+below are revision 2.0's, from release-22, where the slice's own run gave
+the same drop as in release-1.
 
 ============================== ======= ============================= =============================
 Level                          Share   VDD                           VSS
 ============================== ======= ============================= =============================
-Top                            2.1%    1.48% (10.4 mV, at            1.29% (9.03 mV, at
-                                       ``u_slice1``)                 ``u_slice1``)
+Top                            2.1%    1.46% (10.2 mV, at            1.38% (9.69 mV, south of
+                                       ``u_slice1``)                 the keep-out)
 Slice                          0.3%    0.263% (1.84 mV)              0.217% (1.52 mV)
-Both, adding the worsts        2.4%    1.74%                         1.51%
-Both at 1.25 times the load    3%      2.18%                         1.88%
+Both, adding the worsts        2.4%    1.73%                         1.60%
+Both at 1.25 times the load    3%      2.16%                         2.00%
 ============================== ======= ============================= =============================
 
-In revision 2.0 the top's worst point on both rails lies at ``u_slice1``
-(x 94.4, y 221.1 for VDD and y 221.4 for VSS). In release 1.0 the worst VSS
-point lay just south of the keep-out, where the bump site is left out, at
-1.54%, and the worst VDD point at ``u_slice1`` at 1.47% (release-1). The
-sums add each level's worst point, which is an upper bound, since the worst
-points lie in different places. Revision 2.0 thus uses at most 2.18% of the
-3% (release 1.0, 2.20%). The analysis ends at the bumps, so the drop in the
-bumps, the package and the board is not in these figures. If the chip holds
-the whole path from its supply to the cells to 3%, revision 2.0 leaves 0.82
-points at 1.25 times the load for what lies outside its M9, which is 0.66%
-or 4.6 mV at the streaming load. The drop in scan shift was not computed,
-because shift is the lighter load (101.8 against 271.8 mW, release-20).
+In revision 2.0 the top's worst VDD point lies at ``u_slice1``
+(x 94.4, y 221.1), and its worst VSS point just south of the keep-out
+(x 395.5, y 246.2), where the bump site is left out. Release 1.0 had its
+worst VDD point at ``u_slice1`` as well, at 1.47%, and its worst VSS point
+also just south of the keep-out, at 1.54% (release-1). The sums add each
+level's worst point, which is an upper bound, since the worst points lie in
+different places. Revision 2.0 thus uses at most 2.16% of the 3% (release
+1.0, 2.20%). The analysis ends at the bumps, so the drop in the bumps, the
+package and the board is not in these figures. If the chip holds the whole
+path from its supply to the cells to 3%, revision 2.0 leaves 0.84 points at
+1.25 times the load for what lies outside its M9, which is 0.67% or 4.7 mV
+at the streaming load. The drop in scan shift was not computed, because
+shift is the lighter load (101.8 against 271.3 mW, release-22).
 
 Hand-off views
 --------------
@@ -533,35 +530,13 @@ a session of its own per corner, and each read-back line names its corner.
 Changes from earlier releases
 -----------------------------
 
-For a chip that used release 1.1, the ports, pin shapes, edges and layers,
-outline, keep-out, bumps, slices and memories stay as they were, and the
-slices are release 1.0's hardened slice. Apart from the two revision marks,
-the function is release 1.1's. What changes is:
-
-* 271 of the 301 signal pins lie elsewhere along their edge, by up to
-  76.6 um (``sb_chan``), and the order of the pins along the west, east
-  and south edges has changed. The 30 that stayed in place are
-  ``core_clk``, 25 of the ``scan_in`` pins and four sideband pins. The pin
-  table under *Outline and pins* gives revision 2.0's positions. In
-  releases 1.0 and 1.1 the same groups lay at:
-
-  ================================== ================================
-  Ports                              Releases 1.0 and 1.1 (release-1)
-  ================================== ================================
-  ``adc0_data`` to ``adc3_data``     y 132.7 to 175.5
-  ``flag_frame_in``                  y 157.3
-  ``flag_noise_in``                  y 111.5
-  ``sb_a_usb`` and ``sb_b_usb``      y 65.9 to 73.8
-  ``sb_a_lsb`` and ``sb_b_lsb``      y 108.6 to 163.5
-  ``sb_valid``, ``sb_chan``,         y 161.4 to 164.1
-  ``flag_frame_out``,
-  ``flag_noise_out``
-  TAP ports and ``scan_in``          x 155.6 to 168.0, ``tck`` at
-                                     188.5, ``trst_n`` at 193.0
-  ``test_mode``, ``core_rst_n``      x 232.0, x 292.9
-  ring ports                         x 311.6 to 321.5
-  ``scan_en``, ``scan_out``          x 334.4, x 392.3 to 396.8
-  ================================== ================================
+For a chip that used release 1.1, the ports, outline, keep-out, bumps,
+slices and memories stay as they were, and the slices are release 1.0's
+hardened slice. Nothing changes at the pins: all 301 signal pins have the
+positions, layers, shapes and order of releases 1.0 and 1.1, as read from
+the final DEFs of both releases in run release-11 and of revision 2.0 in
+release-22 (see *Outline and pins*). Apart from the two revision marks, the
+function is release 1.1's. What changes is:
 
 * IDCODE reads 0x3AED0001 instead of 0x2AED0001, and VERSION reads
   0xAED00303 instead of 0xAED00103. Its new REVISION field (bits 15:8)
@@ -576,8 +551,15 @@ the function is release 1.1's. What changes is:
   repair times on the same parasitics as sign-off. The clock latencies,
   the shift hold limits, the ``tdo`` delay, the power and the IR drop
   change with it, and the figures of this page are revision 2.0's. For
-  example, ``tck`` now reaches the TAP's registers 36.8 ps later at the
-  slow corner than in release 1.0.
+  example, ``core_clk`` now reaches the top's registers 71.4 ps later at
+  the slow corner than in release 1.0, so the insertion delay that the
+  chip's tree balances against grows by as much.
+
+A first layout of revision 2.0 (commit 92507f8, run release-20) had moved
+271 of the 301 signal pins along their edges and was not released, while
+the released layout keeps every pin and moves the lower slices 10.8 um
+south inside the die (see *Floorplan*, Top), which has no effect at the
+pins.
 
 A chip that used release 1.0 takes release 1.1's change as well. A ring
 reset no longer ends an open core handshake, so the chip may stop
@@ -597,8 +579,8 @@ applies.
    * - Commit
      - 843e849
      - ed2d4ce
-     - 52aa2e8 (release-20 built it in a clone of 92507f8, with the same
-       RTL, constraints and flow)
+     - 8d1e0e9 (release-22 built it in a clone of f648d04, with the
+       same RTL, constraints and flow)
    * - Top layout
      - built by the flow from the RTL
      - release 1.0's, with a functional ECO in the ring node
@@ -610,7 +592,7 @@ applies.
    * - Signal pins
      - same ports, edges and layers in all three
      - as release 1.0
-     - 271 of 301 moved along their edge
+     - as release 1.0
    * - IDCODE
      - 0x1AED0001
      - 0x2AED0001
@@ -627,22 +609,14 @@ applies.
    * - Top scan chains
      - 48 of 736 flops (release-3)
      - 47 of 736 and chain 47 of 737 (release-11)
-     - 47 of 736 and chain 0 of 737 (release-20)
+     - 47 of 736 and chain 0 of 737 (release-22)
 
 Open items
 ----------
 
-* Revision 2.0's signal pins are not where releases 1.0 and 1.1 put them
-  (see *Changes from earlier releases*). The floorplan check holds the pin
-  sides, the bump grid and the keep-out, but nothing in the flow fixes the
-  pin positions of an earlier release or compares them with it. The
-  comparison above was read from the final DEFs of revision 2.0 and of
-  release 1.0's top rebuilt at commit ba13e2a from an empty build folder
-  (final netlist 36c8eb19c9a858a6, whose pins release 1.1's ECO kept).
-* ``make handoff`` built release 1.0's views from release-3's signed-off
-  databases and read 25 of 25 back (run ``handoff-2``). Revision 2.0's
-  read-back is to be filled from its own ``make handoff`` run, which has not
-  been made yet. The Liberty views were read by OpenSTA but not compared
+* ``make handoff`` built revision 2.0's views in the build of release-22
+  and read 25 of 25 back (run ``handoff-4``), as it did for release 1.0
+  (``handoff-2``). The Liberty views were read by OpenSTA but not compared
   against sign-off's own timing of the block.
 * The hand-off abstract was read back by OpenROAD alone. No chip flow has
   placed the block with a PLL in the keep-out or bumps over the pins.
@@ -651,11 +625,11 @@ Open items
   so every path through them carries a 10% derate instead of corner data,
   and their power is an estimate. DRC and LVS take them as their LEF pins.
 * DRC ran on sampled windows, 238 of the top's 1,189 and 36 of the slice's
-  169 in revision 2.0 (spin-20), as in release 1.0 (release-3). LVS traced
-  metal and vias to the cells' pins, since the kit has no LVS deck, and
-  extracted no device.
-* The shift hold margins between ``ring_clk`` and ``core_clk`` are 34.7 ps
-  and 33.4 ps in revision 2.0 (4.6 and 15.3 ps in release 1.0), so the
+  169 in revision 2.0 (release-22), as in release 1.0 (release-3). LVS
+  traced metal and vias to the cells' pins, since the kit has no LVS deck,
+  and extracted no device.
+* The shift hold margins between ``ring_clk`` and ``core_clk`` are 44.0 ps
+  and 39.1 ps in revision 2.0 (4.6 and 15.3 ps in release 1.0), so the
   chip's clock tree must bring the two pins into phase in ``shift`` within
   the limits above. Both were read from sign-off's list of hold endpoints,
   which gives each endpoint its worst path only.

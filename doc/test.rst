@@ -16,9 +16,9 @@ sha256 8957745fbca2f5b4, the same netlist as in the earlier runs release-1
 and release-2). Revision 2.0's top is placed and routed anew, so its
 chains are stitched anew by placement. The top's chain lengths, lockup
 latches and simulation results of revision 2.0 come from the release run
-release-20, which rebuilt both levels from an empty build folder in a clone
-of commit 92507f8, whose RTL, constraints and flow are those of commit
-52aa2e8 (top ``final.v`` b5952bd7f7ebc771, slice ``final.v``
+release-22, which rebuilt both levels from an empty build folder in a clone
+of commit f648d04, with the RTL, constraints and flow of the layout
+commit 8d1e0e9 (top ``final.v`` 260c7ff4a135bdc3, slice ``final.v``
 8957745fbca2f5b4). Where this page gives figures of release 1.0's top
 (release-3, top ``final.v`` 36c8eb19c9a858a6) or of release 1.1's (run
 release-11 of commit ed2d4ce, top netlist 10db41645dfa019f), it names the
@@ -54,7 +54,7 @@ extra flop.
 
 The slice's chains differ by one flop (0.16% of the longest). The top's
 chains of revision 2.0 also differ by one flop (0.14% of the longest), and
-a full load or unload takes 737 shift cycles (release-20).
+a full load or unload takes 737 shift cycles (release-22).
 
 Earlier releases had other top chains. In release 1.0 every top chain held
 736 flops, 105 or 106 of them in the top run (release-3). Release 1.1's
@@ -97,9 +97,9 @@ the top runs of the last chains and the end of the run before them. In
 release 1.0 its 321 scan flops were the last four flops of chain 44
 (positions 732 to 735) and the whole top runs of chains 45 to 47
 (release-3). In revision 2.0 its 322 scan flops, which include release
-1.1's ``discard`` flop (chain 45, position 677), are the last five flops
+1.1's ``discard`` flop (chain 45, position 684), are the last five flops
 of chain 44 (positions 731 to 735) and the whole top runs of chains 45 to
-47 (release-20). In
+47 (release-22). In
 ``shift`` both scanned clocks must come from one tester clock in phase,
 because these chains cross from one to the other.
 
@@ -131,12 +131,12 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-The committed table is revision 2.0's, written by ``make scan-chains``
-from the final netlists of release-20, so its header names commit 92507f8.
-It holds 12,619 flops (7,570 in the slice and 5,049 in the top runs) and
-49 lockup latches, with 47 top chains of 736 and chain 0 of 737, the
-lengths that scan-sim measured. Release 1.0's table, from release-3, held
-12,618 flops and 49 lockup latches, with 48 top chains of 736.
+The committed table is revision 2.0's, written by ``make scan-chains`` from
+the final netlists of release-22, so its header names commit f648d04. It
+holds 12,619 flops (7,570 in the slice and 5,049 in the top runs) and 49
+lockup latches, with 47 top chains of 736 and chain 0 of 737, the lengths
+that scan-sim measured. Release 1.0's table, from release-3, held 12,618
+flops and 49 lockup latches, with 48 top chains of 736.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ netlist (release-3), and the slice has none (7,570 of its 7,570 flops are
 in chains). They are the only flops of that top netlist that are not
 ``SDFH`` cells: 61 ``DFFASRHQNx1``, which have an asynchronous reset, and
 14 ``DFFHQNx1``. Revision 2.0 changes none of the logic below, and its
-final netlist (b5952bd7f7ebc771, release-20) has the same 75, of the same
+final netlist (260c7ff4a135bdc3, release-22) has the same 75, of the same
 two cells.
 
 .. list-table::
@@ -193,8 +193,8 @@ tree with half a period of hold margin. The slice has one clock tree and no
 latch. The top has one in every chain where the slice part meets the top
 run, and one more where a top run passes from ``core_clk`` to ``ring_clk``.
 All are clocked by leaves of the top's ``core_clk`` tree (``DLLx1``,
-``DLLx2`` or ``DLLx3``, as the layout sized them). Revision 2.0 has 49, 22
-of them ``DLLx1``, 12 ``DLLx2`` and 15 ``DLLx3`` (release-20), as release
+``DLLx2`` or ``DLLx3``, as the layout sized them). Revision 2.0 has 49, 28
+of them ``DLLx1``, 12 ``DLLx2`` and 9 ``DLLx3`` (release-22), as release
 1.0 had 49 (release-3).
 
 .. list-table::
@@ -249,11 +249,10 @@ edge and must be settled 5 ns after it, and ``scan_out`` is valid from 5 ns
 after the rising edge that shifted it until the next rising edge. The
 tester therefore drives in the first half of the period and strobes in the
 second. These times count from the clock at the top's registers. In
-revision 2.0 that clock follows the ``core_clk`` pin by 253 to 441 ps from
-the fast to the slow corner (spin-20, see *Integration notes*, Latency at
-the clock pins), against 252 to 438 ps in release 1.0. In
-``capture``, ``scan_en`` is an input with a budget of 100 ps after that
-reference.
+revision 2.0 that clock follows the ``core_clk`` pin by 293 to 509 ps from
+the fast to the slow corner (release-22, see *Integration notes*, Latency
+at the clock pins), against 252 to 438 ps in release 1.0. In ``capture``,
+``scan_en`` is an input with a budget of 100 ps after that reference.
 ``core_rst_n`` and ``ring_rst_n`` are data in both test modes and must be
 held high through shift.
 
@@ -483,7 +482,7 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-In release-20 ``make signoff`` ran the scan, BIST and four-state
+In release-22 ``make signoff`` ran the scan, BIST and four-state
 simulations on the final netlists of revision 2.0, and every one passed.
 ``make dft-self-test`` was not run on these netlists. Its row is release
 1.0's, from release-3, where it ran on the slice's netlist, which revision
@@ -492,17 +491,17 @@ simulations on the final netlists of revision 2.0, and every one passed.
 =============================== ========================================================
 Run                             Result
 =============================== ========================================================
-scan-sim, slice                 pass in 3 s: 12 chains, 631 flops in chains 0 to 9
+scan-sim, slice                 pass in 2 s: 12 chains, 631 flops in chains 0 to 9
                                 (inverting) and 630 in chains 10 and 11, as recorded,
                                 no flop out of order, 2,039 shift cycles
-scan-sim, top                   pass in 11 s: 48 chains, 737 flops in chain 0
+scan-sim, top                   pass in 9 s: 48 chains, 737 flops in chain 0
                                 (inverting) and 736 in chains 1 to 47, as recorded, no
                                 flop out of order, 2,361 shift cycles, and 49 lockup
                                 latches found by name where the records need them (two
                                 in chain 44)
 four-state, slice               pass in 2 s: 3,022 core cycles, ``chan_valid``,
                                 ``chan_first`` and ``bist_done`` known from 1.8 ns
-four-state, top                 pass in 6 s: 8,151 core cycles, ``tdo_en`` known from
+four-state, top                 pass in 4 s: 8,151 core cycles, ``tdo_en`` known from
                                 0.9 ns, ``sb_valid``, ``flag_frame_out`` and
                                 ``flag_noise_out`` from 2.7 ns, ``ring_out_valid``
                                 from 13.3 ns, one ring response of 8 bytes
@@ -568,9 +567,9 @@ set5   16       0x0FFFF0001F    0x0FFFF0001F
 set6   4        0xF00000001F    0xF00000001F
 ====== ======== =============== ==============
 
-In release-20 ``make signoff`` ran all nine on the final netlists of
+In release-22 ``make signoff`` ran all nine on the final netlists of
 revision 2.0, and every run read IDCODE 0x3AED0001 and the status in the
-table, in 26 s in all. In each run all done bits were set by the read
+table, in 19 s in all. In each run all done bits were set by the read
 26.3 us after the start. Release 1.0's netlists read the same statuses
 in release-3 (41 s).
 Over the set runs, stuck-at-0 falls on the first, middle
