@@ -29,7 +29,7 @@ release-1,dbe_top,make signoff (both levels),0.00,0.00,4.61,0,0,81048,release-1.
 flat-timing-2,dbe_top,flat timing on release-1 layouts (4 of 8 modes and corners),0.00,0.00,7.43,,,,flat-timing-2.rst
 release-2,dbe_top,make signoff from empty (both levels),0.00,0.00,4.61,,,,release-2.rst
 release-3,dbe_top,make signoff --release from empty (both levels),0.00,0.00,4.61,,0,81048,release-3.rst
-handoff-2,dbe_top,make handoff on release-3 layouts (abstract keep-out, bumps, SDC corners),,,,,,,handoff-2.rst
+handoff-2,dbe_top,make handoff on release-3 layouts (abstract keep-out; bumps; SDC corners),,,,,,,handoff-2.rst
 eco-bench-1,dbe_top_eco1,ring_stop run on 1.0 and 1.1 RTL,,,,,,,eco-bench-1.rst
 eco1-1,dbe_top_eco1,eco stage and whole sign-off --record,0.00,0.00,4.61,0,0,,eco1-1.rst
 handoff-3,dbe_top_eco1,make handoff of both revisions,,,,,,,handoff-3.rst
@@ -40,3 +40,9 @@ spin-20,dbe_top,2.0 from RTL: eco on sign-off parasitics and whole sign-off --re
 power-1,dbe_top,workload power of 2.0 by unit and by kind,,,,,,,power-1.rst
 release-20,dbe_top,make signoff --release of 2.0 from an empty build at 92507f8,0.00,0.00,11.65,,0,,release-20.rst
 top-route-15,dbe_top,2.0 with release 1.0 pins at 8d67330: eco and sign-off --only slack electrical,-17.32,-47.83,11.73,0,0,,top-route-15.rst
+top-route-16,dbe_top,2.0 with release 1.0 pins: cause of the 17.3 ps miss and the 20.8 um channel between the slice rows (8d1e0e9),13.4,0.00,10.3,0,0,,top-route-16.rst
+spin-21,dbe_top,released 2.0: whole sign-off --record of both levels on the layout of 07a503c,13.83,0.00,10.28,0,0,,spin-21.rst
+power-2,dbe_top,workload power of released 2.0 by unit and by kind,,,,,,,power-2.rst
+release-22,dbe_top,make signoff --release of 2.0 from an empty build at f648d04 (release-21 at 259a55e gave the same files; its log was lost),13.83,0.00,10.28,,0,,release-22.rst
+handoff-4,dbe_top,make handoff of release 2.0 in the build of release-22,,,,,,,handoff-4.rst
+correlation-2,dbe_top,flow slack against sign-off on the released top,,,,,,,correlation-2.rst
