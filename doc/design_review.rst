@@ -38,7 +38,7 @@ First review
        delay-line pointer over old words, so the first spectra are garbage
        but tagged clean, and an integration started at once takes them.
      - serious
-     - The end of a core reset, a realignment and the end of a BIST run are
+     - The end of a core reset, a realignment and every cycle of a BIST run are
        invalidating events: every spectrum that has not begun to leave and
        the next ``TAPS`` + 1 frames' spectra are invalid and never
        accumulated. After BIST the host reloads the window and weights.

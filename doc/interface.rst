@@ -48,7 +48,9 @@ every spectrum; ``sb_valid`` is 1 only on channel cycles of valid spectra, and n
 the channels of a spectrum after it was cut (see the specification). The
 real and imaginary halves of a ``sb_*`` word are both settled only in the
 cycle that carries the channel.
-``flag_frame_out`` is 1 on the cycle that carries channel 0.
+``flag_frame_out`` is 1 on the cycle that carries channel 0. Between
+channel cycles ``sb_chan`` and the sideband words are free, and so is
+``flag_noise_out`` where no spectrum leaves.
 
 Latency
 ~~~~~~~
@@ -127,6 +129,8 @@ Status Name    Given when
                memory word written since the last commit
 ====== ======= ===================================================
 
+Where several apply, ERROR is given before BUSY, and BUSY before REFUSED.
+
 Ring reset with a request in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -191,20 +195,20 @@ words are used whatever memory they were written for.
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======= ========== ==== ======== ============================================
-Address Name       R/W  Reset    Fields
-======= ========== ==== ======== ============================================
-0x0000  VERSION    R    fixed    31:16 part number 0xAED0, 15:8 REVISION 0x03, 7:0 TAPS (0xAED00303 with three taps)
-0x0001  XBAR       RW   0xE4     1:0 S1a, 3:2 S2a, 5:4 S1b, 7:6 S2b: slice numbers
-0x0002  FFT_SHIFT  RW   0x1FF    8:0 schedule; a write is an invalidating event
-0x0003  ACC_SHIFT  RW   0        4:0 right shift of products
-0x0004  ACC_COUNT  RW   1        15:0 accepted spectra per integration (0 acts as 1)
-0x0005  ACC_CTRL   RW   0        1:0 noise select (0 either, 1 on only, 2 off only, 3 either); 8 START (write 1; reads 0)
-0x0006  ACC_STATUS R    0        0 running, 1 done, 31:16 spectra accepted
-0x0007  BANK       RW   0        write bit 0 = 1 requests a swap; read 0 swap pending, 1 active bank
-0x0008  STATUS     R    0        7:0 realignments (wrapping), 8 BIST running, 15:12 invalid spectra still to come (saturating)
-0x0009  FLAGS      RW1C 0        sticky; write 1 to clear: 3:0 saturation in slice 0 to 3, 5:4 combiner A and B, 7:6 accumulator USB and LSB, 11:8 alignment of slice 0 to 3
-======= ========== ==== ======== ============================================
+======= ========== ==== ========== ============================================
+Address Name       R/W  Reset      Fields
+======= ========== ==== ========== ============================================
+0x0000  VERSION    R    fixed      31:16 part number 0xAED0, 15:8 REVISION 0x03, 7:0 TAPS (0xAED00303 with three taps)
+0x0001  XBAR       RW   0xE4       1:0 S1a, 3:2 S2a, 5:4 S1b, 7:6 S2b: slice numbers
+0x0002  FFT_SHIFT  RW   0x1FF      8:0 schedule; a write is an invalidating event
+0x0003  ACC_SHIFT  RW   0          4:0 right shift of products
+0x0004  ACC_COUNT  RW   1          15:0 accepted spectra per integration (0 acts as 1)
+0x0005  ACC_CTRL   RW   0          1:0 noise select (0 either, 1 on only, 2 off only, 3 either); 8 START (write 1; reads 0)
+0x0006  ACC_STATUS R    0          0 running, 1 done, 31:16 spectra accepted
+0x0007  BANK       RW   0          write bit 0 = 1 requests a swap; read 0 swap pending, 1 active bank
+0x0008  STATUS     R    0x00005000 7:0 realignments (wrapping), 8 BIST running, 15:12 invalid spectra still to come (saturating, TAPS + 2 after a core reset)
+0x0009  FLAGS      RW1C 0          sticky; write 1 to clear: 3:0 saturation in slice 0 to 3, 5:4 combiner A and B, 7:6 accumulator USB and LSB, 11:8 alignment of slice 0 to 3
+======= ========== ==== ========== ============================================
 
 Unused bits read 0 and ignore writes. FLAGS bits are set by the events that
 the specification lists under *Status flags*; a write of 1 clears a bit, a

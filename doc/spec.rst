@@ -72,7 +72,12 @@ A reset of one domain leaves the others running and correct.
   (see "Register ring node"). A write answered ERROR may or may not have
   taken place, because the reset can arrive after the write. Memory contents
   survive a core reset. After the reset ends, the frame counter starts at 0
-  and the spectra that follow are invalid as described below.
+  and the spectra that follow are invalid as described below. Position 0 of
+  frame 0 is the sample at the ports in the cycle after the fourth
+  ``core_clk`` edge at which ``core_rst_n`` is high. ``flag_frame_out``
+  stays 0 until channel 0 of frame 0's spectrum. Channels that left
+  ``sb_*`` in the last few cycles before the reset may not reach the sums,
+  so an integration that the reset interrupts holds partial sums.
 
 ``ring_rst_n`` alone
   The node drops any message it is receiving, sending or holding, and
@@ -173,7 +178,7 @@ Stage *s* (BF2I, span 2\ *Q*)
 
 Stage *s* + 1 (BF2II, span *Q*)
   :math:`y_3' = -j\,y_3` (real part :math:`\mathrm{Im}\,y_3`, imaginary part
-  :math:`\mathrm{sat}(-\mathrm{Re}\,y_3)`), then
+  :math:`\mathrm{sat}_{18}(-\mathrm{Re}\,y_3)`), then
   :math:`z_0 = y_0 + y_1,\ z_1 = y_0 - y_1,\ z_2 = y_2 + y_3',\ z_3 = y_2 - y_3'`
 
 Twiddle after stage *s* + 1
@@ -309,8 +314,8 @@ Noise tagging
   reset count as mixed.
 
 Invalid spectra
-  An invalidating event is the end of a core reset, a realignment, the end
-  of a BIST run, a write to FFT_SHIFT or a committed write to a window
+  An invalidating event is the end of a core reset, a realignment, every
+  cycle of a BIST run, a write to FFT_SHIFT or a committed write to a window
   memory. At such an event, every spectrum that has not yet begun to leave
   on ``sb_*`` becomes invalid, and so does the spectrum of each of the next
   ``TAPS`` + 1 input frames after the frame in progress. Since a frame's
@@ -349,7 +354,10 @@ Integration
   running. The first accepted spectrum writes, the others add. When the
   number accepted reaches ACC_COUNT, the integration stops and its sums are
   held until the next start. ACC_STATUS gives running, done and the number
-  accepted. A start while an integration runs restarts it.
+  accepted. A start while an integration runs restarts it. A START write
+  sets running and clears done and the count at once. The count rises as
+  channel 0 of an accepted spectrum leaves, and done is set once the last
+  accepted spectrum's sums are written.
 
 Status flags
   FLAGS holds twelve sticky bits that tell the host of saturation in the
@@ -425,6 +433,12 @@ forwarded message and one response, or two forwarded messages). The
 response is sent in the first free slot, and forwarded traffic waits one
 slot behind it. The next request taken by this node frees that slot again.
 With messages arriving back to back, no message is lost.
+
+The node decides in the cycle after a request's idle cycle. It takes the
+request if the previous response's last byte has appeared on
+``ring_out_data`` by then, and answers BUSY otherwise. A ring reset that
+reaches the node's logic by the end of that cycle drops the request, which
+is neither performed nor answered.
 
 The node reaches the control registers and memories through a request and
 acknowledge handshake with two-stage synchronizers in each direction. The
@@ -517,7 +531,9 @@ differs from the expected word. Start and status cross between ``tck`` and
 synchronized, and the fail bits are read only once the done bits are set.
 While BIST runs the host's memory accesses are answered BUSY. After a run
 the memories hold test data: the host reloads the window memories and both
-weight banks and resets the core before streaming.
+weight banks and resets the core before streaming. During a run the frame
+counter runs on, and ``flag_frame_out`` and ``flag_noise_out`` mark the
+spectrum of every frame of full length as usual.
 
 Revision marks
 --------------
