@@ -149,7 +149,10 @@ counter's frame and position) is at word (128 *m* + *p* / 8) mod 512, byte
 word of frame *m* overwrites it.
 
 The packed FFT input is :math:`z_m[n] = y_m[2n] + j\, y_m[2n+1]`, *n* = 0 to
-511, one complex word every other cycle.
+511, one complex word every other cycle. A frame ended short after an even
+sample drops that sample. A frame of one sample gives no word, and its start
+reaches the FFT as a realignment in the cycle in which its word would have
+entered.
 
 FFT
 ---
@@ -263,6 +266,8 @@ A frame ended short by a realignment gives no spectrum: the slice emits no
 have been. If it lasted 33 samples or fewer, the frame before it is lost as
 well, because that frame's first FFT output word had not yet left when the
 realignment came (the FFT's latency is 1,058 cycles, 34 more than a frame).
+A frame of one sample is a frame ended short like any other, so it gives no
+spectrum, and the frame before it ends short at the pulse that began it.
 The spectrum of that earlier frame is invalid in any case; the top still
 marks it with ``flag_frame_out`` and ``sb_valid`` = 0. A slice counts its own frames from the first cycle after its
 reset and runs on without ``samp_frame``, as the top's counter does.

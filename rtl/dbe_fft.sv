@@ -4,7 +4,8 @@
 // half-rate gated clock, and a twiddle multiplier follows stages 2, 4, 6 and
 // 8. Every frame start reloads the position counters. A start that disagrees
 // with them is a realignment, after which the outputs stay off until that
-// frame's first word leaves, 1,058 cycles after it entered.
+// frame's first word leaves, 1,058 cycles after it entered. A frame start that
+// the packing lost (in_lost, a frame of one sample) is a realignment too.
 module dbe_fft
   import dbe_pkg::*;
 (
@@ -12,6 +13,7 @@ module dbe_fft
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_first,
+  input  logic        in_lost,
   input  logic [15:0] in_re,
   input  logic [15:0] in_im,
   input  logic [8:0]  fft_shift,
@@ -150,7 +152,7 @@ module dbe_fft
 
   // Realignment and output enable
   assign aligned = started && phase && g_position[1].position == 9'd511;
-  assign realign = frame_start && !aligned;
+  assign realign = (frame_start && !aligned) || in_lost;
 
   // After a realignment the output counter passes zero once with the last
   // frame's remains (arrival(10) is between one and two frames) before the

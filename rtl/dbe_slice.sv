@@ -102,6 +102,7 @@ module dbe_slice
   logic [15:0] filt_data;
   logic        pack_valid;
   logic        pack_first;
+  logic        pack_lost;
   logic [15:0] pack_re;
   logic [15:0] pack_im;
 
@@ -132,6 +133,7 @@ module dbe_slice
     .filt_data (filt_data),
     .pack_valid(pack_valid),
     .pack_first(pack_first),
+    .pack_lost (pack_lost),
     .pack_re   (pack_re),
     .pack_im   (pack_im)
   );
@@ -148,6 +150,7 @@ module dbe_slice
     .rst_n        (rst_q),
     .in_valid     (pack_valid),
     .in_first     (pack_first),
+    .in_lost      (pack_lost),
     .in_re        (pack_re),
     .in_im        (pack_im),
     .fft_shift    (fft_shift_q),

@@ -249,7 +249,10 @@ module dbe_spectrum_ctrl
   end
 
   // Invalid spectra still to come
-  assign left_sum = {1'b0, invalid_ahead} + {4'd0, record_present && record_invalid} + {4'd0, next_present && next_invalid};
+  // The frame control hands a frame that ended over one cycle before the
+  // record takes it, so the record in flight counts as well.
+  assign left_sum = {1'b0, invalid_ahead} + {4'd0, frame_ended && ended_invalid}
+                  + {4'd0, record_present && record_invalid} + {4'd0, next_present && next_invalid};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
