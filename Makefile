@@ -317,7 +317,8 @@ sub_make = $(MAKE) --no-print-directory
 # The floorplan checks read the placed layout, where the specification puts
 # the slice's utilization; the final netlist's chains are traced by scan-sim.
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def --reports $(BUILD)/$(1)/reports \
-	--lef-dir $(LEF_DIR) $(foreach block,$(BLOCKS_$(1)),--lef $(BUILD)/$(block)/views/$(block).lef --block-reports $(BUILD)/$(block)/reports)
+	--lef-dir $(LEF_DIR) $(foreach block,$(BLOCKS_$(1)),--lef $(BUILD)/$(block)/views/$(block).lef --block-reports $(BUILD)/$(block)/reports) \
+	$(if $(BLOCKS_$(1)),--final-def $(BUILD)/$(1)/final.def)
 
 # NAME|MINUTES|COMMAND: the name's first word says how the output is read
 SIGNOFF_CHECKS = \

@@ -65,8 +65,11 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n samp_* win_coef* fft_shift*
 set_output_delay {*}$outside -max $output_budget [get_ports {chan_* bist_done bist_fail* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {chan_* bist_done bist_fail* scan_out*}]
 
-# Scan enable in capture: its tree from the top's port takes the first part of the period
+# Scan enable in capture: the top's 100 ps at its port and its tree of about
+# 280 ps from the south edge to the slices come first. With 300 ps here the
+# slice's own tree took up to 225 ps of setup at its pin, more than the top
+# had left.
 if {$mode in {capture flow}} {
-  set_input_delay {*}$outside -max 300 [get_ports scan_en]
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

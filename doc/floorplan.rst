@@ -169,34 +169,30 @@ allowed, and global placement is kept out of them with soft blockages; the
 overflow then fell to none (run ``top-place-3``). With s = 124.74 um that
 gives H = 288.90 um and W = 404.46 um, the die of every release.
 
-In revision 2.0, with the ports fixed where release 1.0 put them, the
-channel between the rows overflowed again at placement's global route
-(402 gcell edges on M2, M4 and M6 near x 194 um), and the router left 51
-violations at its east end, whose repair rerouted long nets through it
-(run ``top-route-16``). Of the 492 nets that cross the channel at x 195 um,
-239 carry the window memories' read data east to the BIST and the host
-port, and most of the rest carry the slices' outputs to the crossbar and
-the window's data to slices 2 and 3. The channel between the rows
-therefore takes 10.8 um from the south strip, which held only 379 cells:
-c = 20.8 um and t = 13.2 um. That is two pitches of the M6 straps, 40
-rows and 225 M4 tracks, so the lower slices meet the top's straps, rows
-and tracks as in release 1.0; the upper slices, the die and every port stay
-where they were. The channel between the columns stays 10 um. Placement's
-global route then has no overflow (122% at its tightest) and the router no
-violation. A first try with 6 um (c = 16 um) also routed globally without
-overflow, but put the lower slices' north edge off the M6 strap pitch, and
-the router left 27 violations against the supply wires there.
+The channels are at most 10 um between the rows and between the columns.
+A mirrored slice moves up to the next track so that its pins stay on the
+top's M4 and M5 tracks. With c = 10 um that put the upper slices 10.032 um
+above the lower ones, so c is set one M4 track short, 9.984 um, and the
+upper slices sit 0.048 um below the place that release 1.0 gave them. With
+t = 24 um the die is unchanged. The channel between the rows is the only
+east-west path through the middle of the die, since the slices obstruct M1
+to M6 and M8 carries no signal. Besides the slices' outputs to the
+crossbar and the window's data to slices 2 and 3, it carries the window
+memories' read data east to the BIST and the host port (239 of the 492
+nets that cross it at x 195 um in run ``top-route-16``), and the pin
+corners open into it, so its crossing is the tightest place of the top's
+global route.
 
 ============================ ============================================
 Region                       Extent
 ============================ ============================================
-South strip                  y 0 to 13.2 um: ring node, registers, TAP,
+South strip                  y 0 to 24 um: ring node, registers, TAP,
                              BIST status, reset synchronizers, scan ports
 West column                  x 0 to 32 um: window memories (3 x 42 um
                              stacked, MY), input and coefficient registers
-Slices                       from x 32: 2 x 2, lower row from y 13.2,
-                             upper row from y 158.77; 10 um between the
-                             columns, 20.8 um between the rows;
+Slices                       from x 32: 2 x 2, lower row from y 24,
+                             upper row from y 158.724; 9.984 um between
+                             the columns and between the rows;
                              R0 south-west, MX north-west, MY south-east,
                              R180 north-east
 East region                  from x 2 s + 42 um to W: 113.0 um wide

@@ -605,7 +605,9 @@ Ports
   (``tdo`` from the falling edge), and scan ports half the shift period. The
   slice's own ports, which face the top across a channel, have 600 ps
   outside for inputs and 500 ps for outputs, so that the top's one-cycle
-  hops into and out of a slice close.
+  hops into and out of a slice close. In capture the slice's ``scan_en``
+  has 400 ps outside: the top's 100 ps at its port and about 280 ps for its
+  tree from the south edge to the slices.
 
 IR drop
   The limit is 3% per rail at 1.25 times the heavier of the streaming and

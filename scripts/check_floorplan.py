@@ -34,6 +34,7 @@ TARGETS = {
         "block": "dbe_slice",
         "block_chains": 12,
         "block_orientations": ["N", "FS", "FN", "S"],
+        "block_channel_um": 10.0,
         "top_layer": "M7",
         "supply_pin_layer": "M9",
         "keepout_um": 40.0,
@@ -362,6 +363,38 @@ def check_macros(report, target, design, masters, core, um):
                      f"{'blocked by ' + ', '.join(blocked) if blocked else 'the core edge' if outside else 'clear'}")
 
 
+def block_boxes(target, design, masters, um):
+    boxes = []
+    for name, component in sorted(design["components"].items()):
+        master = masters[component["master"]]
+        if master.get("name") != target["block"] or component["place"] is None:
+            continue
+        x, y, orientation = component["place"]
+        boxes.append((name, orient_box((um(x), um(y)), master["size"], orientation)))
+    return boxes
+
+
+def check_block_channels(report, target, boxes, layout):
+    """Gaps between facing edges of the placed blocks, across rows and columns."""
+    if "block_channel_um" not in target:
+        return
+    limit = target["block_channel_um"]
+    gaps = []
+    for index, (name, box) in enumerate(boxes):
+        for other, obox in boxes[index + 1:]:
+            if box[1] < obox[3] and obox[1] < box[3]:
+                gaps.append(("column", name, other, max(obox[0] - box[2], box[0] - obox[2])))
+            elif box[0] < obox[2] and obox[0] < box[2]:
+                gaps.append(("row", name, other, max(obox[1] - box[3], box[1] - obox[3])))
+    for kind in ("row", "column"):
+        found = [gap for gap in gaps if gap[0] == kind]
+        report.check(f"{target['block']} {kind} channel", len(found) == len(boxes) // 2,
+                     f"{layout}: {len(found)} facing pairs between {kind}s of {len(boxes)} blocks, expected {len(boxes) // 2}")
+        for _, name, other, gap in found:
+            report.check(f"{target['block']} {kind} channel", 0.0 <= gap <= limit + 1e-3,
+                         f"{layout}: {name} to {other} {gap:.3f} um, at most {limit:.0f} um")
+
+
 def check_pins(report, target, design, width, height, um):
     die = design["die"]
     sides = defaultdict(list)
@@ -567,6 +600,7 @@ def main():
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--block-reports", help="stage reports of the block that the level places")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as a block's abstract")
+    parser.add_argument("--final-def", help="the level's final DEF, whose block channels are measured as well")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -582,6 +616,11 @@ def main():
         width, height, core_area = check_outline(report, target, design, core, um)
         check_utilization(report, target, design, masters, core_area, args.reports)
         check_macros(report, target, design, masters, core, um)
+        if "block" in target:
+            check_block_channels(report, target, block_boxes(target, design, masters, um), "placed")
+            if args.final_def:
+                final = read_def(args.final_def)
+                check_block_channels(report, target, block_boxes(target, final, masters, lambda value: value / final["dbu"]), "final")
         check_pins(report, target, design, width, height, um)
         check_keepout(report, target, design, masters, width, height, um)
         check_layers(report, target, design, settings)

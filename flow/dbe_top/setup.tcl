@@ -10,17 +10,13 @@ set site asap7sc7p5t
 set row_height 0.27
 
 # Outline: two slices, the channel between their rows, the south strip and
-# a margin high, 1.4 times that wide. The channel between the rows carries
-# the window memories' read data east to the BIST and the host port and the
-# slices' outputs to the crossbar; at 10 um it overflowed at global route
-# and left the router's violations there (top-route-16), so it takes
-# 10.8 um of the south strip, which holds few cells. That is two pitches
-# of the M6 straps, 40 rows and 225 M4 tracks, so the lower slices meet the
-# top's straps, rows and tracks as before; the upper slices and the die
-# stay as in release 1.0.
+# a margin high, 1.4 times that wide. Both channels are at most 10 um. A
+# mirrored slice moves up to the next M4 track, which made the row channel
+# 10.032 um, so it is set one track short: the upper slices sit 0.048 um
+# below release 1.0's place and the lower ones, the die and the ports stay.
 set slice_channel 10.0
-set row_channel 20.8
-set south_strip 13.2
+set row_channel 9.984
+set south_strip 24.0
 set north_margin 5.0
 set aspect 1.4
 set core_margin 2.16
