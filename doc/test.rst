@@ -621,6 +621,16 @@ Split rounding (run ``rounding``)
   each of the 68 copies of the RTL with one of bits 0 to 16 of either
   product held at 0 or at 1. The earlier cases caught 56 of them.
 
+Frames of one sample (runs ``realign_early`` and ``realign_late``)
+  ``realign_early`` ends with pulses in two consecutive cycles, one sample
+  before a frame would end, so a frame of 1,023 samples is followed by one
+  of 1 sample. ``realign_late`` ends with a frame of 33 samples after a full
+  one, followed by a frame of 1 sample. The bench also drops the frame
+  before a frame that a realignment ended after 33 samples or fewer, as the
+  specification says. Either run fails if the slice emits ``chan_first``
+  for the frame of 1,023 samples or for the full frame before the frame of
+  33 samples.
+
 ``chan_ovf`` in every cycle (all runs)
   The specification allows ``chan_ovf`` only with channel 257. The bench
   also requires ``chan_ovf`` = 0 in reset, on the cycles between channels
@@ -649,6 +659,31 @@ Top testbench
   ``sb_valid`` = 1. One full-scale frame whose spectra an FFT_SHIFT write
   makes invalid must set nothing, and a core reset must clear every bit.
 
+``review``, STATUS about frame starts
+  At its end the run writes FFT_SHIFT 20 times, each write 300 cycles into
+  a frame, and reads STATUS once about each of the next five frame starts,
+  where the count of invalid spectra to come is 5, 4, 3, 2 and 1. For these
+  reads ``ring_clk`` is held low and released a quarter period after a
+  falling edge of ``core_clk``, so a read reaches the core a fixed number of
+  cycles after its release. Over the 20 writes the reads are aimed so that
+  the access falls in each cycle from 15 before to 4 after every one of the
+  five frame starts. Each read must lie between the counts that the events
+  before it allow, so the count may neither rise without an event nor fall
+  before an invalid spectrum leaves. A count that fell by one for a single
+  cycle at a frame start fails the read at offset 0.
+
+``crossbar``, frames of one sample
+  After the late and early pulses, the run sends pulses in two consecutive
+  cycles one sample before a frame ends (a frame of 1,023 samples, then one
+  of 1 sample), pulses 33 and 34 samples into a frame after a full one,
+  three pulses from 33 samples on, and a pulse one sample after an agreeing
+  pulse. An integration of eight spectra runs across the first case, whose
+  first pulse cuts a spectrum that it has accepted, and it must still end
+  with the model's sums. After each case the outputs are checked as for
+  any realignment, STATUS must count every pulse as a realignment, and the
+  alignment bits of FLAGS must stay 0 with the RTL's prediction assertions
+  on.
+
 ``restart``
   The core is reset three times while samples stream: in mid-frame, two
   samples before a frame ends, and just after a frame starts. The first
@@ -676,7 +711,8 @@ The ``ring`` run also reads FLAGS at reset and after writing ones, and uses
 0x000A and 0x000F as unmapped addresses. ``workload`` clears FLAGS once its
 calibration weights are active and expects 0 at its end. ``crossbar``
 expects the alignment bits to stay 0 after a missing frame pulse, a frame
-of 5 samples and one of 1,000 samples.
+of 5 samples and one of 1,000 samples, as well as after the frames of one
+sample above.
 
 Seven faulty copies of the FLAGS logic were run through the ``flags`` run:
 a write that clears every bit, slice bits swapped, accumulator bits

@@ -435,6 +435,12 @@ def run_realign_early(taps, latency):
     stimulus.frame(noise(generator)[:723])
     for _ in range(taps + 4):
         stimulus.frame(noise(generator))
+
+    # Pulses one sample before a frame ends and in the next cycle: a frame of 1,023 samples, then one of 1
+    stimulus.frame(noise(generator)[:1023])
+    stimulus.frame(noise(generator)[:1])
+    for _ in range(taps + 4):
+        stimulus.frame(noise(generator))
     return stimulus, coefs
 
 
@@ -448,6 +454,12 @@ def run_realign_late(taps, latency):
 
     # The counter begins a frame without its pulse, and the pulse 200 samples later ends it
     stimulus.frame(noise(generator)[:200], pulse=False)
+    for _ in range(taps + 4):
+        stimulus.frame(noise(generator))
+
+    # A frame of 33 samples after a full one, then a frame of 1 sample
+    stimulus.frame(noise(generator)[:33])
+    stimulus.frame(noise(generator)[:1])
     for _ in range(taps + 4):
         stimulus.frame(noise(generator))
     return stimulus, coefs

@@ -13,6 +13,9 @@ module dbe_slice_tb;
   // they are judged from the third cycle of a reset on.
   localparam int RESET_SETTLE = 3;
 
+  // A frame ended this short loses the frame before it as well
+  localparam int SHORT_LOSS = 33;
+
   // Event kinds of the case files
   localparam logic [7:0] EVENT_HEADER = 8'h01;
   localparam logic [7:0] EVENT_RESET = 8'h02;
@@ -91,6 +94,8 @@ module dbe_slice_tb;
   bit spectrum_active = 1'b0;
   int spectrum_start = 0;
   int spectrum_frame = 0;
+  int frame_begun = 0;
+  int frame_before = -1;
   int stimulus_now = 0;
   bit stimulus_live = 1'b0;
   int spectrum_ordinal = 0;
@@ -207,6 +212,15 @@ module dbe_slice_tb;
       mismatch($sformatf("frame at %0d, offset %0d: chan_ovf %b between channels", spectrum_frame, offset, chan_ovf));
   endtask
 
+  function automatic void drop_pending(input int start);
+    foreach (pending_start[i])
+      if (pending_start[i] == start) begin
+        pending_start.delete(i);
+        pending_key.delete(i);
+        return;
+      end
+  endfunction
+
   // Frames follow the frame counter: one begins when a reset ends, at every
   // wrap, and at a samp_frame pulse that finds the counter elsewhere. Such a
   // realignment drops the frame that it ends short, and cuts the spectrum
@@ -241,9 +255,14 @@ module dbe_slice_tb;
         position = 0;
       else
         position = (position + 1) % FRAME_LEN;
-      if (realign && pending_start.size() > 0) begin
-        void'(pending_start.pop_back());
-        void'(pending_key.pop_back());
+      if (realign) begin
+        drop_pending(frame_begun);
+        if (cycle - frame_begun <= SHORT_LOSS)
+          drop_pending(frame_before);
+      end
+      if (position == 0) begin
+        frame_before = frame_begun;
+        frame_begun = cycle;
       end
       if (armed && position == 0) begin
         pending_start.push_back(cycle);

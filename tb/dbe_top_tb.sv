@@ -103,6 +103,10 @@ module dbe_top_tb;
     end
   end
 
+  // A test may hold ring_clk low after a falling edge and let it rise at a time of its choosing
+  bit ring_paused = 0;
+  bit ring_stopped = 0;
+
   initial begin
     #1.3;
     forever begin
@@ -110,6 +114,9 @@ module dbe_top_tb;
       #(ring_period / 2.0);
       ring_clk = 0;
       #(ring_period / 2.0);
+      ring_stopped = ring_paused;
+      wait (!ring_paused);
+      ring_stopped = 0;
     end
   end
 
@@ -550,6 +557,30 @@ module dbe_top_tb;
                        status_checks[i].value, status_checks[i].low, status_checks[i].high, least, most));
     end
   endfunction
+
+  // STATUS read whose request starts at one phase of core_clk: ring_clk is held low, then rises a
+  // quarter period after the falling edge that ends cycle start. Every edge of the read then keeps
+  // that phase, so its core access lands the same number of cycles after start, whatever start is.
+  task automatic read_status_released(input longint start, output logic [31:0] value, output longint low,
+                                      output longint high);
+    int id;
+    int status;
+    ring.wait_quiet(2);
+    ring_paused = 1;
+    wait (ring_stopped);
+    if (cycle >= start)
+      fail($sformatf("STATUS read due from cycle %0d, but ring_clk stopped only at cycle %0d", start, cycle));
+    while (cycle < start)
+      @(negedge core_clk);
+    #(core_period / 4.0);
+    ring.post(CMD_READ, REG_STATUS, 32'h0, id);
+    ring_paused = 0;
+    ring.wait_result(id, status, value);
+    low = ring.results[id].sent_core;
+    high = ring.results[id].core_cycle;
+    if (status != ST_OK)
+      fail($sformatf("STATUS read answered %s", status_name(status)));
+  endtask
 
   task automatic expect_realignments(int added, string what);
     logic [31:0] value;
@@ -1091,8 +1122,57 @@ module dbe_top_tb;
     start_integration(settings[SET_COUNT_FULL], 0, 0);
     finish_integration(settings[SET_COUNT_FULL], settings[SET_COUNT_FULL] + 14, "full scale");
     check_accumulations("full", 0);
-    stream.wait_spectra(1);
+
+    // STATUS about every frame start after FFT_SHIFT writes
+    status_sweep();
+    stream.wait_valid_run(2, 16);
     check_invalid_counts();
+  endtask
+
+  // STATUS read about the frame starts that follow FFT_SHIFT writes. Each write is placed 300
+  // cycles into a frame, and one read is aimed at each of the next TAPS + 2 frame starts, while
+  // the count still falls by one at each. Over the writes, every one of these frame starts meets
+  // a read at every offset of the sweep.
+  localparam int STATUS_SWEEP_FIRST = -15;
+  localparam int STATUS_SWEEP_LAST = 4;
+  localparam int STATUS_SWEEP = STATUS_SWEEP_LAST - STATUS_SWEEP_FIRST + 1;
+
+  // Core cycles from the release of a timed read to its access. The node takes the request ten
+  // ring cycles after the release; the seven core cycles of the synchronizer and the register
+  // read were measured on this bench.
+  function automatic int status_reach();
+    return int'($floor(10.0 * ring_period / core_period)) + 7;
+  endfunction
+
+  task automatic status_sweep();
+    logic [31:0] value;
+    longint low;
+    longint high;
+    longint frame_start;
+    int counts[TAPS + 2][STATUS_SWEEP];
+
+    for (int write = 0; write < STATUS_SWEEP; write++) begin
+      wait_position(300);
+      frame_start = stream.frames[$].start;
+      write_invalidating(REG_FFT_SHIFT, 32'h0);
+      for (int k = 0; k < TAPS + 2; k++) begin
+        int index;
+        index = (write + k) % STATUS_SWEEP;
+        read_status_released(frame_start + (k + 1) * FRAME + STATUS_SWEEP_FIRST + index - status_reach(),
+                             value, low, high);
+        status_checks.push_back('{low: low, high: high, value: value[15:12]});
+        counts[k][index] = value[15:12];
+      end
+    end
+
+    for (int k = 0; k < TAPS + 2; k++) begin
+      string line;
+      line = "";
+      for (int index = 0; index < STATUS_SWEEP; index++)
+        line = {line, $sformatf(" %0d", counts[k][index])};
+      note($sformatf("STATUS at frame start %0d after a write, access %0d to %0d cycles about it:%s", k + 1,
+                     STATUS_SWEEP_FIRST, STATUS_SWEEP_LAST, line));
+    end
   endtask
 
   // Every crossbar pairing class, then frame pulses late, early and missing
@@ -1163,7 +1243,38 @@ module dbe_top_tb;
     stream.wait_valid_run(2, 14);
     expect_realignments(2, "after an early pulse");
     expect_flags(32'h0, FLAGS_ALIGNMENT, "after a frame of 1000 samples");
+
+    // Frames of one sample. The first pair cuts a spectrum that an integration has accepted, so
+    // the integration restarts and must still sum eight valid spectra.
+    start_integration(settings[SET_COUNT_WORK], settings[SET_ACC_SHIFT_SCIENCE], 0);
+    stream.wait_spectra(2);
+    short_frames(1023, 2, "a frame of 1,023 samples, then one of 1 sample");
+    finish_integration(settings[SET_COUNT_WORK], settings[SET_COUNT_WORK] + 14, "across a frame of 1 sample");
+    check_accumulations("science", 0);
+    short_frames(33, 2, "a frame of 33 samples, then one of 1 sample");
+    short_frames(33, 3, "a frame of 33 samples, then two of 1 sample");
+    short_frames(1, 1, "a frame of 1 sample after an agreeing pulse");
     check_invalid_counts();
+  endtask
+
+  // Pulses in consecutive cycles from a frame position on, the first ending the frame in progress
+  // there; position 1 follows the agreeing pulse of the next frame
+  task automatic short_frames(int position, int pulses, string what);
+    int earlier;
+    earlier = stream.realignments;
+    wait_position(300);
+    stream.pulse_at = position;
+    stream.pulse_train = pulses - 1;
+    while (stream.pulse_at >= 0)
+      stream.wait_cycles(1);
+    stream.wait_cycles(100);
+    note_invalid_count();
+    stream.wait_valid_run(2, 14);
+    checks++;
+    if (stream.realignments != earlier + pulses)
+      fail($sformatf("%s: the bench made %0d realignments, expected %0d", what, stream.realignments - earlier, pulses));
+    expect_realignments(pulses, {"after ", what});
+    expect_flags(32'h0, FLAGS_ALIGNMENT, {"after ", what});
   endtask
 
 

@@ -89,6 +89,7 @@ module dbe_top_tb_stream
   int       current_set = 0;
   int       skip_pulses = 0;
   int       pulse_at = -1;
+  int       pulse_train = 0;
   bit       in_reset = 1;
   int       reset_cycles = 24;
   longint   reset_assert = 0;
@@ -548,6 +549,12 @@ module dbe_top_tb_stream
     else if (pulse_at >= 0 && next == pulse_at) begin
       pulse = 1;
       pulse_at = -1;
+
+      // Further pulses in the cycles that follow, each a frame of one sample
+      if (pulse_train > 0) begin
+        pulse_at = 1;
+        pulse_train--;
+      end
     end else if (next == 0) begin
       if (skip_pulses > 0)
         skip_pulses--;
@@ -657,6 +664,8 @@ module dbe_top_tb_stream
   // events known by then make invalid
   function automatic int invalid_to_come(longint read_low, longint read_high, bit most);
     int count;
+    int to_come[$];
+    int reaching[$];
     count = 0;
     foreach (events[e]) begin
       if (events[e].first_frame < 0)
@@ -664,16 +673,31 @@ module dbe_top_tb_stream
       if (events[e].last_frame < 0)
         events[e].last_frame = frame_at(events[e].high);
     end
+
+    // Spectra still to come, and the events that reach as far as the first of them. Window loads
+    // leave hundreds of events, so the others are passed over once here rather than per frame.
     foreach (frames[f]) begin
       longint leaves;
-      bit invalid;
       leaves = most ? frames[f].start_late + TOP_LATENCY : frames[f].start + TOP_LATENCY;
-      if (frames[f].dropped || leaves <= (most ? read_low : read_high) || frames[f].start > read_high + 16 * FRAME)
-        continue;
+      if (!frames[f].dropped && leaves > (most ? read_low : read_high) && frames[f].start <= read_high + 16 * FRAME)
+        to_come.push_back(f);
+    end
+    if (to_come.size() == 0)
+      return 0;
+    foreach (events[e])
+      if (events[e].last_frame + INVALID_AFTER >= to_come[0])
+        reaching.push_back(e);
+
+    foreach (to_come[i]) begin
+      int f;
+      bit invalid;
+      f = to_come[i];
       invalid = 0;
-      foreach (events[e]) begin
+      foreach (reaching[r]) begin
+        int e;
         int first;
         int last;
+        e = reaching[r];
         first = events[e].first_frame;
         last = events[e].last_frame;
         if (most && events[e].low <= read_high && f <= last + INVALID_AFTER
