@@ -46,3 +46,7 @@ power-2,dbe_top,workload power of released 2.0 by unit and by kind,,,,,,,power-2
 release-22,dbe_top,make signoff --release of 2.0 from an empty build at f648d04 (release-21 at 259a55e gave the same files; its log was lost),13.83,0.00,10.28,,0,,release-22.rst
 handoff-4,dbe_top,make handoff of release 2.0 in the build of release-22,,,,,,,handoff-4.rst
 correlation-2,dbe_top,flow slack against sign-off on the released top,,,,,,,correlation-2.rst
+bench-frames-1,dbe_top,tests of the STATUS count and of frames of one sample: fail on the RTL of bc7f6f9 and pass on b828b3f,,,,,,,bench-frames-1.rst
+top-route-17,dbe_top,both slice channels at 9.984 um with the slice rebuilt and its scan_en budget at 400 ps (00b8bb0),13.98,0.00,10.39,0,0,81040,top-route-17.rst
+spin-22,dbe_top,whole sign-off --record of both levels on the top-route-17 layout (e17dbd6) and the own checks,0.00,0.00,12.03,0,0,,top-route-17.rst
+correlation-3,dbe_top,flow slack against sign-off on the spin-22 layout,,,,,,,correlation-3.rst

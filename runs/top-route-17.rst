@@ -96,7 +96,7 @@ Setup, SS                 +21.98 ps            0.00 ps (lockup latch
 Hold                      +12.05 ps            +12.03 ps
 Static IR, VDD / VSS      0.265% / 0.236%      1.48% / 1.29%
 Power, workload           47.86 mW             271.22 mW
-Wire length               140,177 um           546,250 um
+Wire length               140,177 um           546,246 um
 Synthesized cells         27,798               27,822
 Coverage, lines/branches  99.87% / 99.81%      99.05% / 97.47%
 Mutants, all / control    29 / 19              28 / 19 (one set
@@ -108,3 +108,22 @@ DRC                       no judged marker,    no judged marker,
 At the top the worst setup in every mode is a lockup latch at the end of a
 slice chain (``u_slice1/scan_out[2]`` to ``scan_lockup_14_0``), which
 borrows; the top's own registers are timed in the project's flat check.
+
+The project's own checks of the same ``make signoff`` passed 20 of 20::
+
+    PASS floorplan dbe_top: 125 of 125 checks pass (4 s)
+    PASS flat-timing: setup 0.00 ps (func slow), 14.07 ps without the lockup latches, hold 12.03 ps (func fast), 8 modes and corners (26.6 min)
+    PASS clock-arrival: slice registers at most 12.95 ps from the top's mean (fast, u_slice3), limit 44.44 ps (0 s)
+    PASS scan-sim dbe_top: 48 chains of 736 to 737 flops, 49 lockup latches, 2361 shift cycles (9 s)
+    PASS slvt dbe_top: 0.11% of 33790 cells, limit 35% (0 s)
+    SIGNOFF CHECKS PASS: 20 of 20 passed
+
+The floorplan check now measures the gaps between facing slice edges on
+the placed and the final DEF. On release 2.0's floorplan, rebuilt from
+commit f2a04fc in the working build, it failed on both with 20.832 um
+between the rows, as it must. (That rebuild's final DEF differs from
+release-22's in the last repair, sha256 a8789eef81b9e77e against
+ccfc933d9b634aa6; the slices stand where the floorplan script puts them in
+both.) Flat timing puts the top's registers at
++14.07 ps (release 2.0: +14.88 ps), the slices' at +21.98 ps, and the
+worst hold at +12.03 ps (release 2.0: +8.97 ps).
