@@ -21,7 +21,7 @@ dbe_top,exceptions,19
 dbe_top,hold_slack_ns,0.012026
 dbe_top,max_delays_ns,35.8888
 dbe_top,period_ns,0.8888
-dbe_top,power_mw,271.223
+dbe_top,power_mw,271.863
 dbe_top,setup_slack_ns,0
 dbe_top,synth_cells,27822
 dbe_top,timed_endpoints,53529

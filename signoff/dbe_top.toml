@@ -99,11 +99,10 @@ reason = "scan flip-flops are swapped in, lockup latches added and chains stitch
 # which takes the run to about 2,500 us, twice what its watchdog allows.
 workload = "test=workload +bulk_ring_ns=5.0 +limit_us=6000"
 # Each slice counts with the power of its own workload run on the present
-# slice layout (47.7 mW in the slice's sign-off run of spin-20, with memory
-# models that power up with random bits; 47.2 mW with unknown ones in
-# slice-ir-1); sign-off takes that figure by itself only from a whole run of
-# the slice on the same GDS.
-macro_mw.dbe_slice = 47.7
+# slice layout (47.86 mW in the slice's sign-off run of spin-22); sign-off
+# takes that figure by itself only from a whole run of the slice on the
+# same GDS.
+macro_mw.dbe_slice = 47.86
 
 # Bump feed points, written by scripts/bump_sources.py from the power grid stage
 sources.VDD = [
