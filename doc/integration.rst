@@ -8,27 +8,27 @@ M9 straps, and joins its TAP to the chip's IEEE 1149.1 chain. Port behaviour
 is specified in *Aoede-DBE interface*, the floorplan is derived in
 *Floorplan*, and the test procedures are in *Test*.
 
-This page describes revision 2.0 of ``dbe_top``, release 2.0. The flow
-builds it from the RTL, which now holds release 1.1's ring node, and places
-and routes its top anew around release 1.0's hardened slice. Its outline,
-pins, keep-out and bumps are those of releases 1.0 and 1.1. What changed
-for the chip since those releases is listed at the end, under *Changes from
-earlier releases*.
+This page describes release 2.1 of ``dbe_top``. Its RTL is revision 2.0's
+with two faults mended, and the flow builds both levels from it, so the
+slice is hardened anew and the top is placed and routed anew around it. The
+outline, pins, keep-out and bumps are those of every earlier release. The
+revision marks are those of release 2.0, so neither a host nor a tester can
+tell release 2.1 from release 2.0 by them. What changed for the chip is
+listed at the end, under *Changes from earlier releases*.
 
-Every figure on this page names the run that made it. Revision 2.0's top was
-laid out at commit 8d1e0e9 (run ``top-route-16``), and the whole sign-off of
-both levels ran on that layout with ``--record`` (SIGNOFF PASS at both
-levels). The release run release-22 rebuilt both levels from an empty build
-folder in a clone of commit f648d04. It gave the same final netlists (sha256
-260c7ff4a135bdc3 for the top and 8957745fbca2f5b4 for the slice) and DEFs as
-that layout, and its whole sign-off with ``--release`` gave SIGNOFF PASS at
-both levels with the same figures. It also ran the flat timing, flat clock,
-scan power, floorplan and test simulation checks. The pins and keep-out of
-revision 2.0 were read from the final DEF of that layout. The outline and
-the bumps were read in run release-1, the signed-off build of commit
-1f6ee28, found again in release-3 (commit 843e849), and are the same in
-revision 2.0's final DEF. Other figures of the slice are release-1's and
-stand for revision 2.0, whose slice is the same.
+Every figure on this page names the run that made it. Both levels of
+release 2.1 were laid out from the sources of commit 00b8bb0 (run
+``top-route-17``). The whole sign-off of both levels ran on that layout
+with ``--record`` at commit e17dbd6, whose changes since 00b8bb0 lie in
+the testbench and its cases, and gave SIGNOFF PASS at both levels (run
+spin-22). The same ``make signoff`` run also ran the project's own checks,
+among them flat timing, flat clocks, scan power, floorplan and the test
+simulations, and all 20 passed. Its final netlists have sha256
+7b40eed2370e725d (top) and e1159cbbbe9b9f0f (slice). The pins, the
+keep-out and the supply pins were read from the final DEF of that layout,
+and the outline and the bump grid by the floorplan check of spin-22. The
+release run of the release commit, from an empty build folder in a clean
+clone, is release-24.
 
 Outline and pins
 ----------------
@@ -78,9 +78,9 @@ and north edges. The abstract LEF and the final DEF give the same pins.
      - 
 
 The positions are those of release 1.0. The flow places the pins from a
-table written from release 1.0's final DEF, and revision 2.0's final DEF
-(release-22) has every signal pin exactly there, with the same layer and
-shape, and in the same order.
+table written from release 1.0's final DEF, and the final DEF of release
+2.1 (spin-22) has every signal pin exactly there, with the same layer and
+shape.
 
 The hand-off abstract obstructs every layer from M1 to M9, and the Pad
 layer, over the whole outline except the keep-out, so the chip routes around
@@ -94,10 +94,10 @@ Keep-out
 The PLL keep-out is the 40 x 40 um square from x 364.46 to 404.46 um and y
 248.90 to 288.90 um. The block places no cell, macro, wire or bump there,
 and its DEF carries routing blockages over the square on M1 to M9 and Pad.
-In revision 2.0's final DEF (release-22) none of the 156,692 components,
-301 signal pins, routed signal wires or supply wires reaches into the
-square, and the floorplan check of release-22 found no cell, pin, supply
-strap or bump there in the placed layout. ``core_clk`` enters just
+In the final DEF of release 2.1 (spin-22) none of the 151,409
+components, 301 signal pins, routed signal wires or supply wires reaches
+into the square, and the floorplan check of spin-22 found no cell, pin,
+supply strap or bump there in the placed layout. ``core_clk`` enters just
 west of the square, so the PLL's output runs only a few microns to the pin.
 
 The hand-off abstract leaves the square free on every layer. Its
@@ -105,11 +105,10 @@ obstructions are cut back from the square and follow the outline around it.
 On M1 to M8 and the implant layers that takes two rectangles a layer, x 0 to
 404.46 um below y 248.90 and x 0 to 364.46 um above it. On M9 and Pad the
 openings at the supply pins and bumps cut them further, to 208 rectangles
-in all in revision 2.0 (run ``handoff-4``), against 204 on release 1.0's
-layout (``handoff-2``). The read-back of
-``make handoff`` takes the keep-out from the DEF, as the rectangle that is
-blocked on every routing layer, and fails if any obstruction or pin shape of
-the abstract lies in it.
+in all in release 2.1 (run ``handoff-5``, in the build of release-24). The
+read-back of ``make handoff`` takes the keep-out from the DEF, as the
+rectangle that is blocked on every routing layer, and fails if any
+obstruction or pin shape of the abstract lies in it.
 
 Bumps and supplies
 ------------------
@@ -153,7 +152,7 @@ Column              Content
 ``pin_shapes``      supply pin shapes of the DEF under the pad (3)
 =================== ==========================================================
 
-For example, in run ``handoff-2`` bump 1 is the VDD bump at x 27.23,
+For example, in run ``handoff-5`` bump 1 is the VDD bump at x 27.23,
 y 44.45, which lands on the VDD strap centred on x 25.667. ``make handoff``
 derives each pad from the DEF's supply pins, whose strap pieces are cut
 short at the pad's edges, and its read-back holds every bump to a strap of
@@ -186,9 +185,9 @@ Latency at the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port budget counts from the mean clock arrival at the top's own port
-registers, not from the clock pin. In revision 2.0 the means lie the
+registers, not from the clock pin. In release 2.1 the means lie the
 following distance after the pin, with the pin driven by a BUFx4 as in the
-constraints (release-22). The last column is the register that sign-off took
+constraints (spin-22). The last column is the register that sign-off took
 as the reference, the one nearest the mean.
 
 ========== ======== ========= ================ ==========================================================
@@ -196,35 +195,29 @@ Clock      Corner   Mean (ps) Largest offset   Reference register
                               of a port
                               register (ps)
 ========== ======== ========= ================ ==========================================================
-core_clk   slow     509.5     13.1 (19.1)      ``u_datapath.u_window.win_coef[12]``
-core_clk   typical  372.7     18.5 (19.7)      ``u_datapath.u_combiner_a.l1_q[9]``
-core_clk   fast     293.2     21.1 (22.4)      ``u_datapath.u_combiner_a.u_mult_u0.low_q[9]``
-ring_clk   slow     530.1     1.7              ``u_ring_node.queue_head[19]``
-ring_clk   typical  369.0     1.2              ``u_ring_node.queue_head[50]``
-ring_clk   fast     277.0     1.1              ``u_ring_node.queue_tail[53]``
-tck        slow     303.6     1.9              ``u_tap.instruction[1]``
-tck        typical  223.7     1.8              ``u_tap.dr_shift[3]``
-tck        fast     177.0     2.3              ``u_tap.instruction[0]``
+core_clk   slow     443.0     10.6 (13.0)      ``u_datapath.u_combiner_b.u_mult_u0.low_q[2]``
+core_clk   typical  328.3     6.0 (9.8)        ``u_datapath.u_combiner_a.lsb[16]``
+core_clk   fast     262.0     7.8 (12.0)       ``u_mbist.read_word[95]``
+ring_clk   slow     453.2     8.3              ``u_ring_node.queue_tail[37]``
+ring_clk   typical  323.3     5.2              ``u_ring_node.rx_message[51]``
+ring_clk   fast     248.1     5.9              ``u_ring_node.queue_tail[25]``
+tck        slow     223.5     3.7              ``u_tap.dr_shift[23]``
+tck        typical  162.9     5.3              ``u_tap.dr_shift[23]``
+tck        fast     128.5     5.1              ``u_tap.dr_shift[27]``
 ========== ======== ========= ================ ==========================================================
 
-The offsets are those of sign-off's clocks check in release-22, over the 219
+The offsets are those of sign-off's clocks check in spin-22, over the 218
 ``core_clk`` port registers in ``func`` and, in parentheses, over all 4,727
 of the top's ``core_clk`` registers in ``capture``, where the timed
 ``scan_en`` makes every one of them a port register. ``ring_clk`` has 18
 port registers (20 in ``shift``) and ``tck`` 10. The limit inside the block
-is 44.4 ps. Read flat, the slices' registers lie earlier than the top's
-(487.2 to 499.5 ps at the slow corner, 271.7 to 286.9 ps at the fast one,
-release-22), at most 22.3 ps from the top's mean (``u_slice2``, slow), but
-no port budget counts from them. The top's Liberty views carry the latency
-of each clock as minimum and maximum clock tree paths against input slew,
-so a chip that times the block by its views sees the figures of the layout
-that wrote them.
-
-The trees are new, so every mean moved from release 1.0's (release-1).
-Release 1.1's means were not read. ``core_clk`` now arrives 71.4 ps later
-at the slow corner and 40.8 ps later at the fast one (438.1 and 252.4 ps
-before), ``ring_clk`` 101.3 and 51.2 ps later (428.8 and 225.8 ps before),
-and ``tck`` 16.8 and 2.6 ps earlier (320.4 and 179.6 ps before).
+is 44.4 ps. Read flat, the slices' registers lie from 439.5 to 451.7 ps at
+the slow corner and from 264.3 to 275.0 ps at the fast one (spin-22), at
+most 13.0 ps after the top's mean (``u_slice3``, fast), but no port budget
+counts from them. The top's Liberty views carry the latency of each clock
+as minimum and maximum clock tree paths against input slew, so a chip that
+times the block by its views sees the figures of the layout that wrote
+them.
 
 What the chip must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +225,8 @@ What the chip must deliver
 The budgets hold as stated when the chip's register at the other end of a
 port path is clocked at the reference, that is, the mean latency above after
 the edge reaches the block's pin. The chip therefore balances its tree as if
-the pin were a sink with that insertion delay (for ``core_clk`` in revision
-2.0, 509.5 ps at the slow corner and 293.2 ps at the fast one, release-22).
+the pin were a sink with that insertion delay (for ``core_clk`` in release
+2.1, 443.0 ps at the slow corner and 262.0 ps at the fast one, spin-22).
 A chip register clocked *d* ps after the reference moves its side of the
 budget by *d*:
 
@@ -254,15 +247,14 @@ registers from the mean are already counted inside the block.
 In ``shift`` the two scanned clocks must reach their pins in phase, because
 the ring node's flip-flops then exchange data with the core's at the same
 edge. How far apart they may arrive follows from the worst hold slack in
-``shift`` at the fast corner on each side. In revision 2.0 (release-22) the
-worst from ``ring_clk`` to ``core_clk`` is 44.0 ps, from
-``u_ring_node.host_wdata[0]`` to ``u_host_bridge.access_wdata[0]``, and from
-``core_clk`` to ``ring_clk`` 39.1 ps, from ``u_host_bridge.host_rdata[28]``
-to ``u_ring_node.response_rdata[28]``. So ``ring_clk`` may reach its pin at
-most 44.0 ps before ``core_clk`` reaches its own, and at most 39.1 ps after
-it, and the chip must meet these two limits. Release 1.0 allowed 4.6 ps
-before and 15.3 ps after (release-1). ``tck`` is asynchronous to both in
-every mode.
+``shift`` at the fast corner on each side. In release 2.1 (spin-22) the
+worst from ``ring_clk`` to ``core_clk`` is 38.8 ps, from
+``u_ring_node.host_wdata[29]`` to ``u_host_bridge.access_wdata[29]``, and
+from ``core_clk`` to ``ring_clk`` 34.1 ps, from
+``u_host_bridge.host_rdata[3]`` to ``u_ring_node.response_rdata[3]``. So
+``ring_clk`` may reach its pin at most 38.8 ps before ``core_clk`` reaches
+its own, and at most 34.1 ps after it, and the chip must meet these two
+limits. ``tck`` is asynchronous to both in every mode.
 
 Port budgets
 ------------
@@ -310,8 +302,8 @@ The chip should instead read the stand-alone constraints of the hand-off,
 which have the references written in. A flat reading of the block must take
 its reference among the top's own registers, as those files and the
 project's flat timing do. A reference taken among all ``core_clk``
-registers, slices included, lands in a slice 59 ps later and moves every
-``core_clk`` budget by as much (release 1.0, run ``flat-timing-2``).
+registers and memories, the slices' included, can land elsewhere and then
+moves every ``core_clk`` budget by the difference.
 
 Resets
 ------
@@ -388,16 +380,17 @@ BYPASS         1111   1 bit         0, and every code not listed, 0000 included,
 The instruction register captures 0101, and Test-Logic-Reset selects
 IDCODE. IDCODE reads version 3, part number 0xAED0 and manufacturer field
 0. The host can read the same revision over the ring in the REVISION field
-of VERSION (0xAED00303). The manufacturer field is not a JEDEC code, and
-setting it takes a change of the TAP's IDCODE constant in the RTL and a new
-build.
+of VERSION (0xAED00303). Release 2.1 reads exactly the IDCODE and VERSION of
+release 2.0, so neither the TAP nor the ring tells the two releases apart.
+The manufacturer field is not a JEDEC code, and setting it takes a change
+of the TAP's IDCODE constant in the RTL and a new build.
 
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` and
 ``tdo_en`` are launched on the falling edge and timed from it, so they are
-valid within half a period of that edge. In revision 2.0's slow Liberty view
-(release-22) ``tdo`` follows the falling edge at the pin by about 0.44 to
-0.48 ns, at the view's smallest slew and load, against 0.39 to 0.40 ns in
-release-1's. ``tdo_en`` is 1 only in Shift-IR and Shift-DR, and the chip
+valid within half a period of that edge. In the slow Liberty view of
+release 2.1 (the build of spin-22) ``tdo`` follows the falling edge at the
+pin by about 0.31 to 0.33 ns, at the view's smallest slew and load.
+``tdo_en`` is 1 only in Shift-IR and Shift-DR, and the chip
 uses it to enable its TDO driver or to select this TAP's ``tdo`` when the
 block is last in the chain. ``tdo`` itself is not driven to a high-impedance
 state.
@@ -415,39 +408,34 @@ Power and IR drop
 
 Power comes from sign-off's power check at the typical corner, in ``func``,
 with the activity of the top testbench's workload run, which streams through
-the host's calibration sequence (2,497 us of simulated time in release-22).
-Each slice counts with the 47.7 mW of its own streaming run in release-22.
-The memory models now power up with random bits, as an SRAM does, which
-raised that figure from release-1's 47.2 mW on the same slice layout. The
-memories have abstract views with typical timing and power only, and every
-memory counts 1.5 mW (2.5 mW for a 256x128) on top of its view, as the
-specification sets. Every figure that includes a memory is therefore an
-estimate. The activity comes from a run without cell delays, so glitch power
-is left out everywhere.
+the host's calibration sequence (2,497 us of simulated time in spin-22).
+Each slice counts with the 47.86 mW of its own streaming run (spin-22).
+The memory models power up with random bits, as an SRAM does. The memories have
+abstract views with typical timing and power only, and every memory counts
+1.5 mW (2.5 mW for a 256x128) on top of its view, as the specification
+sets. Every figure that includes a memory is therefore an estimate. The
+activity comes from a run without cell delays, so glitch power is left out
+everywhere.
 
-========================================== ============ ============ =====================
-Load                                       Revision 2.0 Release 1.0  Basis
-========================================== ============ ============ =====================
-Streaming workload, whole block            271.3 mW     269.0 mW     estimate
-The four slices                            190.8 mW     188.8 mW     estimate, 28.1 mW of
-                                                                     each slice's 47.7
-                                                                     (47.2) in its six
-                                                                     memories
-The top's eleven memories                  59.4 mW      59.4 mW      estimate, 24.5 mW of
-                                                                     it the specification's
-                                                                     addition
-The top's own clock tree                   4.0 mW       4.0 mW       Liberty
-The top's own flip-flops                   9.0 mW       8.7 mW       Liberty
-The top's own other logic                  8.1 mW       8.1 mW       Liberty
-Scan shift at 100 MHz, whole block         101.8 mW     101.8 mW     estimate, run
-                                                                     ``scan-power``
-IR load, 1.25 times the heavier load       339.2 mW     336.2 mW     estimate
-========================================== ============ ============ =====================
+========================================== ============ =====================
+Load                                       Release 2.1  Basis
+========================================== ============ =====================
+Streaming workload, whole block            271.9 mW     estimate
+The four slices                            191.4 mW     estimate, 4 x 47.86 mW
+The top's eleven memories                  59.5 mW      estimate, 24.5 mW of
+                                                        it the specification's
+                                                        addition
+The top's own clock tree                   3.7 mW       Liberty
+The top's own flip-flops                   8.9 mW       Liberty
+The top's own other logic                  8.3 mW       Liberty
+Scan shift at 100 MHz, whole block         102.0 mW     estimate, run
+                                                        ``scan-power``
+IR load, 1.25 times the heavier load       339.8 mW     estimate
+========================================== ============ =====================
 
-The revision 2.0 column is release-22's, and release 1.0's column is
-release-1's. Of the 2.3 mW rise, 2.0 mW is the slices' new figure. At 0.7 V
-the streaming load of revision 2.0 draws 388 mA, about 19 mA on each VDD
-bump.
+All figures are spin-22's. Of the slice's own 47.86 mW,
+28.1 mW is in its six memories. At 0.7 V the streaming load draws 388 mA,
+about 19 mA on each VDD bump.
 
 The specification's limit is 3% per rail at 1.25 times the heavier of the
 streaming and shift loads, which is 2.4% at the streaming load itself.
@@ -455,41 +443,38 @@ Because the drops of the two levels add, it is shared as 0.3% inside the
 slice, counted from its M6 supply pins, and 2.1% at the top, counted from
 the bumps to the slices' pins and the top's own cells. Sign-off's static
 analysis took every bump's strap pieces as ideal supplies. The figures
-below are revision 2.0's, from release-22, where the slice's own run gave
-the same drop as in release-1.
+below are release 2.1's, from spin-22.
 
 ============================== ======= ============================= =============================
 Level                          Share   VDD                           VSS
 ============================== ======= ============================= =============================
-Top                            2.1%    1.46% (10.2 mV, at            1.38% (9.69 mV, south of
-                                       ``u_slice1``)                 the keep-out)
-Slice                          0.3%    0.263% (1.84 mV)              0.217% (1.52 mV)
-Both, adding the worsts        2.4%    1.73%                         1.60%
-Both at 1.25 times the load    3%      2.16%                         2.00%
+Top                            2.1%    1.49% (10.4 mV, at            1.29% (9.06 mV, at
+                                       ``u_slice1``)                 ``u_slice1``)
+Slice                          0.3%    0.265% (1.86 mV)              0.236% (1.65 mV)
+Both, adding the worsts        2.4%    1.75%                         1.53%
+Both at 1.25 times the load    3%      2.19%                         1.91%
 ============================== ======= ============================= =============================
 
-In revision 2.0 the top's worst VDD point lies at ``u_slice1``
-(x 94.4, y 221.1), and its worst VSS point just south of the keep-out
-(x 395.5, y 246.2), where the bump site is left out. Release 1.0 had its
-worst VDD point at ``u_slice1`` as well, at 1.47%, and its worst VSS point
-also just south of the keep-out, at 1.54% (release-1). The sums add each
-level's worst point, which is an upper bound, since the worst points lie in
-different places. Revision 2.0 thus uses at most 2.16% of the 3% (release
-1.0, 2.20%). The analysis ends at the bumps, so the drop in the bumps, the
-package and the board is not in these figures. If the chip holds the whole
-path from its supply to the cells to 3%, revision 2.0 leaves 0.84 points at
-1.25 times the load for what lies outside its M9, which is 0.67% or 4.7 mV
-at the streaming load. The drop in scan shift was not computed, because
-shift is the lighter load (101.8 against 271.3 mW, release-22).
+The top's worst point on both rails lies at ``u_slice1`` (x 94.4, y 221.0
+for VDD and y 221.4 for VSS), and the slice's at its clock root
+(``clkbuf_0_core_clk``). The sums add each level's worst point, which is an
+upper bound, since the worst points lie in different places. Release 2.1
+thus uses at most 2.19% of the 3%. The analysis ends at the bumps, so the
+drop in the bumps, the package and the board is not in these figures. If
+the chip holds the whole path from its supply to the cells to 3%, release
+2.1 leaves 0.81 points at 1.25 times the load for what lies outside its M9,
+which is 0.65% or 4.5 mV at the streaming load. The drop in scan shift was
+not computed, because shift is the lighter load (102.0 against 271.9 mW,
+spin-22).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the slice and of revision 2.0's top
-into ``build/handoff/``. None of them is committed, because every one is
+``make handoff`` builds the views of the slice and of the top into
+``build/handoff/``. None of them is committed, because every one is
 rebuilt from the repository. The target reads each view back once with an
-open tool and fails if one does not read. The views of releases 1.0 and
-1.1 are built from their own commits, 843e849 and ed2d4ce.
+open tool and fails if one does not read. The views of earlier releases
+are built from their own commits (843e849, ed2d4ce and f648d04).
 
 ============================ =============================== ===========================
 View                         ``dbe_top``                     ``dbe_slice``
@@ -530,36 +515,61 @@ a session of its own per corner, and each read-back line names its corner.
 Changes from earlier releases
 -----------------------------
 
-For a chip that used release 1.1, the ports, outline, keep-out, bumps,
-slices and memories stay as they were, and the slices are release 1.0's
-hardened slice. Nothing changes at the pins: all 301 signal pins have the
-positions, layers, shapes and order of releases 1.0 and 1.1, as read from
-the final DEFs of both releases in run release-11 and of revision 2.0 in
-release-22 (see *Outline and pins*). Apart from the two revision marks, the
-function is release 1.1's. What changes is:
+For a chip that used release 2.0, the ports, pins, outline, keep-out,
+bumps, memories and revision marks stay as they were. What changes is:
 
-* IDCODE reads 0x3AED0001 instead of 0x2AED0001, and VERSION reads
-  0xAED00303 instead of 0xAED00103. Its new REVISION field (bits 15:8)
-  reads 3, so a host can tell revision 2.0 over the ring.
-* The top is placed and routed anew, so its scan chains are stitched anew
-  by placement. The chains' order and lengths, which of them invert, and
-  the lockup latches differ from release 1.1's. *Test* and
-  ``doc/scan_chains.csv`` give those of revision 2.0.
-* Every view of the top comes from the new layout, the Liberty views and
-  the abstract included, and the chip must time the block with these. The
-  top's flow no longer repairs with extra setup uncertainty. Its last
-  repair times on the same parasitics as sign-off. The clock latencies,
-  the shift hold limits, the ``tdo`` delay, the power and the IR drop
-  change with it, and the figures of this page are revision 2.0's. For
-  example, ``core_clk`` now reaches the top's registers 71.4 ps later at
-  the slow corner than in release 1.0, so the insertion delay that the
-  chip's tree balances against grows by as much.
+* Two faults of release 2.0's RTL are mended. STATUS[15:12], the count of
+  invalid spectra still to come, no longer falls by one for a core cycle
+  at each frame start after an invalidating event. A frame of one sample
+  (``flag_frame_in`` pulses in two consecutive cycles) no longer sets the
+  four alignment bits of FLAGS, because the slices now drop the frame that
+  it ends short, as the top predicts (*Aoede-DBE specification*, section
+  "Top datapath", *Dropped frames*).
+* IDCODE still reads 0x3AED0001 and VERSION 0xAED00303, as in release 2.0,
+  so neither a host nor a tester can tell release 2.1 from release 2.0 by
+  the revision marks.
+* The slice is synthesized and hardened anew from the mended RTL, and the
+  top is placed and routed anew around it. Both slice channels are now
+  9.984 um, where release 2.0 had 20.8 um between the rows. The lower
+  slices are back at y 24 um, as in release 1.0, and the upper ones sit
+  0.048 um (one M4 track) below the place of releases 1.0 and 2.0 (see
+  *Floorplan*). In ``capture`` the slice's constraints now give its
+  ``scan_en`` 400 ps outside instead of 300 ps, so that the slice's own
+  tree leaves the top its share of the period. The top's ``scan_en``
+  budget at its pin stays 100 ps.
+* Every view of both levels comes from the new layout, the Liberty views
+  and the abstracts included, and the chip must time the block with these.
+  The clock latencies, the shift hold limits, the ``tdo`` delay, the power
+  and the IR drop change with it. For example, ``core_clk`` now reaches the
+  top's registers 66.5 ps earlier at the slow corner and 31.2 ps earlier at
+  the fast one than in release 2.0 (release-22: 509.5 and 293.2 ps), so the
+  insertion delay that the chip's tree balances against shrinks by as
+  much. ``ring_clk`` arrives 76.9 and 28.9 ps earlier and ``tck`` 80.1 and
+  48.5 ps earlier. ``ring_clk`` may now lead ``core_clk`` in ``shift`` by
+  at most 38.8 ps and trail it by at most 34.1 ps (44.0 and 39.1 ps in
+  release 2.0).
+* Both levels' scan chains are stitched anew. The slice holds one flop
+  more (7,571), so its chains 0 to 10 hold 631 flops and invert, and chain
+  11 holds 630. At the top, chains 0 to 4 hold 737 flops and invert, and
+  chains 5 to 47 hold 736. The chains' order, the lockup latch inside a top
+  run (now ``scan_lockup_44_99``) and the place of the ring node's
+  ``discard`` flop differ from release 2.0's. *Test* and
+  ``doc/scan_chains.csv`` give those of release 2.1.
 
-A first layout of revision 2.0 (commit 92507f8, run release-20) had moved
-271 of the 301 signal pins along their edges and was not released, while
-the released layout keeps every pin and moves the lower slices 10.8 um
-south inside the die (see *Floorplan*, Top), which has no effect at the
-pins.
+Release 2.0, for a chip that used release 1.1, kept the ports, the
+outline, the keep-out, the bumps, release 1.0's hardened slice and the
+memories, and every signal pin at its place, with the same layer, shape and
+order (read from the final DEFs of releases 1.0 and 1.1 in run release-11
+and of release 2.0 in release-22). Apart from the two revision marks, its
+function was release 1.1's. It changed:
+
+* IDCODE from 0x2AED0001 to 0x3AED0001, and VERSION from 0xAED00103 to
+  0xAED00303. Its new REVISION field (bits 15:8) reads 3, so a host can
+  tell release 2.0 and later from releases 1.0 and 1.1 over the ring.
+* The top was placed and routed anew, so its scan chains were stitched
+  anew by placement, and every view of the top came from the new layout.
+  The top's flow no longer repairs with extra setup uncertainty. Its last
+  repair times on the same parasitics as sign-off.
 
 A chip that used release 1.0 takes release 1.1's change as well. A ring
 reset no longer ends an open core handshake, so the chip may stop
@@ -570,54 +580,72 @@ applies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 20 20 20 20 20
 
    * - For the chip
      - Release 1.0
      - Release 1.1
-     - Revision 2.0
+     - Release 2.0
+     - Release 2.1
    * - Commit
      - 843e849
      - ed2d4ce
      - 8d1e0e9 (release-22 built it in a clone of f648d04, with the
        same RTL, constraints and flow)
+     - layout of 00b8bb0 (spin-22), release run release-24
    * - Top layout
      - built by the flow from the RTL
      - release 1.0's, with a functional ECO in the ring node
      - built by the flow from the RTL, placed and routed anew
-   * - Slices, memories, outline, keep-out, bumps
+     - built by the flow from the mended RTL, placed and routed anew
+   * - Slice
+     - hardened from the RTL
+     - as release 1.0
+     - as release 1.0
+     - hardened anew from the mended RTL
+   * - Memories, outline, keep-out, bumps
      - as on this page
      - as release 1.0
      - as release 1.0
+     - as release 1.0
    * - Signal pins
-     - same ports, edges and layers in all three
+     - same ports, edges and layers in all four
+     - as release 1.0
      - as release 1.0
      - as release 1.0
    * - IDCODE
      - 0x1AED0001
      - 0x2AED0001
      - 0x3AED0001
+     - 0x3AED0001
    * - VERSION
      - 0xAED00103
      - 0xAED00103
+     - 0xAED00303
      - 0xAED00303
    * - Ring reset with ``core_clk`` stopped
      - ``core_clk`` must run whenever ``ring_rst_n`` may be asserted with
        a request in flight
      - allowed in any order
      - allowed in any order
+     - allowed in any order
+   * - Slice scan chains
+     - 10 of 631 and 2 of 630 flops (release-3)
+     - as release 1.0
+     - as release 1.0
+     - 11 of 631 and 1 of 630 (spin-22)
    * - Top scan chains
      - 48 of 736 flops (release-3)
      - 47 of 736 and chain 47 of 737 (release-11)
      - 47 of 736 and chain 0 of 737 (release-22)
+     - 43 of 736 and chains 0 to 4 of 737 (spin-22)
 
 Open items
 ----------
 
-* ``make handoff`` built revision 2.0's views in the build of release-22
-  and read 25 of 25 back (run ``handoff-4``), as it did for release 1.0
-  (``handoff-2``). The Liberty views were read by OpenSTA but not compared
-  against sign-off's own timing of the block.
+* ``make handoff`` built release 2.1's views in the build of release-24 and
+  read 25 of 25 back (run ``handoff-5``). The Liberty views were read by
+  OpenSTA but not compared against sign-off's own timing of the block.
 * The hand-off abstract was read back by OpenROAD alone. No chip flow has
   placed the block with a PLL in the keep-out or bumps over the pins.
 * The IDCODE manufacturer field is 0, which is not a JEDEC code.
@@ -625,11 +653,12 @@ Open items
   so every path through them carries a 10% derate instead of corner data,
   and their power is an estimate. DRC and LVS take them as their LEF pins.
 * DRC ran on sampled windows, 238 of the top's 1,189 and 36 of the slice's
-  169 in revision 2.0 (release-22), as in release 1.0 (release-3). LVS
-  traced metal and vias to the cells' pins, since the kit has no LVS deck,
-  and extracted no device.
-* The shift hold margins between ``ring_clk`` and ``core_clk`` are 44.0 ps
-  and 39.1 ps in revision 2.0 (4.6 and 15.3 ps in release 1.0), so the
-  chip's clock tree must bring the two pins into phase in ``shift`` within
-  the limits above. Both were read from sign-off's list of hold endpoints,
-  which gives each endpoint its worst path only.
+  169 (spin-22). LVS traced metal and vias to the cells' pins, since the
+  kit has no LVS deck, and extracted no device.
+* The shift hold margins between ``ring_clk`` and ``core_clk`` are 38.8 ps
+  and 34.1 ps (spin-22), so the chip's clock tree must bring the two pins
+  into phase in ``shift`` within the limits above. Both were read from
+  sign-off's list of hold endpoints, which gives each endpoint its worst
+  path only.
+* IDCODE and VERSION are those of release 2.0, so the revision marks do
+  not tell release 2.1 from release 2.0.

@@ -551,7 +551,7 @@ read only), and a tester reads it through the TAP in IDCODE. From revision
 Bits   Field           Value
 ====== =============== ================================================
 31:16  part number     0xAED0
-15:8   REVISION        0x03 in revision 2.0
+15:8   REVISION        0x03 from revision 2.0 on
 7:0    TAPS            number of filter taps (3)
 ====== =============== ================================================
 
@@ -565,13 +565,14 @@ Release   VERSION      IDCODE
 1.0       0xAED00103   0x1AED0001
 1.1       0xAED00103   0x2AED0001
 2.0       0xAED00303   0x3AED0001
+2.1       0xAED00303   0x3AED0001
 ========= ============ ============
 
 REVISION reads 0x01 in both releases 1.0 and 1.1, so VERSION does not tell
 those two apart. A host that reads REVISION 0x03 knows that the ring rule
 above holds. One that reads 0x01 has to read IDCODE through the TAP to tell
 release 1.1, which has the same rule, from release 1.0, which does not (see
-*History of releases*).
+*History of releases*). Releases 2.0 and 2.1 read the same in both.
 
 Scan
 ----
@@ -707,8 +708,16 @@ and drops its answer. It was a functional ECO in the ring node on release
 ``discard`` flop to scan chain 47 and set the IDCODE version to 2. VERSION
 stayed as released.
 
-Revision 2.0, to be released as release 2.0, is built by the flow from
-RTL that holds release 1.1's ring node, with release 1.0's hardened slice.
-Its top is placed and routed anew, so its scan chains are stitched anew.
-It adds the REVISION field to VERSION and sets the IDCODE version to 3.
-Its pins, outline, keep-out and bumps are those of releases 1.0 and 1.1.
+Release 2.0 (commit f648d04) is built by the flow from RTL that holds
+release 1.1's ring node, with release 1.0's hardened slice. Its top is
+placed and routed anew, so its scan chains are stitched anew. It adds the
+REVISION field to VERSION and sets the IDCODE version to 3. Its pins,
+outline, keep-out and bumps are those of releases 1.0 and 1.1. Its STATUS
+count of invalid spectra reads one less for a cycle at each frame start
+after an invalidating event, and a frame of one sample sets every slice
+alignment bit of FLAGS.
+
+Release 2.1 mends those two faults, as this specification states them. Its
+slice is hardened anew from the mended RTL and its top is laid out anew,
+with both slice channels at most 10 um. Pins, outline, keep-out and bumps
+stay those of release 1.0, and VERSION and IDCODE read as in release 2.0.

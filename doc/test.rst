@@ -8,21 +8,14 @@ march C- test of all 35 memories at core speed and reads back one pass or
 fail bit per memory. No ATPG pattern set exists for the design, so there is
 no fault coverage figure (see *Patterns and coverage* below).
 
-This page describes revision 2.0. Its slice is release 1.0's hardened
-slice, so the slice's chain figures, cell counts and simulation results
-come from the release run release-3, whose netlists the flow built from
-commit 843e849 in an empty build folder (the slice's ``final.v`` with
-sha256 8957745fbca2f5b4, the same netlist as in the earlier runs release-1
-and release-2). Revision 2.0's top is placed and routed anew, so its
-chains are stitched anew by placement. The top's chain lengths, lockup
-latches and simulation results of revision 2.0 come from the release run
-release-22, which rebuilt both levels from an empty build folder in a clone
-of commit f648d04, with the RTL, constraints and flow of the layout
-commit 8d1e0e9 (top ``final.v`` 260c7ff4a135bdc3, slice ``final.v``
-8957745fbca2f5b4). Where this page gives figures of release 1.0's top
-(release-3, top ``final.v`` 36c8eb19c9a858a6) or of release 1.1's (run
-release-11 of commit ed2d4ce, top netlist 10db41645dfa019f), it names the
-release.
+This page describes release 2.1. Its slice and top are laid out anew from
+the mended RTL, so the chains of both levels are stitched anew by
+placement. Every chain length, lockup latch, cell count and simulation
+result below comes from run spin-22: the whole sign-off of both levels on
+the layout of commit 00b8bb0 and the project's own checks of the same
+``make signoff`` run, on the final netlists with sha256 7b40eed2370e725d
+(top) and e1159cbbbe9b9f0f (slice). The release run of the release commit
+is release-24.
 
 Scan chains
 -----------
@@ -44,22 +37,16 @@ extra flop.
      - Flops in all
    * - ``dbe_slice``
      - 12
-     - 631 (chains 0 to 9) or 630 (chains 10 and 11)
-     - 7,570
+     - 631 (chains 0 to 10) or 630 (chain 11)
+     - 7,571
    * - ``dbe_top``
      - 48
-     - 737 (chain 0) or 736 (chains 1 to 47), 105 or 106 of them in the
-       top run
-     - 35,329 (30,280 in the four slices, 5,049 in the top runs)
+     - 737 (chains 0 to 4) or 736 (chains 5 to 47), 105 or 106 of them in
+       the top run
+     - 35,333 (30,284 in the four slices, 5,049 in the top runs)
 
-The slice's chains differ by one flop (0.16% of the longest). The top's
-chains of revision 2.0 also differ by one flop (0.14% of the longest), and
-a full load or unload takes 737 shift cycles (release-22).
-
-Earlier releases had other top chains. In release 1.0 every top chain held
-736 flops, 105 or 106 of them in the top run (release-3). Release 1.1's
-ECO added the ring node's ``discard`` flop to chain 47, at position 674,
-so that chain held 737 flops (release-11).
+The slice's chains differ by one flop (0.16% of the longest), and so do the
+top's (0.14% of the longest). A full load or unload takes 737 shift cycles.
 
 Scan port map
 ~~~~~~~~~~~~~
@@ -94,14 +81,11 @@ Inside the slice, chain *j* runs from the slice's ``scan_in[j]`` to its
 The top's flops are stitched in placement order with every ``core_clk``
 flop ahead of every ``ring_clk`` flop, so the ring node's scan flops fill
 the top runs of the last chains and the end of the run before them. In
-release 1.0 its 321 scan flops were the last four flops of chain 44
-(positions 732 to 735) and the whole top runs of chains 45 to 47
-(release-3). In revision 2.0 its 322 scan flops, which include release
-1.1's ``discard`` flop (chain 45, position 684), are the last five flops
-of chain 44 (positions 731 to 735) and the whole top runs of chains 45 to
-47 (release-22). In
-``shift`` both scanned clocks must come from one tester clock in phase,
-because these chains cross from one to the other.
+release 2.1 its 322 scan flops, the ``discard`` flop among them (chain 45,
+position 661), are the last six flops of chain 44 (positions 730 to 735)
+and the whole top runs of chains 45 to 47. In ``shift`` both scanned
+clocks must come from one tester clock in phase, because these chains
+cross from one to the other.
 
 Polarity and loading
 ~~~~~~~~~~~~~~~~~~~~
@@ -109,9 +93,8 @@ Polarity and loading
 Every scan flip-flop is an ``SDFH`` cell, which stores the bit at its scan
 input but has only an inverted output, so every flop inverts the chain. A
 chain of odd length therefore returns the complement of what went in. The
-slice's chains 0 to 9 (631 flops) invert and its chains 10 and 11 do not.
-Of revision 2.0's top chains only chain 0 (737 flops) inverts. No top chain
-of release 1.0 inverted, since all held 736 flops. Lockup latches add no
+slice's chains 0 to 10 (631 flops) invert and its chain 11 does not. Of
+the top chains, chains 0 to 4 (737 flops) invert. Lockup latches add no
 inversion and no shift cycle. Synthesis keeps every register's polarity, so
 the stored bit is the register's value. To load the value *v* into the flop
 at position *i*, the bit that enters the chain *i* + 1 shift cycles before
@@ -131,23 +114,21 @@ so the first top row of a chain follows the last row of its slice chain.
 Its header names the netlists it was written from, by checksum, and the
 commit whose sources built them.
 
-The committed table is revision 2.0's, written by ``make scan-chains`` from
-the final netlists of release-22, so its header names commit f648d04. It
-holds 12,619 flops (7,570 in the slice and 5,049 in the top runs) and 49
-lockup latches, with 47 top chains of 736 and chain 0 of 737, the lengths
-that scan-sim measured. Release 1.0's table, from release-3, held 12,618
-flops and 49 lockup latches, with 48 top chains of 736.
+The committed table is release 2.1's, written by ``make scan-chains`` from
+the final netlists of spin-22. Its header names commit fbd3ad1, the commit
+checked out when it was written, whose RTL, constraints and flow are those
+of 00b8bb0. It holds 12,620 flops (7,571 in the slice and 5,049 in the
+top runs) and 49 lockup latches, with chains 0 to 4 of 737 and 43 top
+chains of 736, the lengths that scan-sim measured.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seventy-five flip-flops of the top are not scanned in release 1.0's
-netlist (release-3), and the slice has none (7,570 of its 7,570 flops are
-in chains). They are the only flops of that top netlist that are not
+Seventy-five flip-flops of the top are not scanned in the final netlist of
+release 2.1 (spin-22), and the slice has none (7,571 of its 7,571 flops
+are in chains). They are the only flops of the top netlist that are not
 ``SDFH`` cells: 61 ``DFFASRHQNx1``, which have an asynchronous reset, and
-14 ``DFFHQNx1``. Revision 2.0 changes none of the logic below, and its
-final netlist (260c7ff4a135bdc3, release-22) has the same 75, of the same
-two cells.
+14 ``DFFHQNx1``.
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +174,8 @@ tree with half a period of hold margin. The slice has one clock tree and no
 latch. The top has one in every chain where the slice part meets the top
 run, and one more where a top run passes from ``core_clk`` to ``ring_clk``.
 All are clocked by leaves of the top's ``core_clk`` tree (``DLLx1``,
-``DLLx2`` or ``DLLx3``, as the layout sized them). Revision 2.0 has 49, 28
-of them ``DLLx1``, 12 ``DLLx2`` and 9 ``DLLx3`` (release-22), as release
-1.0 had 49 (release-3).
+``DLLx2`` or ``DLLx3``, as the layout sized them). Release 2.1 has 49, 24
+of them ``DLLx1``, 10 ``DLLx2`` and 15 ``DLLx3`` (spin-22).
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +192,8 @@ of them ``DLLx1``, 12 ``DLLx2`` and 9 ``DLLx3`` (release-22), as release
    * - ``core_clk`` to ``ring_clk`` within a top run
      - 1
      - ``scan_lockup_K_P`` in front of position *P* of the top run of
-       chain *K*. In revision 2.0 it is ``scan_lockup_44_100``, between
-       positions 730 and 731 of chain 44. In release 1.0 it was
-       ``scan_lockup_44_101``, between positions 731 and 732.
+       chain *K*. In release 2.1 it is ``scan_lockup_44_99``, between
+       positions 729 and 730 of chain 44.
 
 Scan ports and modes
 --------------------
@@ -249,10 +228,10 @@ edge and must be settled 5 ns after it, and ``scan_out`` is valid from 5 ns
 after the rising edge that shifted it until the next rising edge. The
 tester therefore drives in the first half of the period and strobes in the
 second. These times count from the clock at the top's registers. In
-revision 2.0 that clock follows the ``core_clk`` pin by 293 to 509 ps from
-the fast to the slow corner (release-22, see *Integration notes*, Latency
-at the clock pins), against 252 to 438 ps in release 1.0. In ``capture``,
-``scan_en`` is an input with a budget of 100 ps after that reference.
+release 2.1 that clock follows the ``core_clk`` pin by 262 to 443 ps from
+the fast to the slow corner (spin-22, see *Integration notes*, Latency at
+the clock pins). In ``capture``, ``scan_en`` is an input with a budget
+of 100 ps after that reference.
 ``core_rst_n`` and ``ring_rst_n`` are data in both test modes and must be
 held high through shift.
 
@@ -288,7 +267,9 @@ IDCODE 0x3AED0001 is version 3, part number 0xAED0 and manufacturer field
 0s, then 1011 0111 0101 1100. Releases 1.0 and 1.1 read 0x1AED0001 and
 0x2AED0001, whose last four bits shifted out are 1000 and 0100. Over the
 register ring, VERSION reads 0xAED00303, whose REVISION field (bits 15:8)
-carries the same version 3. The layout of MBIST_STATUS (done bits 4:0 for
+carries the same version 3. Release 2.1 reads exactly the IDCODE and
+VERSION of release 2.0, so neither a tester nor a host can tell the two
+releases apart by them. The layout of MBIST_STATUS (done bits 4:0 for
 the top engine and slices 0 to 3, then one fail bit per memory) is in
 *Aoede-DBE interface*, section "TAP registers", and the memory of every bit
 is in the table below. The register is 40 bits long with ``TAPS`` = 3.
@@ -482,42 +463,30 @@ rebuilt. ``BUILD=DIR`` points them at another build folder.
 Results
 ~~~~~~~
 
-In release-22 ``make signoff`` ran the scan, BIST and four-state
-simulations on the final netlists of revision 2.0, and every one passed.
-``make dft-self-test`` was not run on these netlists. Its row is release
-1.0's, from release-3, where it ran on the slice's netlist, which revision
-2.0 keeps, and on release 1.0's top netlist for the BIST runs.
+In spin-22 ``make signoff`` ran the scan, BIST and four-state simulations
+on the final netlists of release 2.1, and every one passed. ``make
+dft-self-test`` is not one of the checks of ``make signoff`` and was not
+run on these netlists, so the table has no row for it. Its last run was
+on release 1.0's netlists (release-3).
 
 =============================== ========================================================
 Run                             Result
 =============================== ========================================================
-scan-sim, slice                 pass in 2 s: 12 chains, 631 flops in chains 0 to 9
-                                (inverting) and 630 in chains 10 and 11, as recorded,
-                                no flop out of order, 2,039 shift cycles
-scan-sim, top                   pass in 9 s: 48 chains, 737 flops in chain 0
-                                (inverting) and 736 in chains 1 to 47, as recorded, no
+scan-sim, slice                 pass in 2 s: 12 chains, 631 flops in chains 0 to 10
+                                (inverting) and 630 in chain 11, as recorded, no flop
+                                out of order, 2,039 shift cycles
+scan-sim, top                   pass in 9 s: 48 chains, 737 flops in chains 0 to 4
+                                (inverting) and 736 in chains 5 to 47, as recorded, no
                                 flop out of order, 2,361 shift cycles, and 49 lockup
                                 latches found by name where the records need them (two
                                 in chain 44)
-four-state, slice               pass in 2 s: 3,022 core cycles, ``chan_valid``,
+four-state, slice               pass in 1 s: 3,022 core cycles, ``chan_valid``,
                                 ``chan_first`` and ``bist_done`` known from 1.8 ns
-four-state, top                 pass in 4 s: 8,151 core cycles, ``tdo_en`` known from
+four-state, top                 pass in 5 s: 8,151 core cycles, ``tdo_en`` known from
                                 0.9 ns, ``sb_valid``, ``flag_frame_out`` and
                                 ``flag_noise_out`` from 2.7 ns, ``ring_out_valid``
                                 from 13.3 ns, one ring response of 8 bytes
-dft-self-test (release-3)       pass: in the slice's netlist a broken chain (1), two
-                                flops swapped (chain 6) and an extra inversion (chain
-                                10) were caught and no other chain failed; the ``slice``
-                                BIST run judged as fault-free and ``set1`` judged
-                                against one memory more both failed on exactly that
-                                bit; without a reset ``chan_valid`` and ``chan_first``
-                                stayed unknown for about 1,470 cycles and ``bist_done``
-                                throughout
 =============================== ========================================================
-
-The slice's results are the same as in release-3. Release 1.0's top
-(release-3) passed with 48 chains of 736, none inverting, in 2,352 shift
-cycles, and its four-state run gave the same times as revision 2.0's.
 
 The reports are in ``dft/`` under the build folder.
 
@@ -567,16 +536,12 @@ set5   16       0x0FFFF0001F    0x0FFFF0001F
 set6   4        0xF00000001F    0xF00000001F
 ====== ======== =============== ==============
 
-In release-22 ``make signoff`` ran all nine on the final netlists of
-revision 2.0, and every run read IDCODE 0x3AED0001 and the status in the
-table, in 19 s in all. In each run all done bits were set by the read
-26.3 us after the start. Release 1.0's netlists read the same statuses
-in release-3 (41 s).
-Over the set runs, stuck-at-0 falls on the first, middle
-and last word 17, 15 and 15 times and stuck-at-1 15, 13 and 13 times. In
-release-1's own three runs the slices' done bits were first set at the read
+In spin-22 ``make signoff`` ran all nine on the final netlists of release
+2.1, and every run read IDCODE 0x3AED0001 and the status in the table, in
+19 s in all. In every run the slices' done bits were first set at the read
 14.7 us after the start, and the top's at the read 26.3 us after it, not
-yet at 23.4 us.
+yet at 23.4 us. Over the set runs, stuck-at-0 falls on the first, middle
+and last word 17, 15 and 15 times and stuck-at-1 15, 13 and 13 times.
 
 The self-test judges the ``slice`` run as if it had no fault and ``set1``
 as if window tap 1 were also faulty, and passes only when both fail on
@@ -741,8 +706,9 @@ and the cases run on the RTL, not on a netlist.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five mutants survived the draws of release 1.0's sign-off runs. Three
-change no output in functional mode (98 and 27 of the slice, 0 of the top).
+Five mutants survived the draws of the sign-off runs of spin-22, and one
+more of the top's was set aside by sign-off's own rule. Three change no
+output in functional mode (98 and 27 of the slice, 0 of the top).
 Two change outputs only where the specification leaves them free at the top
 (100, which only invalid spectra show and the slice testbench catches, and
 25, a BIST end one cycle earlier).

@@ -105,6 +105,13 @@ DRC                       no judged marker,    no judged marker,
                           36 of 169 windows    238 of 1,189 windows
 ========================= ==================== ====================
 
+The top's sign-off configuration still counted each slice at release
+2.0's 47.7 mW. Set to the rebuilt slice's 47.86 mW (commit 8ad4b55), the
+top's whole sign-off ran again with ``--record`` on the same build and gave
+SIGNOFF PASS (29 passed) with power 271.86 mW and IR drop 1.485% on VDD
+and 1.294% on VSS; every other figure is as above. Those are the top's
+figures in ``runs/signoff.csv``.
+
 At the top the worst setup in every mode is a lockup latch at the end of a
 slice chain (``u_slice1/scan_out[2]`` to ``scan_lockup_14_0``), which
 borrows; the top's own registers are timed in the project's flat check.
