@@ -50,3 +50,6 @@ bench-frames-1,dbe_top,tests of the STATUS count and of frames of one sample: fa
 top-route-17,dbe_top,both slice channels at 9.984 um with the slice rebuilt and its scan_en budget at 400 ps (00b8bb0),13.98,0.00,10.39,0,0,81040,top-route-17.rst
 spin-22,dbe_top,whole sign-off --record of both levels on the top-route-17 layout (e17dbd6) and the own checks,0.00,0.00,12.03,0,0,,top-route-17.rst
 correlation-3,dbe_top,flow slack against sign-off on the spin-22 layout,,,,,,,correlation-3.rst
+release-23,dbe_top,make signoff --release of fbd3ad1 from an empty build: both sign-offs passed with the top counting slices at 47.7 mW; stopped during its own checks,0.00,0.00,12.03,,0,,release-24.rst
+release-24,dbe_top,make signoff --release of 2.1 from an empty build at 8ad4b55,0.00,0.00,12.03,,0,,release-24.rst
+handoff-5,dbe_top,make handoff of release 2.1 in the build of release-24,,,,,,,handoff-5.rst

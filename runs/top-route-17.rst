@@ -35,19 +35,19 @@ slice's constraints gave ``scan_en`` 300 ps outside in capture, so its own
 tree could take that long and still meet; release 1.0's tree had simply
 come out faster than the budget asked.
 
-============================== =============== =============== ===============
-Layout                         Row channel     Setup, SS       Hold
-============================== =============== =============== ===============
-Release 1.0's geometry         10.032 um       -36.97 ps       +11.58 ps
-Slices' own scan_en branch     10.032 um       -14.55 ps       +11.53 ps
-Upper slices 10.8 um lower,    10.032 um       -39.75 ps       +11.69 ps
-branch as above
-Slice budget 400 ps            10.032 um       +21.28 ps       +10.86 ps
-Slice budget 400 ps, upper     9.984 um        +13.98 ps       +10.39 ps
-slices one track lower (final)
-Slice budget 400 ps, lower     9.984 um        global route    
-slices one track higher                        overflowed
-============================== =============== =============== ===============
+=================================== ============ ============ ============
+Layout                              Row channel  Setup, SS    Hold
+=================================== ============ ============ ============
+Release 1.0's geometry              10.032 um    -36.97 ps    +11.58 ps
+Slices' own scan_en branch          10.032 um    -14.55 ps    +11.53 ps
+Branch, upper slices 10.8 um lower  10.032 um    -39.75 ps    +11.69 ps
+Slice budget 400 ps                 10.032 um    +21.28 ps    +10.86 ps
+Budget, upper slices a track lower  9.984 um     +13.98 ps    +10.39 ps
+Budget, lower slices a track higher 9.984 um     (overflow)
+=================================== ============ ============ ============
+
+The fifth row is the final layout. In the last, the route stage's global
+route overflowed and the stage stopped.
 
 Two layouts tried to shorten the top's part of the path. A buffer that
 fed only the four slice pins from the port, made before timing-driven
